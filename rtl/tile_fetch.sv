@@ -1,0 +1,147 @@
+// ----------------------------------------------------------------------------
+// tile_fetch.sv  Cache request issue with repeated requests first
+// ----------------------------------------------------------------------------
+
+module tile_fetch #(
+  parameter int MERGE_WAYS = 8,
+  parameter int WAY_BITS   = $clog2(MERGE_WAYS)
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  // Ways
+  input  logic [MERGE_WAYS-1:0]            way_request,
+  input  logic [MERGE_WAYS-1:0][15:0]      way_row,
+  input  logic [MERGE_WAYS-1:0][15:0]      way_index,
+  input  logic [MERGE_WAYS-1:0][2:0]       way_entry,
+  output logic [MERGE_WAYS-1:0]            way_grant,
+
+  // Registered answer
+  input  logic                             answer_valid,
+  input  logic                             answer_ok,
+
+  // Request port registers
+  output logic                             req_valid,
+  output logic [29:0]                      req_line,
+  output logic [1:0]                       req_word,
+  output logic [WAY_BITS-1:0]              req_way,
+  output logic [2:0]                       req_entry,
+
+  output logic                             busy
+);
+
+  localparam int REQ_BITS = 30 + 2 + WAY_BITS + 3;
+
+  // Requests in flight, aligned with their answers in the answer register
+  // (request register, three cycles to the port, one in the port register)
+  localparam int LOOP = 4;
+
+  logic [LOOP:1]               flight_valid;
+  logic [LOOP:1][REQ_BITS-1:0] flight_request;
+
+  // Repeat queue: at most one answer a cycle arrives and one request a
+  // cycle leaves while it is not empty, so two entries never overflow
+  localparam int REPEAT_DEPTH = 2;
+
+  logic [REPEAT_DEPTH-1:0][REQ_BITS-1:0] repeat_request;
+  logic                                  repeat_write_ptr;
+  logic                                  repeat_read_ptr;
+  logic [1:0]                            repeat_count;
+  logic                                  repeat_push;
+  logic                                  repeat_pop;
+
+  assign repeat_push = answer_valid && !answer_ok;
+  assign repeat_pop  = repeat_count != 2'd0;
+
+  // Round robin among the ways
+  logic [WAY_BITS-1:0]   last_way;
+  logic                  any_request;
+  logic [WAY_BITS-1:0]   pick;
+  logic [MERGE_WAYS-1:0] grant;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    pick  = '0;
+    for (int i = 0; i < MERGE_WAYS; i++) begin
+      if (!found && way_request[i] && (WAY_BITS'(i) > last_way)) begin
+        found = 1'b1;
+        pick  = WAY_BITS'(i);
+      end
+    end
+    for (int i = 0; i < MERGE_WAYS; i++) begin
+      if (!found && way_request[i]) begin
+        found = 1'b1;
+        pick  = WAY_BITS'(i);
+      end
+    end
+    any_request = found;
+  end
+
+  always_comb begin
+    grant = '0;
+    if (!repeat_pop && any_request) begin
+      grant[pick] = 1'b1;
+    end
+  end
+
+  assign way_grant = grant;
+
+  // Next request
+  logic [REQ_BITS-1:0] new_request;
+  logic [REQ_BITS-1:0] next_request;
+  logic                next_valid;
+
+  assign new_request  = {way_row[pick], way_index[pick][15:2], way_index[pick][1:0], pick, way_entry[pick]};
+  assign next_request = repeat_pop ? repeat_request[repeat_read_ptr] : new_request;
+  assign next_valid   = repeat_pop || any_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid        <= 1'b0;
+      last_way         <= '0;
+      flight_valid     <= '0;
+      repeat_write_ptr <= 1'b0;
+      repeat_read_ptr  <= 1'b0;
+      repeat_count     <= 2'd0;
+    end else begin
+      req_valid       <= next_valid;
+      flight_valid[1] <= req_valid;
+      for (int i = 2; i <= LOOP; i++) begin
+        flight_valid[i] <= flight_valid[i-1];
+      end
+      if (!repeat_pop && any_request) begin
+        last_way <= pick;
+      end
+      if (repeat_push) begin
+        repeat_write_ptr <= !repeat_write_ptr;
+      end
+      if (repeat_pop) begin
+        repeat_read_ptr <= !repeat_read_ptr;
+      end
+      repeat_count <= repeat_count + {1'b0, repeat_push} - {1'b0, repeat_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {req_line, req_word, req_way, req_entry} <= next_request;
+    flight_request[1] <= {req_line, req_word, req_way, req_entry};
+    for (int i = 2; i <= LOOP; i++) begin
+      flight_request[i] <= flight_request[i-1];
+    end
+    if (repeat_push) begin
+      repeat_request[repeat_write_ptr] <= flight_request[LOOP];
+    end
+  end
+
+  assign busy = req_valid || (flight_valid != '0) || (repeat_count != 2'd0);
+
+  // Every answer matches a request sent four cycles before
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (answer_valid == flight_valid[LOOP]);
+      assert (repeat_count <= 2'(REPEAT_DEPTH));
+    end
+  end
+
+endmodule
