@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# Makefile  Tests, model checks, flows and sign-off of the slice
+# ----------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := test
+
+include flow/flow.mk
+-include flow/top/top.mk
+
+# ----------------------------------------------------------------------------
+# Quick tests
+# ----------------------------------------------------------------------------
+.PHONY: test model-test cases bench fourstate
+test: model-test bench fourstate
+
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	bash tb/run_bench.sh
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+.PHONY: model
+model:
+	bash model/murphi/run.sh
