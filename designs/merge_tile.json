@@ -1,0 +1,88 @@
+{
+  "top": "merge_tile",
+  "files": [
+    "rtl/spgemm_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/fp32_add.sv",
+    "rtl/bf16_mul.sv",
+    "rtl/tile_regfile.sv",
+    "rtl/tile_select.sv",
+    "rtl/tile_fetch.sv",
+    "rtl/tile_partial.sv",
+    "rtl/tile_way.sv",
+    "rtl/tile_node.sv",
+    "rtl/tile_sink.sv",
+    "rtl/tile_control.sv",
+    "rtl/merge_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "spgemm_slice_tb",
+    "files": [
+      "rtl/spgemm_pkg.sv",
+      "rtl/clock_gate.sv",
+      "rtl/line_hash.sv",
+      "rtl/line_unhash.sv",
+      "rtl/round_robin.sv",
+      "rtl/bank_arbiter.sv",
+      "rtl/sram_256x32.sv",
+      "rtl/sram_64x21.sv",
+      "rtl/sram_256x64.sv",
+      "rtl/spine_slice.sv",
+      "rtl/cache_bank.sv",
+      "rtl/fill_unit.sv",
+      "rtl/cache_system.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/gated_fifo.sv",
+      "rtl/dispatcher.sv",
+      "rtl/region_allocator.sv",
+      "rtl/partial_buffer.sv",
+      "rtl/group_merger.sv",
+      "rtl/output_collector.sv",
+      "rtl/apb_slave.sv",
+      "rtl/core_regs.sv",
+      "rtl/spgemm_slice.sv",
+      "tb/spgemm_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/spgemm_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/merge_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# spgemm_slice.toml  Sign-off configuration of the slice top level
+# ----------------------------------------------------------------------------
+include = "signoff/spgemm_slice.limits.toml"
+design  = "design.json"
+patience = 8
+
+[files]
+synth = "build/spgemm_slice/1_synth.v"
+odb   = "build/spgemm_slice/6_final.odb"
+gds   = "build/spgemm_slice/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x21"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "merge_tile"
+lef  = "build/merge_tile/merge_tile.lef"
+gds  = "build/merge_tile/6_final.gds"
+lib  = { slow = "build/merge_tile/merge_tile_slow.lib", fast = "build/merge_tile/merge_tile_fast.lib" }
+model = ["rtl/merge_tile.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops of the top are swapped and stitched after synthesis"
