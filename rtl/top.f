@@ -1,6 +1,7 @@
 rtl/reset_sync.sv
 rtl/sync_2ff.sv
 rtl/clock_gate.sv
+rtl/round_robin.sv
 rtl/gated_fifo.sv
 rtl/dispatcher.sv
 rtl/region_allocator.sv
