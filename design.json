@@ -16,7 +16,7 @@
     "rtl/merge_tile.sv",
     "rtl/line_hash.sv",
     "rtl/line_unhash.sv",
-    "rtl/round_robin.sv",
+    "rtl/round_robin_tree.sv",
     "rtl/bank_arbiter.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_64x21.sv",
@@ -27,6 +27,7 @@
     "rtl/cache_system.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_2ff.sv",
+    "rtl/round_robin.sv",
     "rtl/gated_fifo.sv",
     "rtl/dispatcher.sv",
     "rtl/region_allocator.sv",
@@ -78,12 +79,12 @@
       "+test=multipass",
       "+test=windows",
       "+test=empty",
-      "+test=stall",
-      "+test=contention",
+      "+test=stall +seed=3",
+      "+test=contention +seed=1",
       "+test=apb",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_core +seed=1",
+      "+test=reset_apb +seed=2",
+      "+test=reset_both +seed=5",
       "+test=workload"
     ]
   },

@@ -35,7 +35,7 @@
       "rtl/clock_gate.sv",
       "rtl/line_hash.sv",
       "rtl/line_unhash.sv",
-      "rtl/round_robin.sv",
+      "rtl/round_robin_tree.sv",
       "rtl/bank_arbiter.sv",
       "rtl/sram_256x32.sv",
       "rtl/sram_64x21.sv",
@@ -46,6 +46,7 @@
       "rtl/cache_system.sv",
       "rtl/reset_sync.sv",
       "rtl/sync_2ff.sv",
+      "rtl/round_robin.sv",
       "rtl/gated_fifo.sv",
       "rtl/dispatcher.sv",
       "rtl/region_allocator.sv",

@@ -122,17 +122,23 @@ interleave, and rows finish in any order. All four lanes share ``c_valid`` and
 ================
 
 The APB slave uses ``pclk`` and ``presetn``. Every transfer takes at least one
-wait state. Reads and writes of the APB-domain registers end in two ``pclk``
-cycles. Core-domain registers are reached through a handshake across the
-clocks and end within 12 ``pclk`` cycles. Addresses that are not in the table
-below, and byte addresses that are not word aligned, end with
-``apb_pslverr``. The registers are listed in the following table.
+wait state. Cycles are counted as access cycles, with ``apb_penable`` high. A
+transfer to an APB-domain register ends in two access cycles. A transfer that
+starts within three ``pclk`` cycles after ``presetn`` rises, while the slave's
+own reset synchronizer still holds it in reset, takes up to three more.
+Core-domain registers are reached through a handshake across the clocks and
+end within 12 access cycles. Addresses that are not in the table below, byte
+addresses that are not word aligned, and writes to read-only registers end
+with ``apb_pslverr`` and change nothing. A read of CONTROL returns 0.
+``apb_prdata`` is 0 for writes and for transfers that end in error. The
+registers are listed in the following table.
 
 ======  ==============  ======  ======  =================================================
 Offset  Name            Access  Domain  Function
 ======  ==============  ======  ======  =================================================
 0x000   ID              RO      pclk    reads 0x4D53_0001
-0x004   SCRATCH         RW      pclk    free for software, reset by ``presetn`` only
+0x004   SCRATCH         RW      pclk    free for software; cleared to 0 by ``presetn``
+                                        only
 0x010   CONTROL         WO      clk     bit 0 FLUSH: clear all cache tags; bit 1 CLEAR:
                                         clear the sticky overflow status
 0x014   REGION_SIZE     RW      clk     bits 1:0: 0 = 64, 1 = 128, 2 = 256 entries;
@@ -142,7 +148,9 @@ Offset  Name            Access  Domain  Function
 0x01C   OVERFLOW_ROW    RO      clk     output row of the first abandoned row since
                                         the last CLEAR
 0x020   A_COUNT         RO      clk     A elements accepted
-0x024   B_COUNT         RO      clk     B elements merged by the tiles
+0x024   B_COUNT         RO      clk     scaled B elements taken into the merge
+                                        trees; an element is counted again when a
+                                        column window ends before it is merged
 0x028   C_COUNT         RO      clk     C elements sent (``c_keep`` lanes)
 0x02C   HIT_COUNT       RO      clk     tile requests answered with data
 0x030   RETRY_COUNT     RO      clk     tile requests answered RETRY or NACK
@@ -151,6 +159,9 @@ Offset  Name            Access  Domain  Function
 
 The counters wrap at 2\ :sup:`32` and clear on a core reset. A read of a
 core-domain register returns a value sampled once during the transfer.
+OVERFLOW_ROW holds the row of the first abandoned row after the last CLEAR;
+of two rows abandoned in one cycle, the one of the lower tile is kept. CLEAR
+also sets OVERFLOW_ROW to 0.
 
 4.1 Idle condition and busy writes
 ----------------------------------
@@ -158,7 +169,8 @@ core-domain register returns a value sampled once during the transfer.
 The slice is idle when the A link has no element inside the slice, every tile
 is empty, no partial-buffer region is held, the output collector is empty, no
 fill request is outstanding, and no prefetch probe is queued or in a bank
-pipeline. STATUS.IDLE shows this condition. A write to REGION_SIZE, or a
+pipeline. STATUS.IDLE shows this condition once it has held for four
+consecutive ``clk`` cycles. A write to REGION_SIZE, or a
 CONTROL write with FLUSH set, while the slice is not idle ends with
 ``apb_pslverr`` and changes nothing. CLEAR takes effect at any time. A flush
 holds ``a_ready`` low until every bank has cleared its tags.
@@ -184,8 +196,11 @@ cycles. A transfer across the clocks that a reset cuts is never replayed: a
 core-domain write that is cut by either reset is either performed before the
 reset takes effect or not at all, and the order is free; a core reset then
 clears the register anyway. An APB access in the first ``pclk`` cycle after
-``presetn`` rises is served normally. An APB access to a core-domain register
-that starts once the core has left reset is served normally.
+``presetn`` rises is served, with the extra wait states of section 4. The
+``pclk`` domain sees the core reset through a two-flop synchronizer, two to
+three ``pclk`` cycles late at both edges. An APB access to a core-domain
+register that starts four ``pclk`` cycles or more after ``rst_n`` rises is
+served normally; one that starts earlier may still end with ``apb_pslverr``.
 
 5. Requests that meet on one resource
 =====================================
@@ -274,6 +289,11 @@ Port                          Dir    Width   Function
 ``perf_overflow``             out    1       pulse: a row was abandoned
 ``perf_overflow_row``         out    16      output row of the abandoned row
 ============================  =====  ======  ===============================================
+
+The group buffer serves each tile's accesses in the order of issue, so a read
+after a write of the same entry returns the new data. A tile drops
+``par_region_req`` within three cycles of a grant and holds at most one region.
+``par_region_size`` does not change while a tile holds a region.
 
 The answer to a request that is in the tile's request register in cycle t is
 at the tile's ``rsp_*`` inputs in cycle t+3 and is written into the way's input

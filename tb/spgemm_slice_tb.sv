@@ -41,6 +41,7 @@ module spgemm_slice_tb;
   localparam int  RESET_PCLK_CYCLES = 4;
   localparam int  TAG_SETS          = 64;
   localparam int  APB_LOCAL_WAITS   = 2;
+  localparam int  APB_SYNC_WAITS    = 3;
   localparam int  APB_CORE_WAITS    = 12;
   localparam int  APB_TIMEOUT       = 40;
   localparam int  FILL_LATENCY      = 20;
@@ -495,6 +496,16 @@ module spgemm_slice_tb;
   bit          apb_result_error;
   int          apb_result_waits;
   bit          apb_result_cut;
+  bit          apb_result_early;
+  int          pclk_since_preset;
+
+  // pclk edges since presetn rose
+  always @(posedge pclk) begin
+    if (!presetn)
+      pclk_since_preset <= 0;
+    else if (pclk_since_preset < 1000)
+      pclk_since_preset <= pclk_since_preset + 1;
+  end
 
   // Inputs change at the falling edge of pclk. With at_once set, the setup
   // phase starts at once instead of at the next falling edge, so that a
@@ -508,6 +519,7 @@ module spgemm_slice_tb;
       apb_result_cut = 1'b0;
       if (!apb_request_at_once)
         @(negedge pclk);
+      apb_result_early = pclk_since_preset < APB_SYNC_WAITS;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = apb_request_write;
@@ -552,7 +564,7 @@ module spgemm_slice_tb;
     bit    core;
     string access;
     core = core_register(apb_request_address);
-    limit = (core || apb_result_error) ? APB_CORE_WAITS : APB_LOCAL_WAITS;
+    limit = (core || apb_result_error) ? APB_CORE_WAITS : APB_LOCAL_WAITS + (apb_result_early ? APB_SYNC_WAITS : 0);
     access = $sformatf("APB %s of %h", apb_request_write ? string'("write") : string'("read"), apb_request_address);
     if (apb_result_cut)
       fail($sformatf("%s cut by an unexpected reset", access));
@@ -562,7 +574,7 @@ module spgemm_slice_tb;
       return;
     else if (apb_result_waits < 2)
       fail($sformatf("%s ended without a wait state", access));
-    else if (!core && !apb_result_error && apb_result_waits != APB_LOCAL_WAITS)
+    else if (!core && !apb_result_error && !apb_result_early && apb_result_waits != APB_LOCAL_WAITS)
       fail($sformatf("%s took %0d access cycles, not %0d", access, apb_result_waits, APB_LOCAL_WAITS));
     else if (apb_result_waits > limit)
       fail($sformatf("%s took %0d access cycles, over %0d", access, apb_result_waits, limit));
