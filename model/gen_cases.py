@@ -232,7 +232,9 @@ def workload_case(ways):
     title = (f"C = A x A, symmetric R-MAT scale {RMAT_SCALE}, edge factor "
              f"{RMAT_EDGE_FACTOR}, a b c d {' '.join(map(str, RMAT_PROBABILITIES))}, "
              f"seed {RMAT_SEED}, no self loops, weights uniform over BF16 codes in [0.5, 2)")
-    return Case("workload", title, 256, a_rows, matrix)
+    # 128-entry regions give each group two rows in passes, and the longest
+    # row stores 73 elements, so none is abandoned
+    return Case("workload", title, 128, a_rows, matrix)
 
 
 def empty_case(ways):

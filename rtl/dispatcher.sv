@@ -176,28 +176,52 @@ module dispatcher
   end
 
   // --------------------------------------------------------------------------
-  // Multi-pass rows in flight per group
+  // Regions per group
   // --------------------------------------------------------------------------
+  // held counts the multi-pass rows sent to a group that have not yet
+  // released their region. While a group holds none, a pulse from its first
+  // tile belongs to the run that announces the group's region count (one
+  // pulse per region, after reset and after each region size change).
+  // Pulses that would take held below zero can only come from a run that
+  // overlaps the first long row after a size change, and are dropped.
 
-  logic [GROUPS-1:0][3:0] multi_count;
+  logic [GROUPS-1:0][2:0] held;
+  logic [GROUPS-1:0][2:0] regions;
   logic [GROUPS-1:0]      multi_start;
-  logic [GROUPS-1:0][2:0] multi_done_sum;
+  logic [GROUPS-1:0][2:0] release_sum;
+  logic [GROUPS-1:0]      announce;
+  logic [GROUPS-1:0]      announce_last;
+  logic [GROUPS-1:0]      group_open;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_multi
+  for (genvar g = 0; g < GROUPS; g++) begin : g_regions
     always_comb begin
-      multi_done_sum[g] = '0;
+      release_sum[g] = '0;
       for (int k = 0; k < GROUP_SIZE; k++) begin
-        multi_done_sum[g] = multi_done_sum[g] + {2'd0, dsp_multi_done[g*GROUP_SIZE+k]};
+        release_sum[g] = release_sum[g] + {2'd0, dsp_multi_done[g*GROUP_SIZE+k]};
       end
     end
+
+    assign announce[g] = held[g] == 3'd0 && dsp_multi_done[g*GROUP_SIZE];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        multi_count[g] <= '0;
+        held[g] <= '0;
+        regions[g] <= 3'd1;
+        announce_last[g] <= 1'b0;
       end else begin
-        multi_count[g] <= multi_count[g] + 4'(multi_start[g]) - 4'(multi_done_sum[g]);
+        announce_last[g] <= announce[g];
+        if (announce[g]) begin
+          regions[g] <= announce_last[g] ? regions[g] + 3'd1 : 3'd1;
+        end
+        if (held[g] == 3'd0 || release_sum[g] > held[g]) begin
+          held[g] <= {2'd0, multi_start[g]};
+        end else begin
+          held[g] <= held[g] + {2'd0, multi_start[g]} - release_sum[g];
+        end
       end
     end
+
+    assign group_open[g] = held[g] < regions[g];
   end
 
   // --------------------------------------------------------------------------
@@ -224,14 +248,14 @@ module dispatcher
   logic [GROUPS-1:0]                  group_free;
   logic [GROUPS-1:0][GROUP_SIZE-1:0]  group_pick;
   logic [GROUPS-1:0][GROUP_SIZE-1:0]  group_taken;
-  logic [GROUPS-1:0][4:0]             group_key;
+  logic [GROUPS-1:0][3:0]             group_key;
   logic [GROUPS-1:0]                  group_best;
   logic [GROUP_BITS-1:0]              best_group;
   logic [TILES-1:0]                   long_pick;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_pick
     assign group_free[g] = |has_row_credit[g*GROUP_SIZE +: GROUP_SIZE];
-    assign group_key[g] = {!group_free[g], multi_count[g]};
+    assign group_key[g] = {!(group_free[g] && group_open[g]), held[g]};
 
     round_robin #(
       .WIDTH(GROUP_SIZE)
@@ -292,7 +316,7 @@ module dispatcher
     end else begin
       short_ready <= |has_row_credit;
       short_tile <= short_pick;
-      long_ready <= |group_free;
+      long_ready <= |(group_free & group_open);
       long_tile <= long_pick;
       long_group <= best_group;
     end
@@ -425,9 +449,6 @@ module dispatcher
       for (int t = 0; t < TILES; t++) begin
         assert (!(dsp_credit[t] && !pop_onehot[t] && elem_credit[t] == CREDIT_BITS'(DSP_CREDITS)));
         assert (!(dsp_row_credit[t] && row_credit[t] == 2'd3));
-      end
-      for (int g = 0; g < GROUPS; g++) begin
-        assert ({1'b0, multi_count[g]} + (multi_start[g] ? 5'd1 : 5'd0) >= {2'b0, multi_done_sum[g]});
       end
     end
   end

@@ -139,7 +139,6 @@ module merge_tile #(
   logic [W-1:0]             launch_take;
   logic [JOBS-1:0]          job_output;
   logic [JOBS-1:0]          job_row_end;
-  logic [JOBS-1:0]          job_multi;
   logic [JOBS-1:0][15:0]    job_row;
   logic [JOBS-1:0][15:0]    bound_low;
   logic [JOBS-1:0]          bound_low_valid;
@@ -179,6 +178,8 @@ module merge_tile #(
   logic                     cut_valid;
   logic [JOB_BITS-1:0]      cut_id;
   logic                     control_idle;
+  logic                     row_b_valid;
+  logic [24:0]              row_b_total;
 
   tile_control #(
     .MERGE_WAYS  (W),
@@ -218,7 +219,6 @@ module merge_tile #(
     .launch_take        (launch_take),
     .job_output         (job_output),
     .job_row_end        (job_row_end),
-    .job_multi          (job_multi),
     .job_row            (job_row),
     .bound_low          (bound_low),
     .bound_low_valid    (bound_low_valid),
@@ -237,6 +237,8 @@ module merge_tile #(
     .done_count         (done_count),
     .overflow           (perf_overflow),
     .overflow_row       (perf_overflow_row),
+    .row_b_valid        (row_b_valid),
+    .row_b_total        (row_b_total),
     .idle               (control_idle)
   );
 
@@ -285,7 +287,7 @@ module merge_tile #(
   logic [W-1:0][15:0]    fetch_index;
   logic [W-1:0][2:0]     fetch_entry;
   logic [W-1:0]          fetch_grant;
-  logic [W-1:0]          b_element;
+  logic [W-1:0][3:0]     fetch_level;
   logic [STREAMS-1:0]    stream_valid;
   logic [STREAMS-1:0][65:0] stream_head;
   logic [STREAMS-1:0]    stream_pop;
@@ -345,6 +347,7 @@ module merge_tile #(
       .fetch_index      (fetch_index[w]),
       .fetch_entry      (fetch_entry[w]),
       .fetch_grant      (fetch_grant[w]),
+      .fetch_level      (fetch_level[w]),
       .answer_write     (rsp_valid_q && rsp_ok_q && (rsp_way_q == WAY_BITS'(w))),
       .answer_entry     (rsp_entry_q),
       .answer_data      (rsp_data_q),
@@ -359,8 +362,7 @@ module merge_tile #(
       .ring_fifo_full   (way_ring_full),
       .stream_valid     (stream_valid[w]),
       .stream_head      (stream_head[w]),
-      .stream_pop       (stream_pop[w]),
-      .b_element        (b_element[w])
+      .stream_pop       (stream_pop[w])
     );
 
     if (w == 0) begin : g_ring
@@ -388,6 +390,7 @@ module merge_tile #(
     .way_row      (fetch_row),
     .way_index    (fetch_index),
     .way_entry    (fetch_entry),
+    .way_level    (fetch_level),
     .way_grant    (fetch_grant),
     .answer_valid (rsp_valid_q),
     .answer_ok    (rsp_ok_q),
@@ -511,33 +514,46 @@ module merge_tile #(
   // Events and status
   // --------------------------------------------------------------------------
 
-  // Several leaves can take B elements in one cycle; the pulses are spread
-  // over later cycles so that each one is counted
-  logic [7:0] b_backlog;
-  logic [3:0] b_now;
+  // A row adds the lengths of all its B rows when its passes begin, and the
+  // pulses drain them one a cycle. Every B element takes a fetch cycle, so
+  // the count is complete when the row ends.
+  logic [25:0] b_backlog;
 
-  always_comb begin
-    b_now = 4'd0;
-    for (int w = 0; w < W; w++) begin
-      b_now = b_now + {3'd0, b_element[w]};
+  // Region count announcement: after reset and after every change of the
+  // region size, one pulse per region of the group on dsp_multi_done
+  logic       size_known;
+  logic [1:0] size_seen;
+  logic [2:0] announce_left;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      size_known    <= 1'b0;
+      size_seen     <= 2'd2;
+      announce_left <= 3'd0;
+    end else if (!size_known || region_size_q != size_seen) begin
+      size_known    <= 1'b1;
+      size_seen     <= region_size_q;
+      announce_left <= (region_size_q == 2'd0) ? 3'd4 : (region_size_q == 2'd1) ? 3'd2 : 3'd1;
+    end else if (announce_left != 3'd0) begin
+      announce_left <= announce_left - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      b_backlog      <= 8'd0;
+      b_backlog      <= 26'd0;
       perf_b_elem    <= 1'b0;
       perf_retry     <= 1'b0;
       perf_hit       <= 1'b0;
       dsp_multi_done <= 1'b0;
       dsp_idle       <= 1'b0;
     end else begin
-      b_backlog      <= b_backlog + {4'd0, b_now} - {7'd0, b_backlog != 8'd0};
-      perf_b_elem    <= b_backlog != 8'd0;
+      b_backlog      <= b_backlog + (row_b_valid ? {1'b0, row_b_total} : 26'd0) - {25'd0, b_backlog != 26'd0};
+      perf_b_elem    <= b_backlog != 26'd0;
       perf_retry     <= rsp_valid_q && !rsp_ok_q;
       perf_hit       <= rsp_valid_q && rsp_ok_q;
-      dsp_multi_done <= done_valid && job_multi[done_id] && job_row_end[done_id];
-      dsp_idle       <= control_idle && !fetch_busy && !sink_holding && (b_backlog == 8'd0);
+      dsp_multi_done <= par_region_release || (announce_left != 3'd0);
+      dsp_idle       <= control_idle && !fetch_busy && !sink_holding && (b_backlog == 26'd0);
     end
   end
 

@@ -50,7 +50,6 @@ module tile_control #(
   // Jobs in flight
   output logic [JOBS-1:0]                   job_output,
   output logic [JOBS-1:0]                   job_row_end,
-  output logic [JOBS-1:0]                   job_multi,
   output logic [JOBS-1:0][15:0]             job_row,
   output logic [JOBS-1:0][15:0]             bound_low,
   output logic [JOBS-1:0]                   bound_low_valid,
@@ -74,6 +73,8 @@ module tile_control #(
 
   output logic                              overflow,
   output logic [15:0]                       overflow_row,
+  output logic                              row_b_valid,
+  output logic [24:0]                       row_b_total,
   output logic                              idle
 );
 
@@ -196,13 +197,25 @@ module tile_control #(
   logic                read_first;
   logic                reading;
 
+
+  // Early launch: the next pass is launched while the running one ends,
+  // with way 0 held back until the running pass reports its length
+  logic                pass_safe;
+  logic [8:0]          fill_sum;
+  logic [8:0]          launched_sum;
+  logic                defer_valid;
+  logic                defer_final;
+  logic                defer_fire;
+  logic [JOB_BITS-1:0] defer_id;
+  logic                defer_done;
+
   // Jobs
   logic [JOB_BITS-1:0] next_id;
   logic [JOB_BITS:0]   in_flight;
   logic                launch_free;
   logic                launch_ok;
 
-  assign launch_free = launch_pending == '0;
+  assign launch_free = (launch_pending == '0) && !defer_valid && !defer_fire;
   assign launch_ok   = launch_free && (in_flight != (JOB_BITS + 1)'(JOBS));
 
   // Selection
@@ -296,6 +309,24 @@ module tile_control #(
   assign launch_pass   = (state == ST_READ) && reading && (read_returned == read_count) && launch_ok;
   assign launch_final  = (state == ST_FINAL) && launch_ok;
   assign last_window   = !window_high_valid;
+
+  // A pass writes no more columns than its B rows and the partial row that it
+  // reads hold. When they fit the ring, the pass is never cut, so the next
+  // pass or the final pass can be launched before it ends.
+  logic running_done;
+  logic early_ready;
+  logic early_pass;
+  logic early_final;
+  logic launch_pass_any;
+  logic launch_final_any;
+
+  assign running_done     = done_valid && (done_id == wait_id);
+  assign early_ready      = (state == ST_WAIT) && pass_safe && !defer_valid && !defer_fire && !running_done && launch_ok;
+  assign early_pass       = early_ready && reading && (read_returned == read_count);
+  assign early_final      = early_ready && !reading && (next_stored == stored);
+  assign launch_pass_any  = launch_pass || early_pass;
+  assign launch_final_any = launch_final || early_final;
+  assign defer_done       = defer_valid && done_valid && (done_id == defer_id);
   assign begin_passes  = (state == ST_FLUSH) && !store_valid;
 
   // --------------------------------------------------------------------------
@@ -323,13 +354,17 @@ module tile_control #(
   assign element_read = ((state == ST_READ) || (state == ST_WAIT)) && reading && (read_issued != read_count);
   assign element_addr = region_base + 8'(stored_limit - next_stored - {5'd0, read_issued});
 
+  function automatic logic [8:0] sum_limit(input logic [8:0] value);
+    return value[8] ? 9'd256 : value;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
 
   logic row_done;
 
-  assign row_done = launch_single || launch_empty || (launch_final && last_window);
+  assign row_done = launch_single || launch_empty || (launch_final_any && last_window);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -448,7 +483,25 @@ module tile_control #(
           if (reading && element_data_valid) begin
             read_returned <= read_returned + 4'd1;
           end
-          if (done_valid && (done_id == wait_id)) begin
+          if (early_pass) begin
+            reading     <= 1'b0;
+            next_stored <= next_stored + {5'd0, read_count};
+          end
+          if (early_final) begin
+            wait_id <= next_id;
+            if (last_window) begin
+              state    <= ST_ROW;
+              position <= '0;
+              multi    <= 1'b0;
+            end else begin
+              state <= ST_FINAL_WAIT;
+            end
+          end
+          if (defer_valid) begin
+            if (defer_done) begin
+              wait_id <= defer_id + JOB_BITS'(1);
+            end
+          end else if (running_done) begin
             prev_start  <= pass_start;
             prev_length <= done_count;
             if (done_cut) begin
@@ -485,6 +538,68 @@ module tile_control #(
           state <= ST_ROW;
         end
       endcase
+
+      // Deferred way 0: the running pass has ended, so its partial row is
+      // known. The next cycle hands it to way 0 and sets up the ring.
+      if (defer_done) begin
+        prev_start  <= pass_start;
+        prev_length <= done_count;
+      end
+      if (defer_fire && !defer_final) begin
+        pass_start <= chain_start;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_valid <= 1'b0;
+      defer_final <= 1'b0;
+      defer_fire  <= 1'b0;
+      defer_id    <= '0;
+      pass_safe   <= 1'b0;
+      fill_sum    <= 9'd0;
+      launched_sum <= 9'd0;
+    end else begin
+      defer_fire <= defer_done;
+      if (early_pass || early_final) begin
+        defer_valid <= 1'b1;
+        defer_final <= early_final;
+        defer_id    <= wait_id;
+      end else if (defer_done) begin
+        defer_valid <= 1'b0;
+      end
+
+      // B elements of the pass being read, limited at 256
+      if (launch_pass || early_pass) begin
+        fill_sum     <= 9'd0;
+        launched_sum <= fill_sum;
+      end else if (element_data_valid) begin
+        fill_sum <= (read_data[15:8] != 8'd0) ? 9'd256 : sum_limit(fill_sum + {1'b0, read_data[7:0]});
+      end
+      if (launch_pass) begin
+        pass_safe <= ({1'b0, ring_setup_used} + fill_sum) <= {1'b0, ring_entries};
+      end else if (defer_fire && !defer_final) begin
+        pass_safe <= ({1'b0, prev_length} + launched_sum) <= {1'b0, ring_entries};
+      end
+    end
+  end
+
+  // B elements of the row, reported when its passes begin. An abandoned row
+  // reports none.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_b_valid <= 1'b0;
+    end else begin
+      row_b_valid <= launch_single || begin_passes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_single && row_start) begin
+      row_b_total <= {9'd0, head_length};
+    end else if (take_single || take_multi) begin
+      row_b_total <= row_b_total + {9'd0, head_length};
     end
   end
 
@@ -572,7 +687,7 @@ module tile_control #(
         way0_taken   <= 1'b0;
       end else if (launch_empty) begin
         release_wait <= 1'b1;
-      end else if (launch_final && last_window) begin
+      end else if (launch_final_any && last_window) begin
         release_wait <= 1'b1;
         release_way0 <= 1'b1;
       end
@@ -592,7 +707,7 @@ module tile_control #(
   logic launch_any;
   logic [WAY_BITS:0] fill_way;
 
-  assign launch_any = launch_single || launch_empty || launch_pass || launch_final;
+  assign launch_any = launch_single || launch_empty || launch_pass_any || launch_final_any;
   assign fill_way   = (read_first ? '0 : (WAY_BITS + 1)'(1)) + (WAY_BITS + 1)'(read_returned);
 
   always_ff @(posedge clk) begin
@@ -602,14 +717,16 @@ module tile_control #(
       launch_id      <= '0;
     end else begin
       for (int w = 0; w < W; w++) begin
-        if (launch_any) begin
+        if (launch_any && !((w == 0) && (early_pass || early_final))) begin
+          launch_pending[w] <= 1'b1;
+        end else if ((w == 0) && defer_fire) begin
           launch_pending[w] <= 1'b1;
         end else if (launch_take[w]) begin
           launch_pending[w] <= 1'b0;
         end
       end
       if (launch_any) begin
-        launch_partial <= launch_final || (launch_pass && !read_first);
+        launch_partial <= launch_final_any || (launch_pass_any && !read_first);
         launch_id      <= next_id;
       end
     end
@@ -632,20 +749,24 @@ module tile_control #(
         end
       end else if (launch_empty) begin
         slot_write = 1'b1;
-      end else if (launch_final) begin
-        slot_write = 1'b1;
+      end else if (launch_final_any) begin
         if (w == 0) begin
-          slot_next = {8'd0, prev_start, 24'd0, prev_length};
+          slot_write = launch_final;
+          slot_next  = {8'd0, prev_start, 24'd0, prev_length};
         end else begin
-          slot_next = slot[(w > 0) ? w - 1 : 0];
-        end
-      end else if (launch_pass) begin
-        if ((w == 0) && !read_first) begin
           slot_write = 1'b1;
+          slot_next  = slot[(w > 0) ? w - 1 : 0];
+        end
+      end else if (launch_pass_any) begin
+        if ((w == 0) && !read_first) begin
+          slot_write = launch_pass;
           slot_next  = {8'd0, prev_start, 24'd0, prev_length};
         end else if ((WAY_BITS + 1)'(w) >= fill_way) begin
           slot_write = 1'b1;
         end
+      end else if ((w == 0) && defer_fire) begin
+        slot_write = 1'b1;
+        slot_next  = {8'd0, prev_start, 24'd0, prev_length};
       end else if (element_data_valid && ((WAY_BITS + 1)'(w) == fill_way)) begin
         slot_write = 1'b1;
         slot_next  = read_data[47:0];
@@ -687,7 +808,7 @@ module tile_control #(
   for (genvar j = 0; j < JOBS; j++) begin : g_job
     logic        entry_write;
     logic        entry_clk;
-    logic [52:0] entry_value;
+    logic [51:0] entry_value;
 
     assign entry_write = launch_any && (next_id == JOB_BITS'(j));
 
@@ -699,19 +820,17 @@ module tile_control #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_value <= {!launch_pass,
-                      launch_single || launch_empty || (launch_final && last_window),
-                      !launch_single,
+      entry_value <= {!launch_pass_any,
+                      launch_single || launch_empty || (launch_final_any && last_window),
                       row,
                       window_low,
-                      window_low_valid && (launch_pass || launch_final),
+                      window_low_valid && (launch_pass_any || launch_final_any),
                       window_high,
-                      window_high_valid && (launch_pass || launch_final)};
+                      window_high_valid && (launch_pass_any || launch_final_any)};
     end
 
-    assign job_output[j]       = entry_value[52];
-    assign job_row_end[j]      = entry_value[51];
-    assign job_multi[j]        = entry_value[50];
+    assign job_output[j]       = entry_value[51];
+    assign job_row_end[j]      = entry_value[50];
     assign job_row[j]          = entry_value[49:34];
     assign bound_low[j]        = entry_value[33:18];
     assign bound_low_valid[j]  = entry_value[17];
@@ -720,16 +839,18 @@ module tile_control #(
   end
 
   // Ring setup for the sink when a pass that writes the ring is launched
-  assign ring_setup       = launch_pass;
+  assign ring_setup       = launch_pass || (defer_fire && !defer_final);
   assign ring_setup_used  = read_first ? 8'd0 : prev_length;
   assign ring_setup_start = read_first ? 8'd0 : chain_start;
 
   assign idle = (state == ST_ROW) && row_start && !multi && (intake_count == 4'd0) && !dsp_valid
              && (in_flight == '0) && (region == REGION_NONE) && !store_valid && !release_wait;
 
+  // A pass with a launch behind it is never cut
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(dsp_valid && (intake_count == 4'(DSP_CREDITS)) && !intake_pop));
+      assert (!(defer_done && done_cut));
     end
   end
 

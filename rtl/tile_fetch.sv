@@ -14,6 +14,7 @@ module tile_fetch #(
   input  logic [MERGE_WAYS-1:0][15:0]      way_row,
   input  logic [MERGE_WAYS-1:0][15:0]      way_index,
   input  logic [MERGE_WAYS-1:0][2:0]       way_entry,
+  input  logic [MERGE_WAYS-1:0][3:0]       way_level,
   output logic [MERGE_WAYS-1:0]            way_grant,
 
   // Registered answer
@@ -53,29 +54,34 @@ module tile_fetch #(
   assign repeat_push = answer_valid && !answer_ok;
   assign repeat_pop  = repeat_count != 2'd0;
 
-  // Round robin among the ways
-  logic [WAY_BITS-1:0]   last_way;
+  // The way with the fewest FIFO entries in use goes first, since the tree
+  // waits on the emptiest way. Ties go to the lower way.
+  localparam int PICK_WIDTH = 1 << $clog2(MERGE_WAYS);
+
   logic                  any_request;
   logic [WAY_BITS-1:0]   pick;
   logic [MERGE_WAYS-1:0] grant;
 
   always_comb begin
-    logic found;
-    found = 1'b0;
-    pick  = '0;
-    for (int i = 0; i < MERGE_WAYS; i++) begin
-      if (!found && way_request[i] && (WAY_BITS'(i) > last_way)) begin
-        found = 1'b1;
-        pick  = WAY_BITS'(i);
+    logic [PICK_WIDTH-1:0]               valid;
+    logic [PICK_WIDTH-1:0][3:0]          level;
+    logic [PICK_WIDTH-1:0][WAY_BITS-1:0] index;
+    logic                                right;
+    for (int i = 0; i < PICK_WIDTH; i++) begin
+      valid[i] = (i < MERGE_WAYS) && way_request[(i < MERGE_WAYS) ? i : 0];
+      level[i] = way_level[(i < MERGE_WAYS) ? i : 0];
+      index[i] = WAY_BITS'(i);
+    end
+    for (int width = PICK_WIDTH; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        right    = valid[2*i+1] && (!valid[2*i] || (level[2*i+1] < level[2*i]));
+        valid[i] = valid[2*i] || valid[2*i+1];
+        level[i] = right ? level[2*i+1] : level[2*i];
+        index[i] = right ? index[2*i+1] : index[2*i];
       end
     end
-    for (int i = 0; i < MERGE_WAYS; i++) begin
-      if (!found && way_request[i]) begin
-        found = 1'b1;
-        pick  = WAY_BITS'(i);
-      end
-    end
-    any_request = found;
+    any_request = valid[0];
+    pick        = index[0];
   end
 
   always_comb begin
@@ -99,7 +105,6 @@ module tile_fetch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid        <= 1'b0;
-      last_way         <= '0;
       flight_valid     <= '0;
       repeat_write_ptr <= 1'b0;
       repeat_read_ptr  <= 1'b0;
@@ -109,9 +114,6 @@ module tile_fetch #(
       flight_valid[1] <= req_valid;
       for (int i = 2; i <= LOOP; i++) begin
         flight_valid[i] <= flight_valid[i-1];
-      end
-      if (!repeat_pop && any_request) begin
-        last_way <= pick;
       end
       if (repeat_push) begin
         repeat_write_ptr <= !repeat_write_ptr;

@@ -37,6 +37,7 @@ module tile_way #(
   output logic [15:0]                  fetch_index,
   output logic [2:0]                   fetch_entry,
   input  logic                         fetch_grant,
+  output logic [3:0]                   fetch_level,
   input  logic                         answer_write,
   input  logic [2:0]                   answer_entry,
   input  logic [31:0]                  answer_data,
@@ -55,9 +56,7 @@ module tile_way #(
   // Unscaled stream to the first tree node
   output logic                         stream_valid,
   output logic [65:0]                  stream_head,
-  input  logic                         stream_pop,
-
-  output logic                         b_element
+  input  logic                         stream_pop
 );
 
   localparam int DATA_BITS = PARTIAL ? 48 : 32;
@@ -105,6 +104,7 @@ module tile_way #(
   assign fetch_row      = fetch_row_q;
   assign fetch_index    = fetch_index_q;
   assign fetch_entry    = write_ptr;
+  assign fetch_level    = count;
   assign ring_request   = PARTIAL && fetch_active && fetch_partial && !full;
   assign ring_position  = fetch_index_q[7:0];
   assign allocate       = fetch_grant || ring_grant;
@@ -199,7 +199,6 @@ module tile_way #(
   assign pop       = skip || drain || (stream_pop && present_element);
   assign retire    = (stream_pop && present_end && natural_end) || (leaf_valid && leaf_ended && natural_end);
   assign set_ended = stream_pop && present_end && !natural_end;
-  assign b_element = stream_pop && present_element && !leaf_partial;
 
   // Fetch stops when its job is cut or its leaf has passed the window
   logic stop_fetch;
