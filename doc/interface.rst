@@ -148,9 +148,9 @@ Offset  Name            Access  Domain  Function
 0x01C   OVERFLOW_ROW    RO      clk     output row of the first abandoned row since
                                         the last CLEAR
 0x020   A_COUNT         RO      clk     A elements accepted
-0x024   B_COUNT         RO      clk     scaled B elements taken into the merge
-                                        trees; an element is counted again when a
-                                        column window ends before it is merged
+0x024   B_COUNT         RO      clk     B elements to be merged: each row that is
+                                        not abandoned adds the sum of its B-row
+                                        lengths when its passes begin
 0x028   C_COUNT         RO      clk     C elements sent (``c_keep`` lanes)
 0x02C   HIT_COUNT       RO      clk     tile requests answered with data
 0x030   RETRY_COUNT     RO      clk     tile requests answered RETRY or NACK
@@ -254,7 +254,11 @@ Port                          Dir    Width   Function
 ``dsp_credit``                out    1       pulse: one intake entry freed; 8 credits
 ``dsp_row_credit``            out    1       pulse: the tile can take one more row; the
                                              dispatcher starts with 1 row credit
-``dsp_multi_done``            out    1       pulse: a multi-pass row has finished
+``dsp_multi_done``            out    1       pulse: the tile has released its region;
+                                             after reset and after each change of
+                                             ``par_region_size``, one pulse per region
+                                             of the group (4, 2 or 1) in consecutive
+                                             cycles
 ``dsp_idle``                  out    1       the tile holds no row and no request
 ``req_valid``                 out    1       cache request
 ``req_line``                  out    30      line address
@@ -283,7 +287,8 @@ Port                          Dir    Width   Function
 ``out_keep``                  out    1       the beat carries an element
 ``out_last``                  out    1       the beat ends its row
 ``out_credit``                in     1       pulse: one collector entry freed; 4 credits
-``perf_b_elem``               out    1       pulse: one scaled B element entered the tree
+``perf_b_elem``               out    1       pulse: one B element to be merged (counted
+                                             when a row's passes begin)
 ``perf_retry``                out    1       pulse: a request was answered RETRY or NACK
 ``perf_hit``                  out    1       pulse: a request was answered with data
 ``perf_overflow``             out    1       pulse: a row was abandoned

@@ -124,7 +124,12 @@ order and with the same way assignment, for the columns above c_w, and each
 way skips B elements at or below c_w. Every column keeps its pass and tree
 position, so results do not depend on where windows end.
 
+The first pass of a window also ends when it has written R-S entries. A
+ring of one entry still makes progress, one column a window.
+
 A row is abandoned when its stored elements alone fill the region (S >= R).
+A row of more than R+W-2 elements is therefore abandoned at every region
+size; at W = 8 that is any row of more than 262 elements.
 The tile then discards the rest of the row, raises the sticky overflow status
 with the row's number, and sends the row's empty end on the output (section
 3.3 of the interface specification).
@@ -139,7 +144,9 @@ that data. This frees any bank miss register that the tile holds (section
 
 Each way reads B row k from element 0 to its length minus one. Element e lies
 in line {k, e / 4}, word e mod 4. The fetch unit issues at most one request a
-cycle, chosen among the ways' next words, with repeated requests first. A
+cycle, chosen among the ways' next words. Repeated requests go first; among
+new requests, the way with the fewest input-FIFO entries in use goes first,
+ties to the lower way. A
 request owns an entry of its way's eight-entry input FIFO, so answers that
 come back out of order are written in order. A way's leaf multiplies the A
 value with each B value as it reads the FIFO.
@@ -147,9 +154,15 @@ value with each B value as it reads the FIFO.
 3.5 Intake and output
 ---------------------
 
-The tile can take the next row's elements while the current row is in its
-final pass (of its last window). It returns a row credit to the dispatcher at
-that point, and an element credit for each intake entry that it frees. The
+The next pass, or the final pass, may be launched before the running pass
+ends when the previous partial row and the B rows of the running pass
+together fit the ring, so the running pass cannot end early. Way 0 takes its
+partial row when the running pass ends.
+
+The tile can take the next row's elements once the current row's final pass
+(of its last window) has been launched. It returns a row credit to the
+dispatcher at that point, and an element credit for each intake entry that
+it frees. The
 last element of each row carries ``out_last``; a row without elements sends an
 empty end.
 
@@ -160,10 +173,16 @@ empty end.
 --------------
 
 The dispatcher buffers 16 A elements of lookahead. It sends each row, whole
-and in order, to one tile that holds a row credit. A row that the lookahead
-shows to be longer than W, or whose end is not in the lookahead, goes to the
-group with the fewest multi-pass rows in flight among the groups that have a
-tile with a row credit. Other rows go round robin to tiles with a row credit.
+and in order, to one tile that holds a row credit. A row is long when W of
+its elements are in the lookahead without its end. A long row goes to a
+group that has a tile with a row credit and a free partial-buffer region;
+of several, to the one that holds the fewest regions, ties round robin. A
+long row waits while no group qualifies, so that it never stalls the A link
+behind a tile that waits for a region. The dispatcher counts held regions
+from the tiles' region releases (``dsp_multi_done``) and learns the number of
+regions of a group from the run of pulses that its first tile sends after
+reset and after each change of REGION_SIZE. Other rows go round robin to
+tiles with a row credit.
 The dispatcher also sends a prefetch probe for line {k, 0} of every element
 that enters the lookahead, at most one a cycle; a probe that cannot be sent
 in its cycle is dropped.
@@ -219,9 +238,10 @@ is HELD for this line and this tile, it becomes FREE. A request that misses
 is answered RETRY; if the register is FREE, it becomes FILLING with the
 requester and the line, and a fill is requested. A probe that misses with
 the register FREE makes it FILLING without a requester; any other probe is
-dropped. When the fill data arrives, the bank writes the four words and then
-the tag in four consecutive cycles, and the register becomes HELD (with a
-requester) or FREE (without). A HELD line cannot be replaced, because the
+dropped. When the fill data arrives, the bank writes the four words in four
+consecutive cycles, and the tag with the last word (the tag SRAM is separate,
+and the tag is never written before the last word). The register then
+becomes HELD (with a requester) or FREE (without). A HELD line cannot be replaced, because the
 only fill that could replace it needs the register.
 
 Tag clear. After a core reset and on a FLUSH, every bank writes an invalid
