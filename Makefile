@@ -32,3 +32,10 @@ fourstate:
 .PHONY: model
 model:
 	bash model/murphi/run.sh
+
+# ----------------------------------------------------------------------------
+# Own checks of the specification's targets
+# ----------------------------------------------------------------------------
+.PHONY: hit-latency
+hit-latency:
+	bash tests/hit_latency/run.sh
