@@ -31,6 +31,7 @@ module bank_arbiter
 
   logic [3:0]         tree_index;
   logic [PAYLOAD-1:0] tree_payload;
+  logic               tree_grant;
 
   round_robin_tree #(
     .WIDTH   (TILES),
@@ -40,8 +41,8 @@ module bank_arbiter
     .rst_n          (rst_n),
     .request        (request),
     .payload        (payload),
-    .advance        (tile_grant),
-    .advance_index  (granted_index),
+    .advance        (tree_grant),
+    .advance_index  (tree_index),
     .winner_valid   (any_request),
     .winner_index   (tree_index),
     .winner_payload (tree_payload)
@@ -52,5 +53,8 @@ module bank_arbiter
   assign probe_grant = enable & probe_request & ~any_request;
   assign granted_index = holder_request ? holder_index : tree_index;
   assign granted_payload = holder_request ? holder_payload : tree_payload;
+
+  // Only a round-robin grant moves the pointer
+  assign tree_grant = tile_grant & ~holder_request;
 
 endmodule

@@ -89,45 +89,45 @@ module cache_bank
   logic [20:0]              tag_write_data;
   logic [20:0]              tag_read;
 
-  logic                 lookup_valid_q;
-  logic                 lookup_probe_q;
-  logic                 lookup_holder_q;
-  logic [3:0]           lookup_tile_q;
-  logic [5:0]           lookup_set_q;
-  logic [19:0]          lookup_tag_q;
-  logic [WAY_BITS-1:0]  lookup_way_q;
-  logic [2:0]           lookup_entry_q;
+  logic                     lookup_valid_q;
+  logic                     lookup_probe_q;
+  logic                     lookup_holder_q;
+  logic [3:0]               lookup_tile_q;
+  logic [5:0]               lookup_set_q;
+  logic [19:0]              lookup_tag_q;
+  logic [WAY_BITS-1:0]      lookup_way_q;
+  logic [2:0]               lookup_entry_q;
 
-  logic                 hit;
-  logic                 lookup_any;
-  logic                 miss_free;
-  logic                 fill_start;
-  logic                 hold_release;
+  logic                     hit;
+  logic                     lookup_any;
+  logic                     miss_free;
+  logic                     fill_start;
+  logic                     hold_release;
 
-  logic                 filling_q;
-  logic                 held_q;
-  logic                 sent_q;
-  logic                 requester_q;
-  logic [3:0]           holder_tile_q;
-  logic [5:0]           miss_set_q;
-  logic [19:0]          miss_tag_q;
+  logic                     filling_q;
+  logic                     held_q;
+  logic                     sent_q;
+  logic                     requester_q;
+  logic [3:0]               holder_tile_q;
+  logic [5:0]               miss_set_q;
+  logic [19:0]              miss_tag_q;
 
-  logic                 fill_load;
-  logic                 fill_clock;
-  logic [WORD_BITS-1:0] fill_word_q [4];
-  logic                 writing_q;
-  logic [1:0]           write_count_q;
-  logic                 write_last;
+  logic                     fill_load;
+  logic                     fill_clock;
+  logic [WORD_BITS-1:0]     fill_word_q [4];
+  logic                     writing_q;
+  logic [1:0]               write_count_q;
+  logic                     write_last;
 
-  logic                 clearing_q;
-  logic [5:0]           clear_count_q;
-  logic                 clear_write;
+  logic                     clearing_q;
+  logic [5:0]               clear_count_q;
+  logic                     clear_write;
 
-  logic                 answer_ok_q;
-  logic [3:0]           answer_tile_q;
-  logic [WAY_BITS-1:0]  answer_way_q;
-  logic [2:0]           answer_entry_q;
-  logic [WORD_BITS-1:0] answer_data_q;
+  logic                     answer_ok_q;
+  logic [3:0]               answer_tile_q;
+  logic [WAY_BITS-1:0]      answer_way_q;
+  logic [2:0]               answer_entry_q;
+  logic [WORD_BITS-1:0]     answer_data_q;
 
   // ==========================================================================
   // Arbitration (edge 2)
