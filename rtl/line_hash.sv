@@ -18,7 +18,7 @@ module line_hash
   assign segment = line[13:0];
 
   assign tag = line[29:10];
-  assign bank = segment[3:0] ^ row[3:0] ^ row[13:10];
-  assign set = segment[9:4] ^ {segment[1:0], row[7:4]} ^ {row[9:8] ^ row[15:14], segment[13:10]};
+  assign bank = segment[3:0] ^ row[7:4] ^ row[15:12];
+  assign set = segment[9:4] ^ {segment[3:0], 2'b00} ^ row[5:0] ^ {row[11:8], 2'b00} ^ {2'b00, segment[13:10]};
 
 endmodule

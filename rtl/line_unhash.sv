@@ -18,9 +18,9 @@ module line_unhash
   assign row = tag[19:4];
   assign segment[13:10] = tag[3:0];
 
-  // Undo the bank fold first, because the set fold uses segment[1:0]
-  assign segment[3:0] = bank ^ row[3:0] ^ row[13:10];
-  assign segment[9:4] = set ^ {segment[1:0], row[7:4]} ^ {row[9:8] ^ row[15:14], segment[13:10]};
+  // Undo the bank fold first, because the set fold uses segment[3:0]
+  assign segment[3:0] = bank ^ row[7:4] ^ row[15:12];
+  assign segment[9:4] = set ^ {segment[3:0], 2'b00} ^ row[5:0] ^ {row[11:8], 2'b00} ^ {2'b00, segment[13:10]};
 
   assign line = {row, segment};
 

@@ -683,7 +683,7 @@ module spgemm_slice_tb;
     logic [13:0] s;
     r = line[29:14];
     s = line[13:0];
-    return s[3:0] ^ r[3:0] ^ r[13:10];
+    return s[3:0] ^ r[7:4] ^ r[15:12];
   endfunction
 
   function automatic logic [5:0] line_set(input logic [29:0] line);
@@ -691,7 +691,7 @@ module spgemm_slice_tb;
     logic [13:0] s;
     r = line[29:14];
     s = line[13:0];
-    return s[9:4] ^ {s[1:0], r[7:4]} ^ {r[9:8] ^ r[15:14], s[13:10]};
+    return s[9:4] ^ {s[3:0], 2'b00} ^ r[5:0] ^ {r[11:8], 2'b00} ^ {2'b00, s[13:10]};
   endfunction
 
   function automatic logic [29:0] line_of(input int row, input int segment);
@@ -1214,7 +1214,7 @@ module spgemm_slice_tb;
 
     // Four B rows whose every segment falls in one set of one bank
     for (int index = 0; index < bound(4); index++) begin
-      conflict[index] = 16'h0235 ^ (index * 16'h0401);
+      conflict[index] = 16'h0235 ^ (index * 16'h0104);
       define_brow(conflict[index], 16, index, 2);
     end
     for (int segment = 0; segment < bound(4); segment++)
@@ -1239,7 +1239,7 @@ module spgemm_slice_tb;
 
     // Three B rows in one bank and three different sets, segment by segment
     for (int index = 0; index < bound(3); index++) begin
-      same_bank[index] = 16'h0519 ^ (index << 4);
+      same_bank[index] = 16'h0519 ^ index;
       define_brow(same_bank[index], 32, index, 1);
     end
     for (int segment = 0; segment < bound(8); segment++)

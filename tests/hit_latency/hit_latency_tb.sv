@@ -163,7 +163,7 @@ module hit_latency_tb;
     logic [13:0] segment;
     row     = line[29:14];
     segment = line[13:0];
-    return int'(segment[3:0] ^ row[3:0] ^ row[13:10]);
+    return int'(segment[3:0] ^ row[7:4] ^ row[15:12]);
   endfunction
 
   always @(posedge clk) begin
