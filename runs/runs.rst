@@ -1,0 +1,39 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of the implementation runs
+.. ----------------------------------------------------------------------------
+
+=================
+Implementation runs
+=================
+
+Each row is one run of the flow or of the bench that decided something. Times
+are in ps; setup is at the slow corner (SS, 0.63 V, 100 C) with 5% derate and
+30 ps uncertainty, hold is the worse of both corners with 8 ps, all against
+the flow's own constraints. A dash means that the stage was not reached or the
+figure does not apply. The records named in the last column give the tool's
+lines, the diagnosis and the fix. The table is listed below.
+
+====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
+Run   Level         Stage         WNS       TNS         Hold WNS  Overflow  DRC    Area um2    Record
+====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
+T1    merge_tile    6 placement   +10.1     0           +4.0      --        --     6,969       tile_t1
+T1    merge_tile    8 global rt   +8.8      0           +9.8      0         --     7,645       tile_t1
+T1    merge_tile    9 detail rt   --        --          --        --        0      --          tile_t1
+T2    merge_tile    6 placement   +10.3     0           +3.9      --        --     7,023       tile_t2
+P1    spgemm_slice  4 placement   -352      -199,749    -94.8     --        --     --          top_p1
+P1    spgemm_slice  4 global rt   -1,465    -4,042,007  -93.4     3,705     --     --          top_p1
+====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
+
+The bench runs that decided the throughput work are listed in the following
+table. The figure is B elements merged per cycle on the warm workload run.
+
+====  ===================================================  ======  ================
+Run   Change                                               Figure  Record
+====  ===================================================  ======  ================
+B1    first complete RTL, 256-entry regions                1.489   throughput_b
+B2    region-aware dispatch                                1.877   throughput_b
+B3    fetch serves the emptiest way first                  1.967   throughput_b
+B4    next pass launched before the running one ends       2.014   throughput_b
+B5    workload at 128-entry regions                        2.212   throughput_b
+B6    line hash that spreads long rows over the sets       2.912   throughput_b
+====  ===================================================  ======  ================
