@@ -176,7 +176,7 @@ proc vt_share {suffix} {
 # Timing repair may take any number of fast-Vt cells. Above the limit, those
 # with the most slack go back to the slower flavour, and setup repair then
 # runs again with the fast flavour barred.
-proc limit_vt {fast limit slow} {
+proc limit_vt {fast limit slow {parasitics -placement}} {
   lassign [vt_share $fast] count total
   set allowed [expr {int(floor($limit * $total))}]
   if {$count <= $allowed} {
@@ -199,7 +199,7 @@ proc limit_vt {fast limit slow} {
   }
   puts "vt: $excess of $count $fast cells returned to $slow"
   set_dont_use [get_lib_cells *_ASAP7_75t_$fast]
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap
 }
 

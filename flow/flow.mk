@@ -50,7 +50,10 @@ KIT_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CEL
 # ----------------------------------------------------------------------------
 # Stage settings
 # ----------------------------------------------------------------------------
-TILE_SDC       := $(FLOW_DIR)/sdc/$(TILE_DESIGN)_func.sdc
+# The flow times both modes at once from the base file, where scan_en is
+# free. Sign-off and the mode reports read the mode files.
+TILE_SDC       := $(FLOW_DIR)/sdc/$(TILE_DESIGN).sdc
+TILE_FUNC_SDC  := $(FLOW_DIR)/sdc/$(TILE_DESIGN)_func.sdc
 TILE_SHIFT_SDC := $(FLOW_DIR)/sdc/$(TILE_DESIGN)_shift.sdc
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, so it joins the
@@ -95,9 +98,28 @@ DETAIL_ENV = $(REPAIR_ENV) PORT_BUFFER=BUFx4_ASAP7_75t_L SLEW_MARGIN=20 CAP_MARG
 CTS_ENV = $(REPAIR_ENV) CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
           CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L'
 
+ROUTE_ENV = $(DETAIL_ENV) ROUTE_ITERATIONS=64
+
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# Fillers only: the decap cells' metal could break spacing to the routed
+# wires.
+FINAL_ENV = FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L' \
+            PHYSICAL_CELLS='FILLER* TAPCELL*' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+            CELL_GDS='$(CELL_GDS)'
+
+IMAGE_ENV = IMAGE_LAYERS='OUTLINE M2 M3 M4 M5 M6' IMAGE_WIDTH=640 IMAGE_HEIGHT=490
+
 # $(call shift_report,STAGE,TREE_BUILT)
 shift_report = env $(FLOW_ENV) SDC_FILE=$(TILE_SHIFT_SDC) REPORT_STAGE=$(1) REPORT_MODE=shift \
                CLOCK_TREE_BUILT=$(2) $(OPENROAD) $(FLOW_DIR)/mode_report.tcl
+
+# $(call final_report,MODE) times the final database in a sign-off mode.
+final_report = env $(FLOW_ENV) SDC_FILE=$(FLOW_DIR)/sdc/$(TILE_DESIGN)_$(1).sdc REPORT_STAGE=6_final \
+               REPORT_MODE=$(1) CLOCK_TREE_BUILT=1 REPORT_SPEF=$(TILE_BUILD)/$(TILE_DESIGN) \
+               $(OPENROAD) $(FLOW_DIR)/mode_report.tcl
 
 # ----------------------------------------------------------------------------
 # Stamps and runs
@@ -116,7 +138,9 @@ define run
 	@echo "[flow] $(notdir $(1:.log=))"
 	@start=$$(date +%s); \
 	if ! $(2) > $(1) 2>&1; then rm -f $@; tail -n 30 $(1); echo "[flow] failed, see $(1)"; exit 1; fi; \
-	echo "[flow] $(notdir $(1:.log=)) done in $$(( $$(date +%s) - start )) s"
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(notdir $(1:.log=)) $$seconds" >> $(TILE_BUILD)/logs/run_times.txt; \
+	echo "[flow] $(notdir $(1:.log=)) done in $$seconds s"
 endef
 
 OPENROAD        = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -198,6 +222,76 @@ $(TILE_BUILD)/7_cts.odb: $(STAMPS)/7_cts
 	$(call run,$(LOGS)/7_shift.log,$(call shift_report,7_cts,1))
 
 # ----------------------------------------------------------------------------
+# 8 Global route and repair
+# ----------------------------------------------------------------------------
+$(STAMPS)/8_grt: $(TILE_BUILD)/7_cts.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/global_route.tcl $(COMMON),$(FLOW_ENV) $(ROUTE_ENV))
+
+$(TILE_BUILD)/8_grt.odb: $(STAMPS)/8_grt
+	$(call run,$(LOGS)/8_grt.log,env $(FLOW_ENV) $(ROUTE_ENV) $(OPENROAD) $(FLOW_DIR)/global_route.tcl)
+
+# ----------------------------------------------------------------------------
+# 9 Detailed route
+# ----------------------------------------------------------------------------
+$(STAMPS)/9_route: $(TILE_BUILD)/8_grt.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/detail_route.tcl $(COMMON),$(FLOW_ENV) $(ROUTE_ENV))
+
+$(TILE_BUILD)/9_route.odb: $(STAMPS)/9_route
+	$(call run,$(LOGS)/9_route.log,env $(FLOW_ENV) $(ROUTE_ENV) $(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
+
+# ----------------------------------------------------------------------------
+# 10 Fill, final database, GDS and netlist
+# ----------------------------------------------------------------------------
+FINAL_FILES := $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v \
+               $(TILE_BUILD)/$(TILE_DESIGN)_slow.spef $(TILE_BUILD)/$(TILE_DESIGN)_fast.spef
+
+FINAL_SCRIPTS := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/mode_report.tcl \
+                 $(FLOW_DIR)/layout_image.py $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
+
+$(STAMPS)/10_final: $(TILE_BUILD)/9_route.odb FORCE
+	$(call stamp,$< $(FINAL_SCRIPTS) $(COMMON),$(FLOW_ENV) $(FINAL_ENV))
+
+$(TILE_BUILD)/6_final.odb: $(STAMPS)/10_final
+	@rm -f $(TILE_BUILD)/6_final.gds
+	$(call run,$(LOGS)/10_final.log,env $(FLOW_ENV) $(FINAL_ENV) $(OPENROAD) $(FLOW_DIR)/final.tcl)
+	$(call run,$(LOGS)/10_func.log,$(call final_report,func))
+	$(call run,$(LOGS)/10_shift.log,$(call final_report,shift))
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb
+	$(call run,$(LOGS)/10_gds.log,env $(FLOW_ENV) $(FINAL_ENV) $(PYTHON_EXE) $(FLOW_DIR)/stream_gds.py $(TILE_BUILD)/6_final.def $@)
+
+$(TILE_BUILD)/$(TILE_DESIGN)_routed.png: $(TILE_BUILD)/6_final.odb
+	$(call run,$(LOGS)/10_image.log,env $(FLOW_ENV) $(IMAGE_ENV) $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $(TILE_BUILD)/6_final.def $@)
+
+# ----------------------------------------------------------------------------
+# 11 Views for the top
+# ----------------------------------------------------------------------------
+VIEW_FILES := $(TILE_BUILD)/$(TILE_DESIGN).lef $(TILE_BUILD)/$(TILE_DESIGN).v $(TILE_BUILD)/$(TILE_DESIGN).sdc \
+              $(TILE_BUILD)/$(TILE_DESIGN)_slow.lib $(TILE_BUILD)/$(TILE_DESIGN)_fast.lib
+
+# Each corner's model is written in a session of its own.
+$(STAMPS)/11_views: $(TILE_BUILD)/6_final.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/views.tcl $(COMMON),$(FLOW_ENV) $(FINAL_ENV))
+
+$(TILE_BUILD)/views.done: $(STAMPS)/11_views
+	$(call run,$(LOGS)/11_views_slow.log,env $(FLOW_ENV) $(FINAL_ENV) VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	$(call run,$(LOGS)/11_views_fast.log,env $(FLOW_ENV) $(FINAL_ENV) VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	@for view in $(VIEW_FILES) $(FINAL_FILES); do test -s $$view || { echo "[flow] no view $$view"; exit 1; }; done
+	@touch $@
+
+.PHONY: tile-summary
+tile-summary:
+	@python3 $(FLOW_DIR)/stage_summary.py $(TILE_BUILD)
+
+# ----------------------------------------------------------------------------
+# Own checks of the routed tile
+# ----------------------------------------------------------------------------
+.PHONY: tile-checks
+tile-checks: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/views.done
+	bash tests/checks/run.sh
+	bash tests/scan/run.sh
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 CHECK_STAGE ?= 5_place
@@ -209,7 +303,8 @@ tile-check: $(TILE_BUILD)/$(CHECK_STAGE).odb
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: tile-synth tile-scan tile-floorplan tile-pdn tile-gpl tile-place tile-cts
+.PHONY: tile-synth tile-scan tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route \
+        tile-final tile-views tile-image
 tile-synth:     $(TILE_BUILD)/1_synth.odb
 tile-scan:      $(TILE_BUILD)/2_scan.odb
 tile-floorplan: $(TILE_BUILD)/3_floorplan.odb
@@ -217,3 +312,8 @@ tile-pdn:       $(TILE_BUILD)/4_pdn.odb
 tile-gpl:       $(TILE_BUILD)/5_place.odb
 tile-place:     $(TILE_BUILD)/6_place.odb
 tile-cts:       $(TILE_BUILD)/7_cts.odb
+tile-grt:       $(TILE_BUILD)/8_grt.odb
+tile-route:     $(TILE_BUILD)/9_route.odb
+tile-final:     $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/$(TILE_DESIGN)_routed.png
+tile-views:     $(TILE_BUILD)/views.done
+tile-image:     $(TILE_BUILD)/$(TILE_DESIGN)_routed.png

@@ -24,8 +24,10 @@ view.set_config("text-visible", "false")
 view.load_layout(definition, options, True)
 view.max_hier()
 
-# Colours by layer name: cell outlines grey, pins and straps in colour.
-colours = {"OUTLINE": 0x9a9a9a, "M5": 0xe69138, "M6": 0xcc0000}
+# Colours by layer name: cell outlines grey, wires, pins and straps in colour.
+palette = {"OUTLINE": 0x9a9a9a, "M2": 0x3d85c6, "M3": 0x6aa84f, "M4": 0xb45f06, "M5": 0xe69138, "M6": 0xcc0000}
+shown = os.environ.get("IMAGE_LAYERS", "OUTLINE M5 M6").split()
+colours = {name: palette[name] for name in shown}
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()

@@ -9,7 +9,15 @@ if {$::clock_tree_built} {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 }
 read_constraints
-estimate_parasitics -placement
+
+# Routed stages bring their extracted parasitics.
+if {[info exists ::env(REPORT_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(REPORT_SPEF)_$corner.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # Constraints that match nothing stop this report as they stop a stage. The
 # unconstrained check is left out, because OpenSTA passes no clock edge

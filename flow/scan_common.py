@@ -184,7 +184,7 @@ def buffer_tree(block, nodes, prefix, master, leaf_fanout, branching):
             y = sum(node[2] for node in group) // len(group)
             buffer.setLocation(x - master.getWidth() // 2, y - master.getHeight() // 2)
             buffer.setPlacementStatus("PLACED")
-            out_net = odb.dbNet_create(block, name)
+            out_net = odb.dbNet_create(block, f"{name}_net")
             buffer.findITerm("Y").connect(out_net)
             for node in group:
                 node[0].connect(out_net)

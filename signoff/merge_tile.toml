@@ -22,6 +22,23 @@ name = "shift"
 sdc  = ["flow/sdc/merge_tile_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every tile port meets a register beside the tile in the spine or a group
+# bus, so each side keeps 600 ps of the period. Answers come after a crossing
+# of the spine and leave the tile 300 ps.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = "rsp_*"
+input_ns  = [0.0, 0.7]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# common.tcl  Corners, views and constraints of a top session
+# ----------------------------------------------------------------------------
+# Corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+# Database and constraints
+read_db $::env(STAGE_DIR)/$::env(STAGE_INPUT)
+read_sdc $::env(SDC_FILE)
+
+# Parasitics estimate
+# Long spine nets are routed on M4 to M6 rather than on the average layer that
+# the kit assumes, and the tree is set on M5.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+set_wire_rc -signal -layers {M4 M5 M6}
+set_wire_rc -clock -layer M5
+
+# Cells left to synthesis or barred
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+
+# ----------------------------------------------------------------------------
+# Stage figures
+# ----------------------------------------------------------------------------
+# Slack at both corners, standard cells without taps, and the share of SLVT
+# cells, one line each into the stage summary.
+proc log_stage {summary step} {
+  foreach corner {slow fast} {
+    set line [format "%-18s %-5s setup WNS %9.1f ps  TNS %13.1f ps  hold WNS %8.1f ps" $step $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+    puts $line
+    puts $summary $line
+  }
+  set cells 0
+  set slvt 0
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[string match BUF* [$master getName]]} {
+      incr buffers
+    }
+  }
+  set line [format "%-18s cells %d  buffers %d  SLVT %.1f%%" $step $cells $buffers \
+    [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
+  puts $line
+  puts $summary $line
+  flush $summary
+}

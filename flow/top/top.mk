@@ -1,0 +1,216 @@
+# ----------------------------------------------------------------------------
+# top.mk  Make rules of the slice top implementation flow
+# ----------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# ----------------------------------------------------------------------------
+# Design and run
+# ----------------------------------------------------------------------------
+TOP_DESIGN    ?= spgemm_slice
+TOP_BUILD     ?= build/spgemm_slice
+TOP_FILELISTS ?= rtl/tile.f rtl/cache.f rtl/top.f
+TOP_THREADS   := 8
+
+filelist_files = $(shell sed -e 's/\#.*//' -e '/^+/d' $(1) 2>/dev/null)
+filelist_incs  = $(patsubst +incdir+%,%,$(shell grep -ho '^+incdir+[^ ]*' $(1) 2>/dev/null))
+first_of_each  = $(if $(1),$(firstword $(1)) $(call first_of_each,$(filter-out $(firstword $(1)),$(1))))
+
+# The lists share the package and the clock gate wrapper, so each file is
+# read once, where it first appears.
+TOP_RTL ?= $(call first_of_each,rtl/spgemm_pkg.sv $(call filelist_files,$(TOP_FILELISTS)))
+TOP_INC ?= $(call filelist_incs,$(TOP_FILELISTS))
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+TOP_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_LIB_DIR      := $(TOP_PLATFORM_DIR)/lib/NLDM
+
+# $(call top_cell_libs,VT,CORNER)
+top_cell_libs = $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+                $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+                $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+                $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+                $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+
+# The clock gate wrapper instantiates the RVT ICG cell, so the RVT flops
+# library is read beside the LVT and SLVT sets.
+TOP_SLOW_CELLS := $(call top_cell_libs,LVT,SS) $(call top_cell_libs,SLVT,SS) \
+                  $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+TOP_FAST_CELLS := $(call top_cell_libs,LVT,FF) $(call top_cell_libs,SLVT,FF) \
+                  $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+TOP_TECH_LEF   := $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TOP_CELL_LEFS  := $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# ----------------------------------------------------------------------------
+# Hard blocks
+# ----------------------------------------------------------------------------
+# The tile views come from the tile flow and are needed from the floorplan on.
+# The SRAM views are the kit's, with a typical corner only, so the same file
+# serves both corners.
+TOP_TILE_LEF      ?= build/merge_tile/merge_tile.lef
+TOP_TILE_LIB_SLOW ?= build/merge_tile/merge_tile_slow.lib
+TOP_TILE_LIB_FAST ?= build/merge_tile/merge_tile_fast.lib
+
+TOP_SRAMS     := fakeram7_256x32 fakeram7_64x21 fakeram_256x64
+TOP_SRAM_LEFS := $(foreach ram,$(TOP_SRAMS),$(TOP_PLATFORM_DIR)/lef/$(ram).lef)
+TOP_SRAM_LIBS := $(foreach ram,$(TOP_SRAMS),$(TOP_LIB_DIR)/$(ram).lib)
+
+TOP_BLOCK_COUNTS := merge_tile 16 fakeram7_256x32 16 fakeram7_64x21 16 fakeram_256x64 4
+
+TOP_SLOW_LIBS := $(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_TILE_LIB_SLOW)
+TOP_FAST_LIBS := $(TOP_FAST_CELLS) $(TOP_SRAM_LIBS) $(TOP_TILE_LIB_FAST)
+
+TOP_KIT_ENV = PLATFORM_DIR='$(TOP_PLATFORM_DIR)' TECH_LEF='$(TOP_TECH_LEF)' \
+              CELL_LEFS='$(TOP_CELL_LEFS)' BLOCK_LEFS='$(TOP_SRAM_LEFS) $(TOP_TILE_LEF)' \
+              SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' \
+              THREADS=$(TOP_THREADS) DESIGN_NAME=$(TOP_DESIGN) \
+              REPORTS_DIR=$(TOP_BUILD)/reports STAGE_DIR=$(TOP_BUILD) \
+              FLOW_DIR=$(TOP_FLOW_DIR) SDC_FILE=$(TOP_FLOW_DIR)/spgemm_slice.sdc
+
+# ----------------------------------------------------------------------------
+# Stage settings
+# ----------------------------------------------------------------------------
+TOP_SYNTH_ENV = CELL_LIBS='$(TOP_SLOW_CELLS)' BLOCK_LIBS='$(TOP_SRAM_LIBS)' BLACKBOX_MODULES=merge_tile \
+                BLOCK_COUNTS='$(TOP_BLOCK_COUNTS)' \
+                SYNTH_LIBS='$(call top_cell_libs,LVT,SS)' \
+                SYNTH_DFF_LIB='$(TOP_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib' \
+                DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+                ADDER_EXTRA_MAP='$(FLOW_HOME)/platforms/common/lcu_kogge_stone.v' \
+                SYNTH_DRIVER_CELL=BUFx2_ASAP7_75t_L SYNTH_LOAD_FF=3.898 \
+                TIEHI_CELL_PIN='TIEHIx1_ASAP7_75t_L H' TIELO_CELL_PIN='TIELOx1_ASAP7_75t_L L' \
+                MIN_BUFFER_PINS='BUFx2_ASAP7_75t_L A Y' CLOCK_PERIOD_PS=1000 \
+                RTL_FILES='$(TOP_RTL)' RTL_INCLUDE_DIRS='$(TOP_INC)'
+
+# The die follows from the tile outline, the channel and the edge margin.
+# The spine height follows global-route overflow in the spine.
+TOP_FLOORPLAN_ENV = TILE_CHANNEL_UM=10 EDGE_MARGIN_UM=10 SPINE_HEIGHT_UM=130 \
+                    TILE_KEEPOUT_UM=1.0 SRAM_HALO_UM=2.0 TILE_SRAM_INSET_UM=20 \
+                    TAP_CELL=TAPCELL_ASAP7_75t_L SITE=asap7sc7p5t
+
+# The M7 straps over the spine and over every tile share one pattern, which
+# joins the tiles' M6 straps. The bumps set the M9 pitch.
+TOP_GRID_ENV = M7_STRAP_WIDTH=0.544 M7_STRAP_PITCH=21.6 M7_STRAP_OFFSET=5.4 \
+               BUMP_PITCH_UM=50 BUMP_PAD_UM=16
+
+# The scan helpers are the tile flow's. Columns of 20 um keep each chain's
+# hops short inside its strip of the spine, and scan_en gets a tree of
+# located clusters as in the tile.
+TOP_SCAN_ENV = COMMON_FLOW_DIR=$(TOP_FLOW_DIR)/.. SCAN_COLUMN_WIDTH=20 \
+               SCAN_TREE_BUFFER=BUFx4f_ASAP7_75t_L SCAN_TREE_FANOUT=24 SCAN_TREE_BRANCHING=8
+
+TOP_PLACE_ENV = PLACE_DENSITY=0.35 SETUP_MARGIN_PS=0 \
+                DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+# ----------------------------------------------------------------------------
+# Stamps and runs
+# ----------------------------------------------------------------------------
+# $(call top_stamp,FILES,SETTINGS) rewrites the stamp only when the content
+# hash changes, because the checkout is laid anew each session.
+define top_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call top_run,LOG,COMMAND)
+define top_run
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "[top] $(notdir $(1))"
+	@start=$$(date +%s); \
+	if ! $(2) > $(1) 2>&1; then tail -n 30 $(1); echo "[top] failed, see $(1)"; exit 1; fi; \
+	echo "[top] $(notdir $(1)) done in $$(( $$(date +%s) - start )) s"
+endef
+
+TOP_OPENROAD        = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+TOP_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+TOP_OPENROAD_PYTHON = openroad -python -no_splash -exit -threads $(TOP_THREADS)
+
+.PHONY: TOP_FORCE
+TOP_FORCE:
+
+# ----------------------------------------------------------------------------
+# 1 Synthesis
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/stamps/1_synth: TOP_FORCE
+	@for list in $(TOP_FILELISTS); do test -s $$list || { echo "[top] no file list $$list"; exit 1; }; done
+	$(call top_stamp,$(TOP_FILELISTS) $(TOP_RTL) $(TOP_FLOW_DIR)/synth.tcl,$(TOP_SYNTH_ENV))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth
+	$(call top_run,$(TOP_BUILD)/logs/1_synth.log,env $(TOP_KIT_ENV) $(TOP_SYNTH_ENV) yosys -c $(TOP_FLOW_DIR)/synth.tcl)
+
+$(TOP_BUILD)/stamps/1_scan: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/scan.py $(TOP_FLOW_DIR)/../scan_common.py,$(TOP_SCAN_ENV))
+
+$(TOP_BUILD)/1_scan.odb: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/stamps/1_scan
+	$(call top_run,$(TOP_BUILD)/logs/1_scan.log,env $(TOP_KIT_ENV) $(TOP_SCAN_ENV) $(TOP_OPENROAD_PYTHON) $(TOP_FLOW_DIR)/scan.py insert)
+
+.PHONY: top-synth top-scan
+top-synth: $(TOP_BUILD)/1_synth.v
+top-scan: $(TOP_BUILD)/1_scan.odb
+
+# ----------------------------------------------------------------------------
+# 2 Floorplan, tiles, SRAMs and pins
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/stamps/2_floorplan: TOP_FORCE
+	@for view in $(TOP_TILE_LEF); do test -s $$view || { echo "[top] no tile view $$view"; exit 1; }; done
+	$(call top_stamp,$(TOP_TILE_LEF) $(TOP_FLOW_DIR)/floorplan.py,$(TOP_FLOORPLAN_ENV) $(TOP_GRID_ENV))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_scan.odb $(TOP_BUILD)/stamps/2_floorplan
+	$(call top_run,$(TOP_BUILD)/logs/2_floorplan.log,env $(TOP_KIT_ENV) $(TOP_FLOORPLAN_ENV) $(TOP_GRID_ENV) $(TOP_OPENROAD_PYTHON) $(TOP_FLOW_DIR)/floorplan.py)
+
+.PHONY: top-floorplan
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# 3 Power grid, pins and bump sites
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/stamps/3_pdn: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/pdn.tcl,$(TOP_GRID_ENV))
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/stamps/3_pdn
+	$(call top_run,$(TOP_BUILD)/logs/3_pdn.log,env $(TOP_KIT_ENV) $(TOP_GRID_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/pdn.tcl)
+
+$(TOP_BUILD)/stamps/3_pins: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/pins.py,$(TOP_GRID_ENV))
+
+$(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/stamps/3_pins
+	$(call top_run,$(TOP_BUILD)/logs/3_pins.log,env $(TOP_KIT_ENV) $(TOP_GRID_ENV) $(TOP_OPENROAD_PYTHON) $(TOP_FLOW_DIR)/pins.py)
+
+$(TOP_BUILD)/logs/3_grid_check.log: $(TOP_BUILD)/3_pins.odb $(TOP_FLOW_DIR)/grid_check.tcl
+	$(call top_run,$@.new,env $(TOP_KIT_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/grid_check.tcl)
+	@mv $@.new $@
+
+.PHONY: top-pdn top-grid-check
+top-pdn: $(TOP_BUILD)/3_pins.odb
+top-grid-check: $(TOP_BUILD)/logs/3_grid_check.log
+
+# ----------------------------------------------------------------------------
+# 4 Placement, chain order and repair
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/stamps/4_place: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/global_place.tcl $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST),$(TOP_PLACE_ENV))
+
+$(TOP_BUILD)/4_1_global.odb: $(TOP_BUILD)/3_pins.odb $(TOP_BUILD)/stamps/4_place
+	$(call top_run,$(TOP_BUILD)/logs/4_1_global.log,env $(TOP_KIT_ENV) $(TOP_PLACE_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/global_place.tcl)
+
+$(TOP_BUILD)/4_2_stitch.odb: $(TOP_BUILD)/4_1_global.odb $(TOP_BUILD)/stamps/1_scan
+	$(call top_run,$(TOP_BUILD)/logs/4_2_stitch.log,env $(TOP_KIT_ENV) $(TOP_SCAN_ENV) $(TOP_OPENROAD_PYTHON) $(TOP_FLOW_DIR)/scan.py stitch)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_2_stitch.odb
+	$(call top_run,$(TOP_BUILD)/logs/4_3_place.log,env $(TOP_KIT_ENV) $(TOP_PLACE_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/place.tcl)
+
+$(TOP_BUILD)/reports/4_congestion.rpt: $(TOP_BUILD)/4_place.odb $(TOP_FLOW_DIR)/congestion.tcl $(TOP_FLOW_DIR)/congestion.py
+	$(call top_run,$(TOP_BUILD)/logs/4_route_estimate.log,env $(TOP_KIT_ENV) $(TOP_PLACE_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/congestion.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/4_congestion.log,env $(TOP_KIT_ENV) $(TOP_OPENROAD_PYTHON) $(TOP_FLOW_DIR)/congestion.py)
+
+$(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.odb $(TOP_FLOW_DIR)/picture.py
+	$(call top_run,$(TOP_BUILD)/logs/4_picture.log,env $(TOP_KIT_ENV) $(TOP_KLAYOUT_PYTHON) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/4_place.def $@)
+
+.PHONY: top-place
+top-place: $(TOP_BUILD)/logs/3_grid_check.log $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/reports/4_congestion.rpt $(TOP_BUILD)/4_place.png
