@@ -16,12 +16,14 @@ lines, the diagnosis and the fix. The table is listed below.
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 Run   Level         Stage         WNS       TNS         Hold WNS  Overflow  DRC    Area um2    Record
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
-T1    merge_tile    6 placement   +10.1     0           +4.0      --        --     6,969       tile_t1
-T1    merge_tile    8 global rt   +8.8      0           +9.8      0         --     7,645       tile_t1
-T1    merge_tile    9 detail rt   --        --          --        --        0      --          tile_t1
+T1    merge_tile    6 placement   +10.1     0           +4.0      --        --     6,969       tile_t2
+T1    merge_tile    8 global rt   +8.8      0           +9.8      0         --     7,645       tile_t2
+T1    merge_tile    9 detail rt   --        --          --        --        0      --          tile_t2
 T2    merge_tile    6 placement   +10.3     0           +3.9      --        --     7,023       tile_t2
+T2    merge_tile    8 global rt   +7.4      0           +10.0     0         --     7,675       tile_t2
+T2    merge_tile    final         +21.9     0           +5.6      0         0      7,675       tile_t2
 P1    spgemm_slice  4 placement   -352      -199,749    -94.8     --        --     --          top_p1
-P1    spgemm_slice  4 global rt   -1,465    -4,042,007  -93.4     3,705     --     --          top_p1
+P1    spgemm_slice  4 global rt   -2,116    -3,390,244  -93.0     yes       --     --          top_p1
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

@@ -11,6 +11,37 @@ odb   = "build/spgemm_slice/6_final.odb"
 gds   = "build/spgemm_slice/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/top/spgemm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/top/spgemm_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+# The neighbouring blocks drive through a four-times buffer and load each
+# output with 4 fF; the budgets of the links are the locked ones.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Scan data is shifted at 100 MHz; in functional mode it keeps the A and C
+# budget of the south edge.
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.4]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -8,11 +8,11 @@ partial-output buffers (4 SRAMs), the bank crossbar, the output collector and
 APB registers. It is implemented on ASAP7 for 1.0 GHz. The tile is hardened as
 a block of its own and placed sixteen times in the top.
 
-![Placed merge tile (run T2)](runs/pictures/merge_tile_placed.png)
+![Routed merge tile (run T2)](runs/pictures/merge_tile_routed.png)
 
-The design is **not signed off**. The tile has been placed and routed; the top
-has been placed and globally routed with timing far from closed; no whole
-`signoff run` has passed at either level. The open items are listed below and
+The design is **not signed off**. The tile has been routed to GDS with its
+hand-off views; the top has been placed and globally routed with timing far
+from closed; no whole `signoff run` has passed at either level. The open items are listed below and
 in `signoff/pending`.
 
 ## Targets and results
@@ -22,20 +22,20 @@ the run that gave it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup +10.3 ps, hold +3.9 ps after placement; +8.8 / +9.8 ps after global route (T1) | T2, T1 |
-| Core clock, top | 1.0 GHz | setup -1,465 ps after global route | P1 |
+| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed: setup +21.9 ps, hold +5.6 ps, 0 router markers (flow constraints, flow extraction) | T2 |
+| Core clock, top | 1.0 GHz | setup -2,116 ps after global route | P1 |
 | Hold at the fast corner | met | tile met; top -93 ps | T1, P1 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps | not measured (no routed top) | -- |
 | SLVT share | <= 25% of cells | tile 0.1% after placement | T2 |
-| Tile utilization, routed | 58% | 51% after placement | T1 |
+| Tile utilization, routed | 58% | 51% after placement; routed figure in the sign-off run | T2 |
 | Channels between tiles | <= 12 um | 10.2 um | P1 |
 | Outline | about 3:1 | 1,209.6 x 365.0 um (3.3:1) | P1 |
 | Static IR drop | 1% tile, 2% top | not run | -- |
 | Planned size, tile | 44,000 cells | 49,506 at synthesis | T2 |
 | Planned size, top | 38,000 cells | 103,025 at synthesis | P1 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M1-M6 | T1 |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M1-M6 | T2 |
 
 ## Running it
 
