@@ -1172,11 +1172,74 @@ module spgemm_slice_tb;
       if (row[31:16] != 16'h0 || !abandoned.exists(int'(row[15:0])))
         fail($sformatf("OVERFLOW_ROW is %h, which is not an abandoned row", row));
       note($sformatf("windows: %0d rows abandoned, OVERFLOW_ROW %0d", count, row));
+      flush_clear_race();
     end
     apb_write(ADDR_CONTROL, CONTROL_CLEAR, 1'b0);
     apb_read(ADDR_STATUS, 1'b0, status);
     if (status[STATUS_OVERFLOW])
       fail("STATUS.OVERFLOW still set after CLEAR");
+
+    // Windowed rows on every tile. Elements 7 to 14 are merged first into a
+    // partial row of 48 columns from 200 up, in a ring of 55 entries. Pass 2
+    // then brings 40 columns below it, so its writes catch up with the
+    // unread partial row on way 0 and the pass ends while way 0 still holds
+    // elements.
+    for (int index = 0; index < bound(8); index++)
+      define_brow(16'h4100 + index, 6, 200 + 6 * index, 1);
+    define_brow(16'h4108, 40, 0, 1);
+    job_begin();
+    for (int row = 0; row < bound(16); row++)
+      for (int element = 0; element < bound(16); element++)
+        job_element(16'h7600 + row, (element >= 7 && element < 15) ? 16'h4100 + element - 7 : 16'h4108,
+                    random_weight(), element == 15);
+    job_end();
+    run_job("windowed rows on every tile", 40000);
+    wait_idle("windowed rows");
+  endtask
+
+  // FLUSH and CLEAR in one write, while an A row arrives a little later in
+  // each try. A refused write must leave OVERFLOW set, and the first write
+  // that is performed clears it. The first try offers its row 10 cycles
+  // after the write starts, and at least one try must be refused, so that
+  // some row meets the write's idle check.
+  task automatic flush_clear_race();
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit          error;
+    int          waits;
+    bit          cut;
+    bit          performed;
+    int          refused;
+
+    define_brow(16'h4200, 4, 0, 1);
+    performed = 1'b0;
+    refused = 0;
+    for (int delay = 10; delay < bound(50) && !performed; delay++) begin
+      job_begin();
+      job_element(16'h7500 + delay, 16'h4200, 1, 1'b1);
+      job_end();
+      fork
+        apb_transfer(1'b1, ADDR_CONTROL, CONTROL_FLUSH | CONTROL_CLEAR, 1'b0, unused, error, waits, cut);
+        begin
+          repeat (delay) @(posedge clk);
+          start_job();
+        end
+      join
+      wait_job($sformatf("row %0d cycles after a FLUSH and CLEAR", delay), 20000);
+      wait_idle("flush and clear race");
+      apb_read(ADDR_STATUS, 1'b0, status);
+      if (cut)
+        fail("FLUSH and CLEAR write cut by an unexpected reset");
+      else if (error && !status[STATUS_OVERFLOW])
+        fail($sformatf("a refused FLUSH and CLEAR cleared STATUS.OVERFLOW (row %0d cycles later)", delay));
+      else if (!error && status[STATUS_OVERFLOW])
+        fail($sformatf("a performed FLUSH and CLEAR left STATUS.OVERFLOW set (row %0d cycles later)", delay));
+      performed = !error;
+      refused += error;
+    end
+    if (!performed || refused == 0)
+      fail($sformatf("FLUSH and CLEAR race: %0d writes refused, then %s",
+                     refused, performed ? string'("one performed") : string'("none performed")));
   endtask
 
   task automatic test_stall();
@@ -1451,11 +1514,59 @@ module spgemm_slice_tb;
     apb_expect(ADDR_SCRATCH, 32'h1234_5678, "SCRATCH at the end");
   endtask
 
+  // Single-pass rows of exactly eight elements while every intake is still
+  // fresh from reset, so element 7 of each row sits in intake entry 7. Ways 2
+  // and 3 meet on every column with products 2 to 9 binades apart, and way 7
+  // reads a B row of 4,096 elements, whose length has bit 12 set. Columns 0
+  // to 7 hold every way's product, so the rows are cut by a core reset once
+  // their first eight beats have been checked.
+  task automatic intake_rows_cut_by_reset();
+    bit     checked;
+    longint start;
+
+    define_brow(16'h4000, 8, 0, 1);
+    define_brow(16'h4001, 8, 0, 1);
+    define_brow(16'h4002, 8, 0, 1);
+    define_brow(16'h4003, 4096, 0, 1);
+    job_begin();
+    for (int row = 0; row < bound(16); row++)
+      for (int element = 0; element < bound(8); element++)
+        case (element)
+          2:       job_element(16'h7400 + row, 16'h4001, row % 2 == 0 ? 1 : -1, 1'b0);
+          3:       job_element(16'h7400 + row, 16'h4002, 16 << (row % 4), 1'b0);
+          7:       job_element(16'h7400 + row, 16'h4003, 1, 1'b1);
+          default: job_element(16'h7400 + row, 16'h4000, 1, 1'b0);
+        endcase
+    job_end();
+    start_job();
+    start = cycle;
+    do begin
+      @(posedge clk);
+      checked = a_index == a_total;
+      for (int row = 0; row < bound(16); row++)
+        if (row_pos[16'h7400 + row] < 8)
+          checked = 1'b0;
+      if (cycle - start > 20000)
+        break;
+    end while (!checked);
+    if (!checked)
+      fail("intake rows: the first eight beats of every row did not arrive in 20000 cycles");
+    note($sformatf("intake rows: first eight beats of 16 rows checked after %0d cycles", cycle - a_job_first));
+
+    @(negedge clk);
+    a_run = 1'b0;
+    core_reset_assert();
+    core_reset_release_after(reset_clk_cycles());
+    repeat (TAG_SETS + 40) @(negedge clk);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     bit          error;
     int          waits;
     bit          cut;
+
+    intake_rows_cut_by_reset();
 
     apb_write(ADDR_SCRATCH, 32'h1234_ABCD, 1'b0);
     set_region(1);
