@@ -172,7 +172,8 @@ fill request is outstanding, and no prefetch probe is queued or in a bank
 pipeline. STATUS.IDLE shows this condition once it has held for four
 consecutive ``clk`` cycles. A write to REGION_SIZE, or a
 CONTROL write with FLUSH set, while the slice is not idle ends with
-``apb_pslverr`` and changes nothing. CLEAR takes effect at any time. A flush
+``apb_pslverr`` and changes nothing, CLEAR included. A CONTROL write with
+CLEAR alone takes effect at any time. A flush
 holds ``a_ready`` low until every bank has cleared its tags.
 
 4.2 Resets
