@@ -91,7 +91,9 @@ PDN_ENV = PDN_M5_PITCH=5.4 PDN_M5_OFFSET=0.3 PDN_M6_PITCH=5.4 PDN_M6_OFFSET=0.51
 
 PLACE_ENV = PLACE_DENSITY=0.65 PLACE_PAD=0
 
-REPAIR_ENV = SETUP_MARGIN=10 HOLD_MARGIN=10 FAST_VT_SUFFIX=SL SLOW_VT_SUFFIX=L FAST_VT_LIMIT=0.25
+# Hold is repaired 15 ps beyond zero: extraction took 4 ps of a 10 ps
+# margin, and the tile loses 4 to 6 ps more when timed flat in the top.
+REPAIR_ENV = SETUP_MARGIN=10 HOLD_MARGIN=15 FAST_VT_SUFFIX=SL SLOW_VT_SUFFIX=L FAST_VT_LIMIT=0.25
 
 DETAIL_ENV = $(REPAIR_ENV) PORT_BUFFER=BUFx4_ASAP7_75t_L SLEW_MARGIN=20 CAP_MARGIN=20
 
@@ -105,12 +107,13 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # Fillers only: the decap cells' metal could break spacing to the routed
-# wires.
-FINAL_ENV = FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L' \
+# wires. Each flavour needs its own, because the filler must match the
+# implant of its neighbours.
+FINAL_ENV = FILL_CELLS='$(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))' \
             PHYSICAL_CELLS='FILLER* TAPCELL*' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
             CELL_GDS='$(CELL_GDS)'
 
-IMAGE_ENV = IMAGE_LAYERS='OUTLINE M2 M3 M4 M5 M6' IMAGE_WIDTH=640 IMAGE_HEIGHT=490
+IMAGE_ENV = IMAGE_LAYERS='M2 M3 M4 M5 M6' IMAGE_WIDTH=640 IMAGE_HEIGHT=490
 
 # $(call shift_report,STAGE,TREE_BUILT)
 shift_report = env $(FLOW_ENV) SDC_FILE=$(TILE_SHIFT_SDC) REPORT_STAGE=$(1) REPORT_MODE=shift \

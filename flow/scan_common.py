@@ -135,6 +135,27 @@ def remove_dead_ties(block):
     return removed
 
 
+def remove_dead_net(net):
+    """Remove a net that feeds nothing, with the buffers and ties that drive it.
+
+    The RTL ties each scan output low through a buffer. Left in place, that
+    buffer keeps driving a net of the port's name, which the written netlist
+    joins to the port as a second driver."""
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        if net is None or net.getBTerms() or any(iterm.isInputSignal() for iterm in net.getITerms()):
+            continue
+        drivers = [iterm.getInst() for iterm in net.getITerms()]
+        if not all(BUFFER.match(inst.getMaster().getName()) or re.match(r"^TIE(HI|LO)", inst.getMaster().getName())
+                   for inst in drivers):
+            continue
+        for inst in drivers:
+            pending += [term.getNet() for term in inst.getITerms() if term.isInputSignal()]
+            odb.dbInst_destroy(inst)
+        odb.dbNet_destroy(net)
+
+
 def connect_chains(block, ports, chains):
     """Wire each (domain, ordered flops) chain from scan_in to scan_out."""
     for flop in scan_cells(block):
@@ -149,8 +170,8 @@ def connect_chains(block, ports, chains):
         port = ports["scan_out"][index]
         old = port.getNet()
         port.disconnect()
-        if old is not None and len(list(old.getITerms())) == 0 and len(list(old.getBTerms())) == 0:
-            odb.dbNet_destroy(old)
+        if old is not None:
+            remove_dead_net(old)
         port.connect(previous)
     return remove_dead_ties(block)
 

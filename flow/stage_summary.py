@@ -54,7 +54,8 @@ for stage in stages:
     slack = {}
     for corner, check, wns, tns in re.findall(r"^(slow|fast)\s+(setup|hold)\s+(\S+)\s+(\S+)", text, re.M):
         slack[(corner, check)] = (float(wns), float(tns))
-    cells = re.search(r"^cells (\d+)", text, re.M)
+    # The Vt lines count logic cells alone, without taps and fillers.
+    cells = re.search(r"^vt \S+\s+\d+ of\s+(\d+) cells", text, re.M) or re.search(r"^cells (\d+)", text, re.M)
     area = re.search(r"^cell area ([\d.]+)", text, re.M)
     setup = slack.get(("slow", "setup"), (float("nan"), float("nan")))
     hold = min(slack.get(("slow", "hold"), (float("nan"),))[0], slack.get(("fast", "hold"), (float("nan"),))[0])
@@ -66,6 +67,7 @@ for stage in stages:
 
 output = "\n".join(lines) + "\n"
 with open(f"{reports}/summary.rpt", "w") as handle:
-    handle.write("Times in ps at the slow corner for setup and the worse corner for hold; flow constraints.\n\n")
+    handle.write("Times in ps at the slow corner for setup and the worse corner for hold, with the flow's\n"
+                 "constraints. Cells are logic cells where the stage reports its Vt mix, else every instance.\n\n")
     handle.write(output)
 print(output, end="")

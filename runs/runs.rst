@@ -22,8 +22,9 @@ T1    merge_tile    9 detail rt   --        --          --        --        0   
 T2    merge_tile    6 placement   +10.3     0           +3.9      --        --     7,023       tile_t2
 T2    merge_tile    8 global rt   +7.4      0           +10.0     0         --     7,675       tile_t2
 T2    merge_tile    final         +21.9     0           +5.6      0         0      7,675       tile_t2
-P1    spgemm_slice  4 placement   -352      -199,749    -94.8     --        --     --          top_p1
-P1    spgemm_slice  4 global rt   -2,116    -3,390,244  -93.0     yes       --     --          top_p1
+S1    merge_tile    sign-off      +17.8     0           +5.6      --        --     7,625       tile_t2
+P1    spgemm_slice  4 placement   -287      -177,609    -94.4     --        --     --          top_p1
+P1    spgemm_slice  4 global rt   -2,116    -3,390,244  -93.0     921       --     --          top_p1
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

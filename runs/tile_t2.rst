@@ -56,3 +56,26 @@ seventh.
 
 The whole sign-off of the tile, IR drop, and the flat timing of the tile in
 the top are reported separately when run.
+
+4. Sign-off run S1
+==================
+
+``signoff run signoff/merge_tile.toml`` on the final database of T2, with drc
+left out, passed lock, design, size, equiv, rtl, crossings, placement, grid,
+routing (0 markers), lvs, corners, parasitics, slack (setup +17.8 ps at SS,
+hold +5.6 ps at FF, both modes), clocks, electrical, sdc, constrained and
+exceptions. The routed utilization is 55.7% and 521 of 55,596 cells are
+SLVT. These lines failed:
+
+- bench, coverage, mutants, gatesim, power, ir: ``the bench does not build:
+  %Error-MODMISSING: rtl/sram_64x21.sv:14:3: Cannot find file containing
+  module: 'fakeram7_64x21'``. The tile is tested in the slice's bench, whose
+  top holds the SRAMs; the tile's configuration now names them.
+- structure: ``4 nets with drivers that can fight ... scan_out[0] ...``. The
+  RTL ties each ``scan_out`` low through a buffer, and the stitch left that
+  buffer driving the port's net. The stitch now removes it. ``17 unread
+  inputs``: bits 63:48 of ``par_rd_data`` (the output row, which the tile
+  knows) and ``test_mode``; both are listed with their reasons.
+- record: no row in ``runs/signoff.csv`` yet.
+
+The fixes have not been through a new layout in this run.

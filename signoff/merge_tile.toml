@@ -39,6 +39,32 @@ name      = "rsp_*"
 input_ns  = [0.0, 0.7]
 
 # ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+# The tile is tested in the slice's bench, whose top holds these SRAMs.
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x21"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["par_rd_data[48]", "par_rd_data[49]", "par_rd_data[5*]", "par_rd_data[6*]"]
+reason = "bits 63:48 of a partial entry hold the output row, which the tile already knows; it reads the column and value"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode bypasses the reset synchronizers, which sit at the top; the tile has none"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -16,7 +16,9 @@ log_stage $summary scan_stitch
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
-repair_design
+# Repeaters every 250 um at most: left to itself, repair ended broadcasts to
+# far tiles with a single wire of about 1 ns.
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
 detailed_placement
 estimate_parasitics -placement
 log_stage $summary repair_design

@@ -82,13 +82,10 @@ if step == "insert":
 # Chains
 # ----------------------------------------------------------------------------
 domains = clock_domains(flops)
-names = {"clk": None, "pclk": None}
-for name in domains:
-    if name in names:
-        names[name] = name
-    else:
-        fail(f"flops on clock {name}, which has no chain")
-if names["clk"] is None or names["pclk"] is None:
+unknown = sorted(set(domains) - {"clk", "pclk"})
+if unknown:
+    fail(f"flops on clocks without a chain: {', '.join(unknown)}")
+if "clk" not in domains or "pclk" not in domains:
     fail("no flops on clk or on pclk")
 
 

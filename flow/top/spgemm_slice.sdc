@@ -106,7 +106,10 @@ if {$sdc_mode eq "flow"} {
 # Resets
 # ----------------------------------------------------------------------------
 # rst_n and presetn are asynchronous at the pins and enter two-flop
-# synchronizers in their own domain, so no clock can time them.
+# synchronizers, so no clock can time them. Each gets an input delay on its
+# own clock only so that its paths count as constrained.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 # Asynchronous resets: one core period bounds the wire to the synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Asynchronous resets: no hold relation with any clock

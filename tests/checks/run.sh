@@ -2,13 +2,14 @@
 # ----------------------------------------------------------------------------
 # run.sh  Vt mix and utilization checks of the routed tile
 # ----------------------------------------------------------------------------
-# Usage: tests/checks/run.sh [DATABASE]
-# DATABASE defaults to the tile's final database.
+# Usage: tests/checks/run.sh [DATABASE [SDC_FOLDER]]
+# DATABASE defaults to the tile's final database, SDC_FOLDER to flow/sdc.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 database=${1:-build/merge_tile/6_final.odb}
+sdc_folder=${2:-flow/sdc}
 failed=0
 
 # Limits
@@ -38,7 +39,7 @@ run utilization.py "$database" "$utilization_target" "$utilization_tolerance"
 # Clock-path slew
 # Only an SDC that limits clock-path slew needs a slew check of its own.
 # None exists, so such a limit must fail here until one is written.
-if grep -n -- "-clock_path" flow/sdc/merge_tile*.sdc; then
+if grep -n -- "-clock_path" "$sdc_folder"/merge_tile*.sdc; then
   echo "SLEW FAIL: the SDC limits clock-path slew and no check measures it"
   failed=1
 else

@@ -22,20 +22,31 @@ the run that gave it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed: setup +21.9 ps, hold +5.6 ps, 0 router markers (flow constraints, flow extraction) | T2 |
+| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +17.8 ps, hold +5.6 ps (FF), both modes; `signoff` slack, clocks, electrical, sdc and constrained pass | T2, S1 |
 | Core clock, top | 1.0 GHz | setup -2,116 ps after global route | P1 |
-| Hold at the fast corner | met | tile met; top -93 ps | T1, P1 |
+| Hold at the fast corner | met | tile +5.6 ps; top -93 ps after global route | S1, P1 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps | not measured (no routed top) | -- |
-| SLVT share | <= 25% of cells | tile 0.1% after placement | T2 |
-| Tile utilization, routed | 58% | 51% after placement; routed figure in the sign-off run | T2 |
+| SLVT share | <= 25% of cells | tile 0.9% routed | T2 (`tests/checks`) |
+| Tile utilization, routed | 58% | 55.7% (own check allows 3 points) | T2 (`tests/checks`) |
 | Channels between tiles | <= 12 um | 10.2 um | P1 |
 | Outline | about 3:1 | 1,209.6 x 365.0 um (3.3:1) | P1 |
 | Static IR drop | 1% tile, 2% top | not run | -- |
 | Planned size, tile | 44,000 cells | 49,506 at synthesis | T2 |
 | Planned size, top | 38,000 cells | 103,025 at synthesis | P1 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M1-M6 | T2 |
+| Full scan, four chains a tile | every chain shifts | 4 chains of 2,247 to 2,248 flops shift a pattern through, 0 mismatches | T2 (`tests/scan`) |
+| No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
+
+The tile's sign-off run S1 (`signoff run signoff/merge_tile.toml`, drc left
+out) on run T2 passed lock, design, size, equivalence, RTL comparison,
+crossings, placement, grid, routing (0 markers), LVS, corners, parasitics,
+slack, clocks, electrical, sdc, constrained and exceptions. Bench, coverage,
+mutants, gatesim, power and IR did not build at the tile level for want of the
+SRAM entries in the tile's configuration, which now has them; structure found
+`scan_out` driven by both the last flop and the RTL's tie, which the stitch
+now removes. Neither fix has been run through a new layout yet.
 
 ## Running it
 
