@@ -232,8 +232,12 @@ HELD        the line has been filled for its requester, who has not hit yet
 
 Arbitration. While the register is HELD, a request from the recorded tile
 for the held line is granted first. Otherwise requests are granted round
-robin among the tiles, the pointer moving past the granted tile. A probe is
-granted only when no tile request names the bank. Requests that are not
+robin among the tiles, the pointer moving past the granted tile; holder
+grants, probes, fill writes and tag clears leave the pointer where it is. A
+probe is granted only when no tile request names the bank. Round robin over
+requests that are repeated after the loop delay gives no bound on one
+tile's wait while another tile keeps asking the same bank; the protocol
+model shows the case, and no bound is promised. Requests that are not
 granted are answered NACK. While the bank writes a fill or clears its tags it
 grants nothing.
 
