@@ -53,3 +53,20 @@ the south edge; give the reset and test inputs their own timing (they are
 asynchronous or static); place the central units against the spine row;
 then the clock tree with the tile's clock-pin latency from its Liberty.
 Nothing after global route has been run.
+
+4. Later pass, estimate
+=======================
+
+A later pass of P1 keeps every register apart in synthesis, replaces the
+placer's chain of about 40 ``scan_en`` buffers with a clustered tree (slow
+TNS -10,101 ns to -483 ns), and lets ``repair_design`` buffer wires over
+250 um. After placement the slow corner reads -306 ps and the fast -84 ps,
+and the global-route estimate reads -743 ps (from -2,116 ps). Those figures
+were taken with stand-in tile views (an abstract of the tile's clock-tree
+database and an invented Liberty), so they are estimates and are not in the
+run table. About 921 of the 1,304 global-route overflows sit on five
+``c_data`` nets over ``u_tile_8``, where the router sees no M7 capacity in a
+5 um gap between straps; the cause is not found. A spine of 112 um raised
+the overflow to 5,805, which keeps the spine at 131.8 um. The broadcast into
+the bank SRAM inputs (edge 2) is about 300 ps short over the 1,210 um strip,
+which is the plan's trigger for a wire stage on every tile-bank path.

@@ -29,8 +29,8 @@ set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 # ----------------------------------------------------------------------------
 # Stage figures
 # ----------------------------------------------------------------------------
-# Slack at both corners, standard cells without taps, and the share of SLVT
-# cells, one line each into the stage summary.
+# Slack at both corners, then standard cells without taps, their area and
+# the share of SLVT cells, into the stage summary.
 proc log_stage {summary step} {
   foreach corner {slow fast} {
     set line [format "%-18s %-5s setup WNS %9.1f ps  TNS %13.1f ps  hold WNS %8.1f ps" $step $corner \
@@ -42,12 +42,15 @@ proc log_stage {summary step} {
   set cells 0
   set slvt 0
   set buffers 0
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
       continue
     }
     incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
@@ -55,8 +58,8 @@ proc log_stage {summary step} {
       incr buffers
     }
   }
-  set line [format "%-18s cells %d  buffers %d  SLVT %.1f%%" $step $cells $buffers \
-    [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
+  set line [format "%-18s cells %d  buffers %d  area %.0f um2  SLVT %.1f%%" $step $cells $buffers \
+    $area [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
   puts $line
   puts $summary $line
   flush $summary

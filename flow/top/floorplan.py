@@ -129,13 +129,23 @@ die_height = snap(north_y + tile_height + edge, GRID, up=True)
 
 # The core is the spine between the tile rows, less a keep-out along the
 # tiles' pin edges. Channels and edge margins keep no rows, so every top cell
-# lands in the spine and the narrow channels stay free for routing.
+# lands in the spine and the narrow channels stay free for routing. The
+# floorplan is first made on the whole die, because the initializer refuses
+# a core lower than the tile, and then cut down to the spine.
 keepout = to_dbu(float(env["TILE_KEEPOUT_UM"]))
 site = env["SITE"]
-tcl(
-    f"initialize_floorplan -site {site} "
+tcl(f"initialize_floorplan -site {site} "
     f"-die_area {{0 0 {to_um(die_width)} {to_um(die_height)}}} "
-    f"-core_area {{0 {to_um(spine_low + keepout)} {to_um(die_width)} {to_um(spine_high - keepout)}}}")
+    f"-core_area {{0 0 {to_um(die_width)} {to_um(die_height)}}}")
+for row in list(block.getRows()):
+    box = row.getBBox()
+    if box.yMin() < spine_low + keepout or box.yMax() > spine_high - keepout:
+        odb.dbRow_destroy(row)
+rows = list(block.getRows())
+if not rows:
+    fail("no rows in the spine")
+block.setCoreArea(odb.Rect(0, min(row.getBBox().yMin() for row in rows),
+                           die_width, max(row.getBBox().yMax() for row in rows)))
 tcl(f"source {env['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
 
 # ----------------------------------------------------------------------------

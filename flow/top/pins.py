@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pins.py  Top pin placement clear of the M7 straps, and bump sites
+# pins.py  Edge pins and bump sites of the slice top
 # ----------------------------------------------------------------------------
 import os
 import re

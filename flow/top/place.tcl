@@ -54,7 +54,6 @@ foreach {name count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $sta
 close $file
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/4_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_drv.rpt
-report_design_area > $reports/4_place_area.rpt
 report_cell_usage -file $reports/4_place_cells.rpt
 
 write_db $::env(STAGE_DIR)/4_place.odb

@@ -89,7 +89,8 @@ TOP_SYNTH_ENV = CELL_LIBS='$(TOP_SLOW_CELLS)' BLOCK_LIBS='$(TOP_SRAM_LIBS)' BLAC
 
 # The die follows from the tile outline, the channel and the edge margin.
 # The spine height follows global-route overflow in the spine.
-TOP_FLOORPLAN_ENV = TILE_CHANNEL_UM=10 EDGE_MARGIN_UM=10 SPINE_HEIGHT_UM=130 \
+TOP_SPINE_UM ?= 130
+TOP_FLOORPLAN_ENV = TILE_CHANNEL_UM=10 EDGE_MARGIN_UM=10 SPINE_HEIGHT_UM=$(TOP_SPINE_UM) \
                     TILE_KEEPOUT_UM=1.0 SRAM_HALO_UM=2.0 TILE_SRAM_INSET_UM=20 \
                     TAP_CELL=TAPCELL_ASAP7_75t_L SITE=asap7sc7p5t
 
