@@ -37,6 +37,10 @@ SLOW_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) \
              $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 FAST_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) \
              $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+# The typical corner is used only for the tile's hand-off view, which the
+# top's power and early checks read.
+TYPICAL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -75,7 +79,7 @@ SYNTH_ENV = CELL_LIBS='$(SLOW_LIBS) $(call cell_libs,RVT,SS)' \
             DESIGN_PARAMETERS='$(TILE_PARAMETERS)' RTL_FILES='$(TILE_RTL)' \
             RTL_INCLUDE_DIRS='$(TILE_INC)'
 
-SCAN_ENV = SCAN_CHAINS=4 SCAN_COLUMN_WIDTH=6 SCAN_TREE_BUFFER=BUFx4f_ASAP7_75t_L \
+SCAN_ENV = SCAN_CHAINS=4 SCAN_COLUMN_WIDTH=6 SCAN_TREE_BUFFER=BUFx4f_ASAP7_75t_L SCAN_OUT_BUFFER=BUFx2_ASAP7_75t_L \
            SCAN_TREE_FANOUT=24 SCAN_TREE_BRANCHING=8
 
 # The outline keeps the 105 x 79 um aspect ratio of the first estimate, and
@@ -274,11 +278,12 @@ VIEW_FILES := $(TILE_BUILD)/$(TILE_DESIGN).lef $(TILE_BUILD)/$(TILE_DESIGN).v $(
 
 # Each corner's model is written in a session of its own.
 $(STAMPS)/11_views: $(TILE_BUILD)/6_final.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/views.tcl $(COMMON),$(FLOW_ENV) $(FINAL_ENV))
+	$(call stamp,$< $(FLOW_DIR)/views.tcl $(COMMON),$(FLOW_ENV) $(FINAL_ENV) $(TYPICAL_LIBS))
 
 $(TILE_BUILD)/views.done: $(STAMPS)/11_views
 	$(call run,$(LOGS)/11_views_slow.log,env $(FLOW_ENV) $(FINAL_ENV) VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/views.tcl)
 	$(call run,$(LOGS)/11_views_fast.log,env $(FLOW_ENV) $(FINAL_ENV) VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	$(call run,$(LOGS)/11_views_typical.log,env $(FLOW_ENV) $(FINAL_ENV) VIEW_CORNER=typical TYPICAL_LIBS='$(TYPICAL_LIBS)' $(OPENROAD) $(FLOW_DIR)/views.tcl)
 	@for view in $(VIEW_FILES) $(FINAL_FILES); do test -s $$view || { echo "[flow] no view $$view"; exit 1; }; done
 	@touch $@
 

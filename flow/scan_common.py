@@ -156,8 +156,39 @@ def remove_dead_net(net):
         odb.dbNet_destroy(net)
 
 
-def connect_chains(block, ports, chains):
-    """Wire each (domain, ordered flops) chain from scan_in to scan_out."""
+def scan_out_buffer(block, port, index, master):
+    """The buffer that alone drives a scan output port.
+
+    The port never joins a flop's output net. Tools that later buffer or
+    merge a net carrying a port give the merged net the port's name; moving
+    the port off such a net at the stitch left a functional net of the
+    port's name, written into the netlist as a second driver of the port.
+    With its own buffer, the port's net holds only that buffer and the
+    port, and the stitch moves the buffer's input."""
+    name = f"scan_out{index}_buffer"
+    buffer = block.findInst(name)
+    if buffer is not None:
+        return buffer
+    old = port.getNet()
+    port.disconnect()
+    if old is not None:
+        remove_dead_net(old)
+        if block.findNet(port.getName()) == old:
+            fail(f"net {old.getName()} still drives other loads after {port.getName()} left it")
+    buffer = odb.dbInst_create(block, master, name)
+    net = odb.dbNet_create(block, port.getName())
+    if net is None:
+        fail(f"cannot create net {port.getName()}")
+    buffer.findITerm("Y").connect(net)
+    port.connect(net)
+    return buffer
+
+
+def connect_chains(block, ports, chains, master=None):
+    """Wire each (domain, ordered flops) chain from scan_in to scan_out.
+
+    master is the buffer cell for a scan output port that has no scan
+    buffer yet; once placed, the design must already have them."""
     for flop in scan_cells(block):
         flop.findITerm("SI").disconnect()
     for index, (_, flops) in enumerate(chains):
@@ -168,11 +199,15 @@ def connect_chains(block, ports, chains):
             flop.findITerm("SI").connect(previous)
             previous = output_net(block, flop)
         port = ports["scan_out"][index]
-        old = port.getNet()
-        port.disconnect()
+        if master is None and block.findInst(f"scan_out{index}_buffer") is None:
+            fail(f"{port.getName()} has no scan output buffer from scan insertion")
+        buffer = scan_out_buffer(block, port, index, master)
+        source = buffer.findITerm("A")
+        old = source.getNet()
+        source.disconnect()
         if old is not None:
             remove_dead_net(old)
-        port.connect(previous)
+        source.connect(previous)
     return remove_dead_ties(block)
 
 

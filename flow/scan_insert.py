@@ -65,7 +65,10 @@ domains = clock_domains(flops)
 chains = []
 for name, count in allocate(domains, len(ports["scan_in"])).items():
     chains += [(name, part) for part in split(domains[name], count)]
-removed = connect_chains(block, ports, chains)
+master = db.findMaster(os.environ["SCAN_OUT_BUFFER"])
+if master is None:
+    fail(f"no master {os.environ['SCAN_OUT_BUFFER']}")
+removed = connect_chains(block, ports, chains, master)
 
 print(f"scan: {swapped} flops swapped, {len(gates)} clock gates, {rewired} rewired to scan_en")
 print(f"scan: {removed} tie cells removed")

@@ -18,7 +18,9 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 # model would otherwise count into every arc.
 set ::clock_tree_built 1
 read_constraints
-read_spef $stage/${name}_$corner.spef
+# The kit has one set of extraction rules: the typical view reads the
+# parasitics written for the slow corner, which are the same.
+read_spef $stage/${name}_[expr {$corner eq "typical" ? "slow" : $corner}].spef
 
 # Model
 write_timing_model -library_name ${name}_$corner -cell_name $name $stage/${name}_$corner.lib

@@ -82,7 +82,7 @@ name = "fakeram_256x64"
 name = "merge_tile"
 lef  = "build/merge_tile/merge_tile.lef"
 gds  = "build/merge_tile/6_final.gds"
-lib  = { slow = "build/merge_tile/merge_tile_slow.lib", fast = "build/merge_tile/merge_tile_fast.lib" }
+lib  = { slow = "build/merge_tile/merge_tile_slow.lib", typical = "build/merge_tile/merge_tile_typical.lib", fast = "build/merge_tile/merge_tile_fast.lib" }
 model = ["rtl/merge_tile.sv"]
 
 # ----------------------------------------------------------------------------
