@@ -39,3 +39,20 @@ model:
 .PHONY: hit-latency
 hit-latency:
 	bash tests/hit_latency/run.sh
+
+# ----------------------------------------------------------------------------
+# Own checks of the top
+# ----------------------------------------------------------------------------
+TOP_CHECK_DB ?= build/spgemm_slice/6_final.odb
+
+.PHONY: top-check
+top-check: $(TOP_CHECK_DB)
+	openroad -python -no_splash -exit tests/checks/top_floorplan.py $< 2>&1 | grep -v "memory leak"
+	openroad -python -no_splash -exit tests/checks/vt_share.py $< 0.25 2>&1 | grep -v "memory leak"
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+signoff:
+	bash flow/signoff.sh 8
