@@ -45,7 +45,10 @@ hit-latency:
 # ----------------------------------------------------------------------------
 TOP_CHECK_DB ?= build/spgemm_slice/6_final.odb
 
-.PHONY: top-check
+.PHONY: top-check top-scan-sim
+top-scan-sim:
+	bash tests/scan_top/run.sh
+
 top-check: $(TOP_CHECK_DB)
 	openroad -python -no_splash -exit tests/checks/top_floorplan.py $< 2>&1 | grep -v "memory leak"
 	openroad -python -no_splash -exit tests/checks/vt_share.py $< 0.25 2>&1 | grep -v "memory leak"

@@ -42,6 +42,7 @@ step tile-floorplan make tile-check CHECK_STAGE=6_final
 step top-flow       make top-final
 step top-signoff    signoff run signoff/spgemm_slice.toml -j "$jobs"
 step top-floorplan  make top-check
+step top-scan      make top-scan-sim
 step top-timing     make top-flat-timing
 
 # Function

@@ -33,6 +33,9 @@ synth -top $top -flatten -noabc -extra-map $::env(ADDER_EXTRA_MAP)
 opt -purge
 
 # Flip-flops
+# Each flop is named after the register it holds, so that sign-off can pair
+# the netlist's registers with the RTL's and reports and chains read.
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 set dont_use {}
 foreach cell $::env(DONT_USE_CELLS) {
   lappend dont_use -dont_use $cell

@@ -1,0 +1,73 @@
+.. ----------------------------------------------------------------------------
+.. tile_t3.rst  Tile run T3 and sign-off run S2
+.. ----------------------------------------------------------------------------
+
+=============================
+Tile run T3 and sign-off S2
+=============================
+
+1. Run
+======
+
+T3 took the tile from the synthesis of T2 through the new scan stitch to GDS
+and the hand-off views (``make tile-views tile-final``, 8 threads, 73 minutes
+from scan insertion). The figures are given in the following table; times in
+ps, setup at SS with 5% derate and 30 ps uncertainty, hold at the worse
+corner, flow constraints.
+
+============  ========  ========  ========  ========  =======  ========  ======
+Stage         WNS       TNS       Hold WNS  Overflow  Markers  Area um2  Minutes
+============  ========  ========  ========  ========  =======  ========  ======
+synthesis     +100.6    0         -15.7     --        --       6,299     1.3
+placement     -57.7     -5,502    -9.9      --        --       6,983     4.4
+repair        +13.0     0         +4.0      --        --       7,025     0.8
+clock tree    +10.1     0         +14.1     --        --       7,866     2.4
+global route  +7.7      0         +15.0     0         --       7,887     6.5
+final         +19.4     0         +10.6     0         0        7,887     50.8
+============  ========  ========  ========  ========  =======  ========  ======
+
+The views report a mean clock-pin arrival of 249.4 ps at the slow corner,
+185.6 ps at the typical and 149.3 ps at the fast one, each from a session with
+that corner alone.
+
+2. Scan output fix
+==================
+
+In T2, ``scan_out`` was driven both by the last flop of a chain and by a net
+of the port's name. Scan insertion had moved the port onto a flop's output
+net, and later steps named that net after the port. When the stitch moved the
+port to the new last flop, the old net kept the name and was written into the
+netlist as a second driver. Scan insertion now gives each scan output a buffer
+(``scan_out0_buffer`` to ``scan_out3_buffer``) whose output net carries only
+the port, and the stitch moves only the buffer's input. The final netlist of
+T3 has one driver on each scan output, and sign-off's structure check passes.
+
+3. Sign-off run S2
+==================
+
+S2 ran ``signoff run signoff/merge_tile.toml --only
+lock,design,logic,timing,layout,decks`` on T3. Bench, coverage, mutants and
+gate simulation were left for later, because the bench and the top RTL were
+being changed at the time. The tool's lines are as follows::
+
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  equiv        5 of 5 items passed, 107 s
+    PASS  slack        30 of 30 items passed, 180 s
+    PASS  routing      6 of 6 items passed, 507 s
+    PASS  drc          3 of 3 items passed, 672 s
+    FAIL  rtl          4 of 5 items passed, 797 s
+            fail registers: 954 of 4000 registers' next states differ from the RTL
+            note: 5231 registers of the RTL have no partner
+    PASS  power        3 of 3 items passed, 1329 s
+    PASS  ir           2 of 2 items passed, 1410 s
+    figures: setup_slack_ns=0.015528 hold_slack_ns=0.009854 power_mw=11.027
+
+Setup slack is +15.5 ps and hold slack +9.9 ps (FF) in both modes. Power is
+11.0 mW on the workload at TT, and the static IR drop 0.29% against the 1%
+limit, fed over the tile's 19 M6 pin shapes of each supply. DRC judged 36 of
+154 windows with no violation.
+
+The RTL comparison failed because the tile's synthesis gave its flops
+generated names (``_86296_``), so most registers found no partner in the RTL.
+The tile's synthesis now names each flop after its register, as the top's
+already did. That needs a new layout, run T4.
