@@ -443,14 +443,26 @@ module dispatcher
     end
   end
 
+  // Checks wait until a reset has reached this block. From a random start,
+  // rst_n comes out of the reset pipeline and can be high before any reset.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credit counters never wrap
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int t = 0; t < TILES; t++) begin
         assert (!(dsp_credit[t] && !pop_onehot[t] && elem_credit[t] == CREDIT_BITS'(DSP_CREDITS)));
         assert (!(dsp_row_credit[t] && row_credit[t] == 2'd3));
       end
     end
   end
+`endif
 
 endmodule

@@ -63,12 +63,24 @@ module gated_fifo #(
   assign head = entry[read_ptr];
   assign empty = (count == '0);
 
+  // Checks wait until a reset has reached this block. From a random start,
+  // rst_n comes out of the reset pipeline and can be high before any reset.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Callers keep within the depth
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == ($clog2(DEPTH)+1)'(DEPTH)));
       assert (!(pop && empty));
     end
   end
+`endif
 
 endmodule

@@ -162,14 +162,26 @@ module region_allocator #(
     end
   end
 
+  // Checks wait until a reset has reached this block. From a random start,
+  // rst_n comes out of the reset pipeline and can be high before any reset.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A tile never holds more than two regions or releases one it lacks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int t = 0; t < TILES_PER_GROUP; t++) begin
         assert (!(region_release[t] && owned_count[t] == 2'd0));
         assert (!(grant[t] && !region_release[t] && owned_count[t] == 2'd2));
       end
     end
   end
+`endif
 
 endmodule
