@@ -11,7 +11,12 @@ foreach lib $::env(FAST_LIBS) {
 }
 
 # Database and constraints
+# After the tree the port budgets count from the mean register arrival, so
+# the stages from the tree on read the SDC with the tree marked as built.
 read_db $::env(STAGE_DIR)/$::env(STAGE_INPUT)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
 read_sdc $::env(SDC_FILE)
 
 # Parasitics estimate

@@ -13,7 +13,7 @@ reports_dir = env["REPORTS_DIR"]
 
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{stage_dir}/4_place.odb")
+design.readDb(f"{stage_dir}/{env.get('CONGESTION_DB', '4_place.odb')}")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
@@ -121,7 +121,7 @@ for direction in rudy:
 # Global route: one track of the guide's layer along the guide, shared out
 # over the bins that it spans across
 route = {"H": grid(), "V": grid()}
-guide_file = f"{stage_dir}/4_route.guide"
+guide_file = f"{stage_dir}/{env.get('CONGESTION_GUIDE', '4_route.guide')}"
 if not os.path.exists(guide_file):
     fail(f"no route guides {guide_file}")
 with open(guide_file) as source:
@@ -160,7 +160,7 @@ routing = summarize(route)
 # Overflow markers of the global route
 overflow = {name: 0 for name, *_ in regions}
 marker = re.compile(r"\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)\s*[-,]?\s*\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)")
-overflow_file = f"{reports_dir}/4_route_overflow.rpt"
+overflow_file = f"{reports_dir}/{env.get('CONGESTION_OVERFLOW', '4_route_overflow.rpt')}"
 if os.path.exists(overflow_file):
     with open(overflow_file) as source:
         for line in source:
@@ -177,7 +177,8 @@ def stats(values):
     return f"{sum(values) / len(values):6.1f} {max(values):6.1f}"
 
 
-with open(f"{reports_dir}/4_congestion.rpt", "w") as report:
+report_file = f"{reports_dir}/{env.get('CONGESTION_REPORT', '4_congestion.rpt')}"
+with open(report_file, "w") as report:
     report.write("Usage in percent of the tracks of M2 to M7 (M7 over tiles), mean and peak of 4 um bins,\n")
     report.write("horizontal and vertical apart, from RUDY after global placement and from the global\n")
     report.write("route guides, with the global route's overflow markers.\n\n")
@@ -185,4 +186,4 @@ with open(f"{reports_dir}/4_congestion.rpt", "w") as report:
     for name, *_ in regions:
         report.write(f"{name:24s} {stats(placement[name]['H'])} {stats(placement[name]['V'])} "
                      f"{stats(routing[name]['H'])} {stats(routing[name]['V'])} {overflow[name]:9d}\n")
-print(open(f"{reports_dir}/4_congestion.rpt").read())
+print(open(report_file).read())

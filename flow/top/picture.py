@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.py  Small layout picture of the placed top
+# picture.py  Small layout picture of the placed or routed top
 # ----------------------------------------------------------------------------
 import os
 import sys
@@ -18,7 +18,9 @@ lefs = [env["TECH_LEF"]] + env["CELL_LEFS"].split() + env["BLOCK_LEFS"].split()
 config.lef_files = [os.path.abspath(lef) for lef in lefs]
 config.macro_resolution_mode = 1
 config.produce_special_routing = False
-config.produce_routing = False
+# A routed picture adds the wires of the layers named in PICTURE_WIRES.
+wires = env.get("PICTURE_WIRES", "").split()
+config.produce_routing = bool(wires)
 config.produce_obstructions = False
 config.produce_blockages = False
 config.produce_lef_pins = False
@@ -29,6 +31,8 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 outline = layout.layer(200, 0)
+wire_layers = [index for index in layout.layer_indexes()
+               if layout.get_info(index).name.upper() in wires]
 pins = [index for index in layout.layer_indexes()
         if layout.get_info(index).name.upper().startswith(("M4.PIN", "M5.PIN", "M6.PIN", "M7.PIN"))]
 
@@ -38,13 +42,15 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.clear_layers()
-for index, colour in [(outline, 0x6080c0)] + [(pin, 0xd03030) for pin in pins]:
+palette = [0x9fc5e8, 0xf6b26b, 0x93c47d, 0xc27ba0]
+layers = [(wire, palette[number % len(palette)]) for number, wire in enumerate(wire_layers)]
+for index, colour in layers + [(outline, 0x6080c0)] + [(pin, 0xd03030) for pin in pins]:
     properties = lay.LayerPropertiesNode()
     info = layout.get_info(index)
     properties.source = f"{info.layer}/{info.datatype}@1" if info.layer >= 0 else f"{info.name}@1"
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 0 if index != outline else 1
+    properties.dither_pattern = 1 if index == outline else 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()

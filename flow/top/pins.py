@@ -139,14 +139,45 @@ def vertical_pin(bterm, x, north):
         place(bterm, m7, (x - half, die.yMin(), x + half, die.yMin() + pin_depth))
 
 
-clock_x = tracks_from(centre_x, 1, 1, "south")[0]
+# Over a tile the global router sees no M7 capacity, because it also blocks
+# the layer above the tile's topmost obstruction (M6). The south links
+# therefore climb the channels: A below channel 2|3, and clk with the C
+# link, in three equal runs, below channels 3|4, 4|5 and 5|6. Every run is
+# centred on its channel and jogs on M6 in the edge margin below the tiles.
+south_tiles = sorted((inst.getBBox() for inst in block.getInsts()
+                      if inst.getMaster().getName() == "merge_tile" and inst.getBBox().yMax() < core.yMin()),
+                     key=lambda box: box.xMin())
+if len(south_tiles) != 8:
+    fail(f"found {len(south_tiles)} tiles in the south row")
+channel_x = [(left.xMax() + right.xMin()) // 2 for left, right in zip(south_tiles, south_tiles[1:])]
+taken = set()
+
+
+def centred(count, centre, side):
+    """count free M7 tracks closest to centre, spacing tracks apart, west to east."""
+    first = m7_offset + (centre - m7_offset) // m7_pitch * m7_pitch
+    found, step = [], 0
+    while len(found) < count:
+        for x in ([first] if step == 0 else [first - step * spacing * m7_pitch, first + step * spacing * m7_pitch]):
+            if not die.xMin() < x < die.xMax():
+                fail("edge pins run past the die")
+            if x not in taken and free_track(x, side) and len(found) < count:
+                found.append(x)
+        step += 1
+    taken.update(found)
+    return sorted(found)
+
+
+clock_x = centred(1, channel_x[3], "south")[0]
 vertical_pin(groups["clock"][0], clock_x, north=False)
-a_tracks = tracks_from(clock_x - spacing * m7_pitch, -spacing, len(groups["south_a"]), "south")
-for bterm, x in zip(groups["south_a"], reversed(a_tracks)):
+for bterm, x in zip(groups["south_a"], centred(len(groups["south_a"]), channel_x[2], "south")):
     vertical_pin(bterm, x, north=False)
-c_tracks = tracks_from(clock_x + spacing * m7_pitch, spacing, len(groups["south_c"]), "south")
-for bterm, x in zip(groups["south_c"], c_tracks):
-    vertical_pin(bterm, x, north=False)
+c_ports = groups["south_c"]
+run = -(-len(c_ports) // 3)
+for index, channel in enumerate((3, 4, 5)):
+    part = c_ports[index * run:(index + 1) * run]
+    for bterm, x in zip(part, centred(len(part), channel_x[channel], "south")):
+        vertical_pin(bterm, x, north=False)
 
 north = groups["north"]
 north_span = tracks_from(centre_x, spacing, len(north), "north")

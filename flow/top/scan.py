@@ -11,7 +11,8 @@ from openroad import Design, Tech
 env = os.environ
 sys.path.insert(0, env["COMMON_FLOW_DIR"])
 from scan_common import (BUFFER, INVERTER, build_enable_tree, centre, clock_domains, driver, fail,  # noqa: E402
-                         output_net, port_net, remove_dead_ties, scan_cells, split)
+                         output_net, port_net, remove_dead_net, remove_dead_ties, scan_cells, scan_out_buffer,
+                         split)
 
 step = sys.argv[1]
 stage_dir = env["STAGE_DIR"]
@@ -36,6 +37,7 @@ dbu = block.getDbUnitsPerMicron()
 # own clk flops take chains 4 to 7 and its pclk flops chain 8.
 CORE_CHAINS = [4, 5, 6, 7]
 APB_CHAIN = 8
+SCAN_OUT_BUFFER = "BUFx2_ASAP7_75t_L"
 
 # ----------------------------------------------------------------------------
 # Flop swap
@@ -156,12 +158,18 @@ for index, chain in chains.items():
     for flop in chain:
         flop.findITerm("SI").connect(previous)
         previous = output_net(block, flop)
+    # Each scan output keeps a buffer of its own, whose input the stitch
+    # moves, so that the port never shares a flop's output net.
     port = block.findBTerm(f"scan_out[{index}]")
-    old = port.getNet()
-    port.disconnect()
-    if old is not None and not list(old.getITerms()) and not list(old.getBTerms()):
-        odb.dbNet_destroy(old)
-    port.connect(previous)
+    if step == "stitch" and block.findInst(f"scan_out{index}_buffer") is None:
+        fail(f"scan_out[{index}] has no scan output buffer from scan insertion")
+    buffer = scan_out_buffer(block, port, index, db.findMaster(SCAN_OUT_BUFFER))
+    source = buffer.findITerm("A")
+    old = source.getNet()
+    source.disconnect()
+    if old is not None:
+        remove_dead_net(old)
+    source.connect(previous)
 removed = remove_dead_ties(block)
 
 # ----------------------------------------------------------------------------

@@ -100,18 +100,25 @@ set_output_delay {*}$apb_arrival -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[8]}]
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_arrival 0 [get_ports {scan_en test_mode}]
+  # Static test_mode: it is set before a test and held throughout, so its paths through the reset bypasses get one APB period
+  set_max_delay $pclk_period -ignore_clock_latency -from [get_ports test_mode]
+  # Static test_mode: it never changes near a clock edge, so it has no hold relation
+  set_false_path -hold -from [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# rst_n and presetn are asynchronous at the pins and enter two-flop
-# synchronizers, so no clock can time them. Each gets an input delay on its
-# own clock only so that its paths count as constrained.
+# rst_n and presetn are asynchronous at the pins. Each enters a two-flop
+# synchronizer in both domains, and in test mode it passes the bypass and
+# is held by the tester. Each gets an input delay on its own clock only so
+# that its paths count as constrained.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
-# Asynchronous resets: one core period bounds the wire to the synchronizer
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Asynchronous resets: one core period bounds the wire to the core synchronizers
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [get_clocks clk]
+# Asynchronous resets: one APB period bounds the wire to the APB synchronizers and, through the test bypass, to the APB read-back registers
+set_max_delay $pclk_period -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [get_clocks pclk]
 # Asynchronous resets: no hold relation with any clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

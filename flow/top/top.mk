@@ -56,6 +56,10 @@ TOP_CELL_LEFS  := $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 TOP_TILE_LEF      ?= build/merge_tile/merge_tile.lef
 TOP_TILE_LIB_SLOW ?= build/merge_tile/merge_tile_slow.lib
 TOP_TILE_LIB_FAST ?= build/merge_tile/merge_tile_fast.lib
+TOP_TILE_GDS      ?= build/merge_tile/6_final.gds
+TOP_TILE_NETLIST  ?= build/merge_tile/6_final.v
+TOP_TILE_SPEF_SLOW ?= build/merge_tile/merge_tile_slow.spef
+TOP_TILE_SPEF_FAST ?= build/merge_tile/merge_tile_fast.spef
 
 TOP_SRAMS     := fakeram7_256x32 fakeram7_64x21 fakeram_256x64
 TOP_SRAM_LEFS := $(foreach ram,$(TOP_SRAMS),$(TOP_PLATFORM_DIR)/lef/$(ram).lef)
@@ -215,3 +219,111 @@ $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.odb $(TOP_FLOW_DIR)/picture.py
 
 .PHONY: top-place
 top-place: $(TOP_BUILD)/logs/3_grid_check.log $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/reports/4_congestion.rpt $(TOP_BUILD)/4_place.png
+
+# ----------------------------------------------------------------------------
+# 5 Clock tree and repair
+# ----------------------------------------------------------------------------
+# Hold is repaired 10 ps beyond zero, because extraction and the flat view
+# of the tiles each took a few ps of it in the tile's own runs.
+TOP_CTS_ENV = $(TOP_PLACE_ENV) CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+              CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L' \
+              CLOCK_NET=clk SRAM_CLOCK_PIN=clk SETUP_MARGIN_PS=0 HOLD_MARGIN_PS=10 \
+              REPAIR_TNS_PERCENT=100 HOLD_BUFFER_PERCENT=20 TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) \
+              TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_STEP_PS=12 TILE_DELAY_ROUNDS=6
+
+$(TOP_BUILD)/stamps/5_cts: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST),$(TOP_CTS_ENV))
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/5_cts
+	$(call top_run,$(TOP_BUILD)/logs/5_cts.log,env $(TOP_KIT_ENV) $(TOP_CTS_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/cts.tcl)
+
+.PHONY: top-cts
+top-cts: $(TOP_BUILD)/5_cts.odb
+
+# ----------------------------------------------------------------------------
+# 6 Global route, detailed route
+# ----------------------------------------------------------------------------
+TOP_ROUTE_ENV = $(TOP_CTS_ENV) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25 \
+                CONGESTION_ITERATIONS=30
+
+# The iterations are capped so that the route ends within about 75 minutes
+# on 8 threads, with whatever markers are left reported.
+TOP_DETAIL_ENV = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MAX_OVERFLOW=100 ROUTE_ITERATIONS=3
+
+TOP_CONGESTION_ENV = CONGESTION_DB=6_1_grt.odb CONGESTION_GUIDE=6_grt.guide \
+                     CONGESTION_OVERFLOW=6_grt_overflow.rpt CONGESTION_REPORT=6_grt_congestion.rpt
+
+$(TOP_BUILD)/stamps/6_grt: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc,$(TOP_ROUTE_ENV))
+
+$(TOP_BUILD)/6_1_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/6_grt
+	$(call top_run,$(TOP_BUILD)/logs/6_1_grt.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/global_route.tcl)
+
+$(TOP_BUILD)/reports/6_grt_congestion.rpt: $(TOP_BUILD)/6_1_grt.odb $(TOP_FLOW_DIR)/congestion.py
+	$(call top_run,$(TOP_BUILD)/logs/6_congestion.log,env $(TOP_KIT_ENV) $(TOP_CONGESTION_ENV) $(TOP_OPENROAD_PYTHON) $(TOP_FLOW_DIR)/congestion.py)
+
+$(TOP_BUILD)/stamps/6_route: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/detail_route.tcl,$(TOP_DETAIL_ENV))
+
+$(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_1_grt.odb $(TOP_BUILD)/stamps/6_route
+	$(call top_run,$(TOP_BUILD)/logs/6_2_route.log,env $(TOP_KIT_ENV) $(TOP_DETAIL_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/detail_route.tcl)
+
+.PHONY: top-grt top-route
+top-grt: $(TOP_BUILD)/6_1_grt.odb $(TOP_BUILD)/reports/6_grt_congestion.rpt
+top-route: $(TOP_BUILD)/6_2_route.odb
+
+# ----------------------------------------------------------------------------
+# 7 Fill, final database, GDS, parasitics and pictures
+# ----------------------------------------------------------------------------
+TOP_CELL_GDS := $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# Fillers only, in every flavour, because a filler must match the implant of
+# its neighbours. The kit ships no layout for its fakeram macros.
+TOP_FINAL_ENV = FILL_CELLS='$(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))' \
+                PHYSICAL_CELLS='FILLER* TAPCELL*' RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules \
+                CELL_GDS='$(TOP_CELL_GDS)' BLOCK_GDS='$(TOP_TILE_GDS)' GDS_ALLOW_EMPTY='^fakeram'
+
+TOP_FINAL_FILES := $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
+                   $(TOP_BUILD)/$(TOP_DESIGN)_slow.spef $(TOP_BUILD)/$(TOP_DESIGN)_fast.spef
+
+$(TOP_BUILD)/stamps/7_final: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc,$(TOP_FINAL_ENV))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_2_route.odb $(TOP_BUILD)/stamps/7_final
+	@rm -f $(TOP_BUILD)/6_final.gds
+	$(call top_run,$(TOP_BUILD)/logs/7_final.log,env $(TOP_KIT_ENV) $(TOP_FINAL_ENV) $(TOP_CTS_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/final.tcl)
+	@for file in $(TOP_FINAL_FILES); do test -s $$file || { echo "[top] no final file $$file"; exit 1; }; done
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_FLOW_DIR)/stream_gds.py $(TOP_TILE_GDS)
+	$(call top_run,$(TOP_BUILD)/logs/7_gds.log,env $(TOP_KIT_ENV) $(TOP_FINAL_ENV) $(TOP_KLAYOUT_PYTHON) $(TOP_FLOW_DIR)/stream_gds.py $(TOP_BUILD)/6_final.def $@)
+
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW_DIR)/picture.py
+	$(call top_run,$(TOP_BUILD)/logs/7_picture.log,env $(TOP_KIT_ENV) PICTURE_WIRES='M6 M7' $(TOP_KLAYOUT_PYTHON) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/6_final.def $@)
+
+.PHONY: top-final
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
+
+# ----------------------------------------------------------------------------
+# 8 Flat timing across tiles and top
+# ----------------------------------------------------------------------------
+# One corner a session. Both corners run even when the first fails.
+TOP_FLAT_ENV = DESIGN_NAME=$(TOP_DESIGN) REPORTS_DIR=$(TOP_BUILD)/reports \
+               TOP_NETLIST=$(TOP_BUILD)/6_final.v TILE_NETLIST=$(TOP_TILE_NETLIST) \
+               FLAT_SDC=$(TOP_FLOW_DIR)/spgemm_slice_func.sdc SKEW_LIMIT_PS=100 PORT_SKEW_LIMIT_PS=30
+
+# $(call top_flat,CORNER,CELLS,TILE_SPEF)
+top_flat = env $(TOP_FLAT_ENV) FLAT_CORNER=$(1) FLAT_LIBS='$(2) $(TOP_SRAM_LIBS)' \
+           TOP_SPEF=$(TOP_BUILD)/$(TOP_DESIGN)_$(1).spef TILE_SPEF=$(3) \
+           sta -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_FLOW_DIR)/flat_timing.tcl
+
+.PHONY: top-flat-timing
+top-flat-timing: $(TOP_BUILD)/6_final.odb
+	@mkdir -p $(TOP_BUILD)/logs
+	@status=0; \
+	$(call top_flat,slow,$(TOP_SLOW_CELLS),$(TOP_TILE_SPEF_SLOW)) > $(TOP_BUILD)/logs/8_flat_slow.log 2>&1 || status=1; \
+	tail -n 3 $(TOP_BUILD)/logs/8_flat_slow.log; \
+	$(call top_flat,fast,$(TOP_FAST_CELLS),$(TOP_TILE_SPEF_FAST)) > $(TOP_BUILD)/logs/8_flat_fast.log 2>&1 || status=1; \
+	tail -n 3 $(TOP_BUILD)/logs/8_flat_fast.log; \
+	exit $$status

@@ -1,0 +1,232 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock tree, SRAM clock pins and repair of the top
+# ----------------------------------------------------------------------------
+set ::env(STAGE_INPUT) 4_place.odb
+source $::env(FLOW_DIR)/common.tcl
+
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set summary [open $reports/5_cts_summary.rpt w]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder puts SRAMs and tiles on one macro tree, which clocks the
+# SRAMs far ahead of their registers. Their clock pins leave the net here and
+# are hung on the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
+  set net [$pin getNet]
+  if {$net eq "NULL" || [$net getName] ne $::env(CLOCK_NET)} {
+    error "cts: [$inst getName] is not clocked by $::env(CLOCK_NET)"
+  }
+  $pin disconnect
+  lappend srams $inst
+}
+puts "cts: [llength $srams] SRAM clock pins taken off $::env(CLOCK_NET)"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+# The tiles are balanced by the insertion delay that their Liberty gives for
+# the clock pin, which the builder reads by default.
+set start [clock seconds]
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+
+# ----------------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------------
+# Each SRAM takes the leaf net whose buffer is nearest its clock pin. A leaf
+# is a net of the ungated register tree whose buffer drives no further
+# buffer.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || ![string match "clknet_*_$::env(CLOCK_NET)_regs" [$net getName]]} continue
+  set leaf 1
+  foreach load [$net getITerms] {
+    if {[string match clkbuf* [[$load getInst] getName]] && [$load isInputSignal]} {
+      set leaf 0
+      break
+    }
+  }
+  if {$leaf} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net $x $y]
+  }
+}
+if {![llength $leaves]} {
+  error "cts: the tree has no leaf buffers to hang the SRAMs on"
+}
+set file [open $reports/5_cts_sram_clocks.rpt w]
+foreach inst $srams {
+  set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
+  set box [$pin getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts $file [format "%-48s %-32s %7.1f um" [$inst getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+close $file
+
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tile clock pins against their spine neighbours
+# ----------------------------------------------------------------------------
+# The builder balances each tile by one insertion delay, while the registers
+# at a tile's ports must see the tile's own registers within a few tens of
+# ps. Each tile whose mean internal arrival (its pin arrival plus the mean of
+# the Liberty's clock tree paths) runs early against its neighbours gets
+# buffers in front of its clock pin, one a round.
+proc clock_arrival {pin corner} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[string match "* $corner *" [$path tag]]} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e12}]
+}
+
+set file [open $::env(TILE_LIB_SLOW)]
+set liberty [read $file]
+close $file
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $liberty -> tile_early] ||
+    ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $liberty -> tile_late]} {
+  error "cts: no clock tree paths in $::env(TILE_LIB_SLOW)"
+}
+set tile_internal [expr {($tile_early + $tile_late) / 2.0}]
+
+set neighbours {}
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "merge_tile"} continue
+  set clocks {}
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] eq $::env(CLOCK_NET)} continue
+    set nets [list $net]
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach buffer_term [[$other getInst] getITerms] {
+          if {[$buffer_term getSigType] eq "SIGNAL" && [$buffer_term getNet] ne "NULL" && [$buffer_term getNet] ne $net} {
+            lappend nets [$buffer_term getNet]
+          }
+        }
+      }
+    }
+    foreach hop $nets {
+      foreach other [$hop getITerms] {
+        set inst [$other getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+          dict set clocks [$inst getName] 1
+        }
+      }
+    }
+  }
+  dict set neighbours [$tile getName] [dict keys $clocks]
+}
+
+set file [open $reports/5_cts_tile_clocks.rpt w]
+puts $file [format "%-12s %5s %9s %9s %9s %8s" tile round pin internal spine early]
+for {set round 0} {$round <= $::env(TILE_DELAY_ROUNDS)} {incr round} {
+  set late 0
+  dict for {name flops} $neighbours {
+    if {![llength $flops]} {
+      error "cts: $name has no spine registers at its ports"
+    }
+    set pin [get_pins $name/clk]
+    set internal [expr {[clock_arrival $pin slow] + $tile_internal}]
+    set sum 0.0
+    foreach flop $flops {
+      set sum [expr {$sum + [clock_arrival [get_pins $flop/CLK] slow]}]
+    }
+    set spine [expr {$sum / [llength $flops]}]
+    set early [expr {$spine - $internal}]
+    puts $file [format "%-12s %5d %9.1f %9.1f %9.1f %8.1f" $name $round [expr {$internal - $tile_internal}] $internal $spine $early]
+    if {$round < $::env(TILE_DELAY_ROUNDS) && $early > $::env(TILE_DELAY_STEP_PS)} {
+      set clock_pin [[$block findInst $name] findITerm clk]
+      set box [$clock_pin getBBox]
+      insert_buffer -buffer_cell $::env(TILE_DELAY_BUFFER) -net [get_nets -of_objects $pin] \
+        -load_pins [list $pin] -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+        -buffer_name ${name}_clock_delay_$round
+      incr late
+    }
+  }
+  if {!$late} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+close $file
+
+report_clock_skew -digits 1 > $reports/5_cts_skew.rpt
+report_clock_skew -include_internal_latency -digits 1 >> $reports/5_cts_skew.rpt
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+# The budgets move to the mean register arrival of the built tree, so the
+# SDC is read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+log_stage $summary clock_tree
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set start [clock seconds]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT)
+puts "cts: setup repair in [expr {[clock seconds] - $start}] s"
+log_stage $summary setup_repair
+
+set start [clock seconds]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+puts "cts: hold repair in [expr {[clock seconds] - $start}] s"
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+log_stage $summary hold_repair
+close $summary
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_clock_skew -digits 1 >> $reports/5_cts_skew.rpt
+report_clock_skew -include_internal_latency -digits 1 >> $reports/5_cts_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 > $reports/5_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_drv.rpt
+report_cell_usage -file $reports/5_cts_cells.rpt
+
+write_db $::env(STAGE_DIR)/5_cts.odb

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl  Global route, congestion and repair of the top
+# ----------------------------------------------------------------------------
+set ::env(STAGE_INPUT) 5_cts.odb
+set ::env(CLOCK_TREE_BUILT) 1
+source $::env(FLOW_DIR)/common.tcl
+
+set reports $::env(REPORTS_DIR)
+set summary [open $reports/6_grt_summary.rpt w]
+
+# Routing layers
+# Top signals may use M2 to M7. M8 and M9 carry only the grid.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+set start [clock seconds]
+global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -verbose \
+  -congestion_report_file $reports/6_grt_overflow.rpt
+puts "grt: routed in [expr {[clock seconds] - $start}] s"
+write_guides $::env(STAGE_DIR)/6_grt.guide
+estimate_parasitics -global_routing
+log_stage $summary global_route
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+set start [clock seconds]
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+puts "grt: repair in [expr {[clock seconds] - $start}] s"
+
+# Reroute what repair moved
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_grt_overflow_repair.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+log_stage $summary repair
+
+# Overflow markers of the last route, which detailed routing is held to
+set overflow_file $reports/6_grt_overflow_repair.rpt
+if {![file exists $overflow_file]} {
+  set overflow_file $reports/6_grt_overflow.rpt
+}
+set file [open $overflow_file]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+puts $summary [format "%-18s overflow markers %d (%s)" overflow $markers [file tail $overflow_file]]
+close $summary
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_clock_skew -digits 1 > $reports/6_grt_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 > $reports/6_grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/6_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_grt_drv.rpt
+
+write_db $::env(STAGE_DIR)/6_1_grt.odb
