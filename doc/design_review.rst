@@ -18,10 +18,10 @@ listed in the following table.
 ===  ===========================================  ========  ==========================================  ===========================================
 ID   Failing case                                 Severity  Fix or reason for none                      Covered by
 ===  ===========================================  ========  ==========================================  ===========================================
-R1   A bank forwarded a filled word unasked while  critical  No unasked forward. A miss answers RETRY;  Murphi message and pipeline models; bench
-     another bank's hit reached the same tile.              the miss register holds the filled line     run ``contention`` (two tiles missing on
-     The tile takes one answer a cycle, so the              until its requester hits.                   one set while other banks hit)
-     forward was lost and the way hung.
+R1   A bank forwarded a filled word unasked       critical  No unasked forward. A miss answers RETRY;   Murphi message and pipeline models; bench
+     while another bank's hit reached the same              the miss register holds the filled line     run ``contention`` (two tiles missing on
+     tile. The tile takes one answer a cycle, so            until its requester hits.                   one set while other banks hit)
+     the forward was lost and the way hung.
 R2   Choosing the held-back final pass over the   critical  Running selection of the W-1 longest B      model tests; bench run ``multipass``
      whole row needs the whole row stored first             rows; other elements are stored at once.    (rows of 9, 15, 16, 60, 300)
      and stalls the A link on hub rows.
@@ -52,10 +52,10 @@ R11  The tile reached 58% at synthesis, so the    high      Routed tile held at 
 R12  Rows dealt to groups at random overload one  high      Rows longer than W go to the group with     workload run (throughput figure)
      group's single-port buffer.                            the fewest multi-pass rows in flight.
 R13  With 100 ps of skew, the few-um paths        high      30 ps between each tile port register and   flat timing script
-     between tile and spine registers need               its spine neighbour.
+     between tile and spine registers need                  its spine neighbour.
      about 13,000 hold cells.
 R14  The top's size left out repeaters and hold   medium    About 33,000 placed cells planned at the    top placement and routed cell counts
-     buffers.                                               top, with room for hold cells by each bank.
+     buffers.                                               top, with room for hold cells by each       bank.
 ===  ===========================================  ========  ==========================================  ===========================================
 
 2. Second review
@@ -68,18 +68,18 @@ following table. Nothing was run for them before they were entered.
 ID   Failing case                                 Severity  Fix or reason for none                      Covered by
 ===  ===========================================  ========  ==========================================  ===========================================
 S1   Three tiles on one bank, one holding the     high      While a line is held, the arbiter grants    Murphi message model with three tiles;
-     filled line: round robin over requests that           its requester's request first.              bench run ``contention``
+     filled line: round robin over requests that            its requester's request first.              bench run ``contention``
      are dropped on loss can grant the other two
      forever, and the holder never hits.
 S2   A pass that ends early leaves a request      high      A tile repeats every outstanding request    Murphi message model; bench run
-     unanswered, so a bank's miss register stays           until it gets data before it ends a pass,   ``windows`` with a cold cache
-     held forever, and a late answer can land in           abandons a row or reuses a way.
+     unanswered, so a bank's miss register stays            until it gets data before it ends a pass,   ``windows`` with a cold cache
+     held forever, and a late answer can land in            abandons a row or reuses a way.
      a reused FIFO entry.
 S3   Partial-buffer bandwidth leaves no margin    high      Open: see section 3.                        workload run (throughput figure)
      at the throughput target of 8 B elements
      a cycle.
 S4   After a flush, a delayed prefetch fill       high      Outstanding fills and probes count as       Murphi message model; bench run ``apb``
-     writes a stale line with a valid tag.                 busy, so a flush waits for them.
+     writes a stale line with a valid tag.                  busy, so a flush waits for them.
 S5   A row without output elements has no end on  medium    Such a row, and an abandoned row, sends     bench runs ``empty`` and ``windows``
      the C link.                                            one beat with ``c_last`` set, ``c_keep``
                                                             clear and its row number.

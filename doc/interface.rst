@@ -248,7 +248,8 @@ Port                          Dir    Width   Function
 ``rst_n``                     in     1       synchronous reset, active low, from the top's
                                              reset pipeline
 ``scan_en``, ``test_mode``    in     1       scan controls
-``scan_in``, ``scan_out``     in/out 4       four scan chains
+``scan_in``                   in     4       four scan chain inputs
+``scan_out``                  out    4       four scan chain outputs
 ``dsp_valid``                 in     1       row element valid (one credit)
 ``dsp_data``                  in     64      A element, as on the A link
 ``dsp_last``                  in     1       last element of the row

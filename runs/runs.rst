@@ -23,6 +23,12 @@ T2    merge_tile    6 placement   +10.3     0           +3.9      --        --  
 T2    merge_tile    8 global rt   +7.4      0           +10.0     0         --     7,675       tile_t2
 T2    merge_tile    final         +21.9     0           +5.6      0         0      7,675       tile_t2
 S1    merge_tile    sign-off      +17.8     0           +5.6      --        --     7,625       tile_t2
+T3    merge_tile    8 global rt   +7.7      0           +15.0     0         --     7,887       tile_t3
+T3    merge_tile    final         +19.4     0           +10.6     0         0      7,887       tile_t3
+S2    merge_tile    sign-off      +15.5     0           +9.9      --        0      7,837       tile_t3
+T4    merge_tile    8 global rt   +9.2      0           +15.0     0         --     7,876       tile_t3
+T4    merge_tile    final         -2.1      -2.1        +5.9      0         0      7,876       tile_t3
+S3    merge_tile    sign-off      -6.0      -8.7        --        --        0      --          tile_t3
 P1    spgemm_slice  4 placement   -287      -177,609    -94.4     --        --     --          top_p1
 P1    spgemm_slice  4 global rt   -2,116    -3,390,244  -93.0     921       --     --          top_p1
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================

@@ -71,3 +71,26 @@ The RTL comparison failed because the tile's synthesis gave its flops
 generated names (``_86296_``), so most registers found no partner in the RTL.
 The tile's synthesis now names each flop after its register, as the top's
 already did. That needs a new layout, run T4.
+
+4. Run T4 and sign-off run S3
+=============================
+
+T4 repeated T3 from synthesis with the flops named after their registers.
+Synthesis gave 49,669 cells (ABC maps the renamed netlist slightly
+differently), the outline grew to 137.9 x 104.2 um, and the routed tile ended
+at setup -2.1 ps and hold +5.9 ps in the flow. The whole sign-off run S3
+(``signoff run signoff/merge_tile.toml --record``) on T4 passed the RTL
+comparison, coverage, bench and DRC, and failed slack::
+
+    OPEN  slack        29 of 30 items passed, 327 s
+            fail setup/func/SS: -0.005972 ns (at least 0),
+            g_way[4].u_way.read_ptr[0]_reg/QN to
+            g_node[2].u_node.g_scale.u_left_scale.in_a[0]_reg/D;
+            3 of 18092 endpoints miss, by 0.008703 ns in all
+    PASS  coverage     3 of 3 items passed, 853 s
+    PASS  rtl          6 of 6 items passed, 1063 s
+
+The fix is an ECO stage on the routed database (``flow/eco.tcl``), which swaps
+the LVT cells on paths under +8 ps of setup slack for their SLVT twins. The
+twins have the same footprint and pins, so placement and wires stay as they
+are.

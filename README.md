@@ -8,12 +8,13 @@ partial-output buffers (4 SRAMs), the bank crossbar, the output collector and
 APB registers. It is implemented on ASAP7 for 1.0 GHz. The tile is hardened as
 a block of its own and placed sixteen times in the top.
 
-![Routed merge tile (run T2)](runs/pictures/merge_tile_routed.png)
+![Routed merge tile (run T3)](runs/pictures/merge_tile_routed.png)
 
 The design is **not signed off**. The tile has been routed to GDS with its
-hand-off views; the top has been placed and globally routed with timing far
-from closed; no whole `signoff run` has passed at either level. The open items are listed below and
-in `signoff/pending`.
+hand-off views (run T4) and its sign-off run S3 passes every check it has run
+but slack, where 3 of 18,092 endpoints miss setup by up to 6.0 ps. The top's
+full flow (run P2) is in progress; no whole `signoff run` has passed at either
+level. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,31 +23,24 @@ the run that gave it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +17.8 ps, hold +5.6 ps (FF), both modes; `signoff` slack, clocks, electrical, sdc and constrained pass | T2, S1 |
+| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup -6.0 ps (3 endpoints), both modes; clocks, electrical, sdc, constrained pass | T4, S3 |
 | Core clock, top | 1.0 GHz | setup -2,116 ps after global route | P1 |
-| Hold at the fast corner | met | tile +5.6 ps; top -93 ps after global route | S1, P1 |
+| Hold at the fast corner | met | tile +9.9 ps (T3, S2); top -93 ps after global route | S2, P1 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps | not measured (no routed top) | -- |
-| SLVT share | <= 25% of cells | tile 0.9% routed | T2 (`tests/checks`) |
-| Tile utilization, routed | 58% | 55.7% (own check allows 3 points) | T2 (`tests/checks`) |
-| Channels between tiles | <= 12 um | 10.2 um | P1 |
+| SLVT share | <= 25% of cells | tile 1.0% routed | T4 (`tests/checks`) |
+| Tile utilization, routed | 58% | 57.2% | T3, S2 |
+| Channels between tiles | <= 12 um | 10.2 um | P1 (`make top-check`) |
 | Outline | about 3:1 | 1,209.6 x 365.0 um (3.3:1) | P1 |
-| Static IR drop | 1% tile, 2% top | not run | -- |
-| Planned size, tile | 44,000 cells | 49,506 at synthesis | T2 |
+| Static IR drop | 1% tile, 2% top | tile 0.29%; top not run | S2 |
+| Power, workload, TT | -- | tile 11.0 mW | S2 |
+| Planned size, tile | 44,000 cells | 49,506 at synthesis | T4 |
 | Planned size, top | 38,000 cells | 103,025 at synthesis | P1 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M1-M6 | T2 |
-| Full scan, four chains a tile | every chain shifts | 4 chains of 2,247 to 2,248 flops shift a pattern through, 0 mismatches | T2 (`tests/scan`) |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6 | T4 |
+| Line and branch coverage | 90% | tile passes | S3 |
+| Full scan, four chains a tile | every chain shifts | tile: 4 chains of 2,247 to 2,248 flops, 0 mismatches; top: 9 chains (0-3 through all 16 tile netlists) on the placed P1 netlist, 0 mismatches | T3 (`tests/scan`), `tests/scan_top` |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
-
-The tile's sign-off run S1 (`signoff run signoff/merge_tile.toml`, drc left
-out) on run T2 passed lock, design, size, equivalence, RTL comparison,
-crossings, placement, grid, routing (0 markers), LVS, corners, parasitics,
-slack, clocks, electrical, sdc, constrained and exceptions. Bench, coverage,
-mutants, gatesim, power and IR did not build at the tile level for want of the
-SRAM entries in the tile's configuration, which now has them; structure found
-`scan_out` driven by both the last flop and the RTL's tie, which the stitch
-now removes. Neither fix has been run through a new layout yet.
 
 ## Running it
 
@@ -63,7 +57,9 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 | `make tile-gpl`, `tile-place`, `tile-route`, `tile-final`, `tile-views` | tile flow stages into `build/merge_tile/` |
 | `make tile-check` | floorplan and scan check of the placed tile |
-| `make top-synth`, `top-place` | top flow stages into `build/spgemm_slice/` |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow stages into `build/spgemm_slice/` |
+| `make top-check`, `top-scan-sim`, `top-flat-timing` | floorplan and scan check, scan shift of all nine chains, flat timing and skew across the hierarchy |
+| `make signoff` | both levels from the flow to a sign-off verdict, with every check of the project's own; fails if any step fails |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`merge_tile`, then `spgemm_slice`) |
 
 A stage is rebuilt when the content of its inputs changes; `build/` may be a
@@ -84,17 +80,25 @@ link to a cache folder.
 
 ## Open items
 
+- Tile setup: 3 endpoints miss by up to 6.0 ps in S3. A threshold-swap ECO
+  stage on the routed database (`flow/eco.tcl`) is written and being run.
 - Throughput: 2.912 against 8 B elements a cycle (runs B1 to B6). Regions and
   column-window re-runs bound it.
-- Top timing: the spine paths and the APB read-back miss by up to 1.5 ns after
-  global route, and the A and C routes overflow M7 over the centre tiles.
+- Top timing: the spine paths and the APB read-back miss by up to 2.1 ns after
+  global route in P1. The edge-2 broadcast is about 300 ps short, which the
+  plan answers with a wire stage on every tile-bank path. That stage is built
+  and tested outside the main line (hit latency 6 cycles, workload 2.819), but
+  it needs the tile's round-trip constant changed from 4 to 5 and so a new
+  tile, and is not in this RTL.
 - Top size: 103,025 cells at synthesis against the planned 38,000; the cache
   system alone maps to about 43,000.
-- Not run yet: the top's clock tree, detailed route and GDS, flat timing and
-  skew across the hierarchy, IR drop, the whole sign-off of either level.
+- The top's run P2 (clock tree, routing, GDS, flat timing, IR) had not ended
+  when this was written; see `runs/runs.rst`.
+- Tile mutants: 20 of 30 caught in an earlier run (bar 26); the survivors need
+  bench cases.
 - The bench takes about 150 s against the 40 s aimed at; the 65,535-element B
   row of the `random` run takes most of it.
 - Round robin in a bank can keep one tile waiting while another repeats
   (protocol model finding); no bound is given.
 
-RTL freeze has not been declared.
+RTL freeze has not been declared: the wire stage above is still to come.
