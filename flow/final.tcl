@@ -2,7 +2,7 @@
 # final.tcl  Fill, final database, netlist, parasitics and timing
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/common.tcl
-read_design $::env(STAGE_DIR)/9_route.odb
+read_design $::env(STAGE_DIR)/9_eco.odb
 set_routing
 set ::clock_tree_built 1
 read_constraints

@@ -247,6 +247,19 @@ $(TILE_BUILD)/9_route.odb: $(STAMPS)/9_route
 	$(call run,$(LOGS)/9_route.log,env $(FLOW_ENV) $(ROUTE_ENV) $(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
 # ----------------------------------------------------------------------------
+# 9 ECO on the routed database
+# ----------------------------------------------------------------------------
+# Sign-off read setup about 4 ps below the flow's figure on T3 and T4, so
+# the swap aims 8 ps above zero.
+ECO_ENV = ECO_SETUP_TARGET_PS=8 ECO_ROUNDS=6 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+$(STAMPS)/9_eco: $(TILE_BUILD)/9_route.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/eco.tcl $(COMMON),$(FLOW_ENV) $(ROUTE_ENV) $(ECO_ENV))
+
+$(TILE_BUILD)/9_eco.odb: $(STAMPS)/9_eco
+	$(call run,$(LOGS)/9_eco.log,env $(FLOW_ENV) $(ROUTE_ENV) $(ECO_ENV) $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
+# ----------------------------------------------------------------------------
 # 10 Fill, final database, GDS and netlist
 # ----------------------------------------------------------------------------
 FINAL_FILES := $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v \
@@ -255,7 +268,7 @@ FINAL_FILES := $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v \
 FINAL_SCRIPTS := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/mode_report.tcl \
                  $(FLOW_DIR)/layout_image.py $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
 
-$(STAMPS)/10_final: $(TILE_BUILD)/9_route.odb FORCE
+$(STAMPS)/10_final: $(TILE_BUILD)/9_eco.odb FORCE
 	$(call stamp,$< $(FINAL_SCRIPTS) $(COMMON),$(FLOW_ENV) $(FINAL_ENV))
 
 $(TILE_BUILD)/6_final.odb: $(STAMPS)/10_final
