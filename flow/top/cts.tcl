@@ -99,6 +99,9 @@ estimate_parasitics -placement
 # the Liberty's clock tree paths) runs early against its neighbours gets
 # buffers in front of its clock pin, one a round.
 proc clock_arrival {pin corner} {
+  # The path iterator reads arrivals as they stand, so timing is brought up
+  # to date first.
+  report_worst_slack -max > /dev/null
   set times {}
   foreach side {min max} {
     set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
