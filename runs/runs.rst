@@ -31,6 +31,8 @@ T4    merge_tile    final         -2.1      -2.1        +5.9      0         0   
 S3    merge_tile    sign-off      -6.0      -8.7        --        --        0      --          tile_t3
 P1    spgemm_slice  4 placement   -287      -177,609    -94.4     --        --     --          top_p1
 P1    spgemm_slice  4 global rt   -2,116    -3,390,244  -93.0     921       --     --          top_p1
+P2    spgemm_slice  4 placement   -402      -154,333    -13.9     --        --     18,782      top_p2
+P2    spgemm_slice  5 clock tree  -809      -817,033    -237.7    --        --     19,488      top_p2
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

@@ -11,10 +11,11 @@ a block of its own and placed sixteen times in the top.
 ![Routed merge tile (run T3)](runs/pictures/merge_tile_routed.png)
 
 The design is **not signed off**. The tile has been routed to GDS with its
-hand-off views (run T4) and its sign-off run S3 passes every check it has run
-but slack, where 3 of 18,092 endpoints miss setup by up to 6.0 ps. The top's
-full flow (run P2) is in progress; no whole `signoff run` has passed at either
-level. The open items are listed below and in `signoff/pending`.
+hand-off views (run T4). Its whole sign-off run S3 passes every check so far
+except slack, where 3 of 18,092 endpoints miss setup by up to 6.0 ps, and
+mutants (20 of 30 caught against 26); gate simulation, coverage, the RTL
+comparison and DRC pass. The top's full flow (run P2) has reached its clock
+tree; no whole `signoff run` has passed at either level. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,7 +25,7 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup -6.0 ps (3 endpoints), both modes; clocks, electrical, sdc, constrained pass | T4, S3 |
-| Core clock, top | 1.0 GHz | setup -2,116 ps after global route | P1 |
+| Core clock, top | 1.0 GHz | setup -809 ps, hold -238 ps after the clock tree, before repair; -2,116 ps after global route in P1 | P2, P1 |
 | Hold at the fast corner | met | tile +9.9 ps (T3, S2); top -93 ps after global route | S2, P1 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
