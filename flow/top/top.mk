@@ -224,11 +224,13 @@ top-place: $(TOP_BUILD)/logs/3_grid_check.log $(TOP_BUILD)/4_place.odb $(TOP_BUI
 # 5 Clock tree and repair
 # ----------------------------------------------------------------------------
 # Hold is repaired 10 ps beyond zero, because extraction and the flat view
-# of the tiles each took a few ps of it in the tile's own runs.
+# of the tiles each took a few ps of it in the tile's own runs. Setup repair
+# works on the worst endpoint only: with 7,755 failing endpoints at -809 ps
+# in P2, full repair made no visible progress in 20 minutes.
 TOP_CTS_ENV = $(TOP_PLACE_ENV) CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
               CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L' \
               CLOCK_NET=clk SRAM_CLOCK_PIN=clk SETUP_MARGIN_PS=0 HOLD_MARGIN_PS=10 \
-              REPAIR_TNS_PERCENT=100 HOLD_BUFFER_PERCENT=20 TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) \
+              REPAIR_TNS_PERCENT=0 HOLD_BUFFER_PERCENT=20 TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) \
               TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_STEP_PS=12 TILE_DELAY_ROUNDS=6
 
 $(TOP_BUILD)/stamps/5_cts: TOP_FORCE
