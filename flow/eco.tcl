@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Threshold swap on the routed tile
+# eco.tcl  Threshold swaps chosen on the routed tile
 # ----------------------------------------------------------------------------
 # An LVT cell and its SLVT twin share footprint and pins, so a swap needs no
 # new placement or routing. Cells on the paths that miss the target slack
@@ -22,6 +22,7 @@ set target $::env(ECO_SETUP_TARGET_PS)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped 0
+set swaps {}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -slack_max $target -group_path_count 500 \
                -endpoint_path_count 1]
@@ -52,6 +53,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       continue
     }
     $inst swapMaster $twin
+    lappend swaps "[$inst getName] [$twin getName]"
     incr round_swaps
   }
   puts "eco: round $round, [llength $paths] endpoints under $target ps, $round_swaps cells to SLVT"
@@ -69,4 +71,8 @@ report_vt 9_eco
 if {$hold < 0} {
   error "eco: the swaps break hold ([format %.1f $hold] ps)"
 }
-write_db $::env(STAGE_DIR)/9_eco.odb
+# Extraction dropped the router's patches from this session's database, so
+# the swaps are written out and applied to the routed database afresh.
+set file [open $::env(STAGE_DIR)/9_eco_swaps.txt w]
+puts $file [join $swaps \n]
+close $file

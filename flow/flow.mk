@@ -254,10 +254,11 @@ $(TILE_BUILD)/9_route.odb: $(STAMPS)/9_route
 ECO_ENV = ECO_SETUP_TARGET_PS=8 ECO_ROUNDS=6 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 $(STAMPS)/9_eco: $(TILE_BUILD)/9_route.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/eco.tcl $(COMMON),$(FLOW_ENV) $(ROUTE_ENV) $(ECO_ENV))
+	$(call stamp,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.py $(COMMON),$(FLOW_ENV) $(ROUTE_ENV) $(ECO_ENV))
 
 $(TILE_BUILD)/9_eco.odb: $(STAMPS)/9_eco
 	$(call run,$(LOGS)/9_eco.log,env $(FLOW_ENV) $(ROUTE_ENV) $(ECO_ENV) $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+	$(call run,$(LOGS)/9_eco_apply.log,env $(FLOW_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/eco_apply.py)
 
 # ----------------------------------------------------------------------------
 # 10 Fill, final database, GDS and netlist

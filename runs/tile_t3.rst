@@ -90,7 +90,25 @@ comparison, coverage, bench and DRC, and failed slack::
     PASS  coverage     3 of 3 items passed, 853 s
     PASS  rtl          6 of 6 items passed, 1063 s
 
-The fix is an ECO stage on the routed database (``flow/eco.tcl``), which swaps
+S3 ended ``SIGNOFF OPEN merge_tile (not signed off): 24 passed; open:
+mutants, slack``. Hold slack is +4.2 ps, power 11.1 mW on the workload at
+TT, the static IR drop 0.24%, and routed utilization 56.8%. Gate simulation
+passed from random starts now that the top's assertions wait for a reset.
+Mutants caught 20 of 30 against the bar of 26; the survivors in
+tile_control, tile_sink, tile_select, tile_way, fp32_add and bf16_mul need
+bench cases. ``runs/signoff.csv`` holds the figures of S3.
+
+The fix for slack is an ECO stage on the routed database (``flow/eco.tcl``), which swaps
 the LVT cells on paths under +8 ps of setup slack for their SLVT twins. The
 twins have the same footprint and pins, so placement and wires stay as they
 are.
+
+5. ECO run T4e
+==============
+
+T4e is T4 with the ECO stage. One round swapped 52 cells, and the final stage
+read setup +27.3 ps and hold +10.5 ps in the flow. A first version wrote the
+ECO database from the session that had run extraction, which drops the
+router's patches, and sign-off's routing check then found 1,424 minimum-area
+markers on M3 to M5. The stage now chooses the swaps in one session and
+applies them to the routed database in another (``flow/eco_apply.py``).

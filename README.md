@@ -26,20 +26,20 @@ the run that gave it. Runs are described in `runs/`.
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup -6.0 ps (3 endpoints), both modes; clocks, electrical, sdc, constrained pass | T4, S3 |
 | Core clock, top | 1.0 GHz | setup -809 ps, hold -238 ps after the clock tree, before repair; -2,116 ps after global route in P1 | P2, P1 |
-| Hold at the fast corner | met | tile +9.9 ps (T3, S2); top -93 ps after global route | S2, P1 |
+| Hold at the fast corner | met | tile +4.2 ps; top -238 ps after the clock tree, before repair | S3, P2 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps | not measured (no routed top) | -- |
 | SLVT share | <= 25% of cells | tile 1.0% routed | T4 (`tests/checks`) |
-| Tile utilization, routed | 58% | 57.2% | T3, S2 |
+| Tile utilization, routed | 58% | 56.8% | T4, S3 |
 | Channels between tiles | <= 12 um | 10.2 um | P1 (`make top-check`) |
 | Outline | about 3:1 | 1,209.6 x 365.0 um (3.3:1) | P1 |
-| Static IR drop | 1% tile, 2% top | tile 0.29%; top not run | S2 |
-| Power, workload, TT | -- | tile 11.0 mW | S2 |
+| Static IR drop | 1% tile, 2% top | tile 0.24%; top not run | S3 |
+| Power, workload, TT | -- | tile 11.1 mW | S3 |
 | Planned size, tile | 44,000 cells | 49,506 at synthesis | T4 |
 | Planned size, top | 38,000 cells | 103,025 at synthesis | P1 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6 | T4 |
-| Line and branch coverage | 90% | tile passes | S3 |
+| Line and branch coverage | 90% | tile passes; top not run | S3 |
 | Full scan, four chains a tile | every chain shifts | tile: 4 chains of 2,247 to 2,248 flops, 0 mismatches; top: 9 chains (0-3 through all 16 tile netlists) on the placed P1 netlist, 0 mismatches | T3 (`tests/scan`), `tests/scan_top` |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
 
