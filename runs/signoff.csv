@@ -8,10 +8,10 @@ merge_tile,core_area_um2,13855.3
 merge_tile,die_area_um2,14373.6
 merge_tile,excepted_endpoints,0
 merge_tile,exceptions,4
-merge_tile,hold_slack_ns,0.004235
+merge_tile,hold_slack_ns,0.009725
 merge_tile,period_ns,1
 merge_tile,power_mw,11.086
-merge_tile,setup_slack_ns,-0.005972
+merge_tile,setup_slack_ns,0.027312
 merge_tile,synth_cells,49669
 merge_tile,timed_endpoints,36604
 merge_tile,wire_length_um,242756

@@ -112,3 +112,10 @@ ECO database from the session that had run extraction, which drops the
 router's patches, and sign-off's routing check then found 1,424 minimum-area
 markers on M3 to M5. The stage now chooses the swaps in one session and
 applies them to the routed database in another (``flow/eco_apply.py``).
+
+Sign-off run S4 (``--only`` lock, design, structure, equiv, rtl, slack,
+clocks, electrical, sdc, constrained, exceptions, corners, parasitics,
+routing, lvs, placement and grid, with ``--record``) on T4e passed slack with
+setup +27.3 ps (SS) and hold +9.7 ps (FF), and the routing check found no
+marker. Power, IR, DRC, bench, coverage, mutants and gate simulation were
+not run on T4e.

@@ -11,10 +11,11 @@ a block of its own and placed sixteen times in the top.
 ![Routed merge tile (run T3)](runs/pictures/merge_tile_routed.png)
 
 The design is **not signed off**. The tile has been routed to GDS with its
-hand-off views (run T4). Its whole sign-off run S3 passes every check so far
-except slack, where 3 of 18,092 endpoints miss setup by up to 6.0 ps, and
-mutants (20 of 30 caught against 26); gate simulation, coverage, the RTL
-comparison and DRC pass. The top's full flow (run P2) has reached its clock
+hand-off views (run T4, with an ECO of 52 threshold swaps as T4e). Its whole
+sign-off run S3 passed every check but slack (6.0 ps short at 3 endpoints) and
+mutants (20 of 30 caught against 26); after the ECO, sign-off run S4 of the
+timing, logic and layout checks passes slack too. Power, IR, DRC and gate
+simulation of the ECO layout were not rerun. The top's full flow (run P2) has reached its clock
 tree; no whole `signoff run` has passed at either level. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -24,9 +25,9 @@ the run that gave it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup -6.0 ps (3 endpoints), both modes; clocks, electrical, sdc, constrained pass | T4, S3 |
+| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +27.3 ps, hold +9.7 ps (FF), both modes; slack, clocks, electrical, sdc, constrained pass | T4e, S4 |
 | Core clock, top | 1.0 GHz | setup -809 ps, hold -238 ps after the clock tree, before repair; -2,116 ps after global route in P1 | P2, P1 |
-| Hold at the fast corner | met | tile +4.2 ps; top -238 ps after the clock tree, before repair | S3, P2 |
+| Hold at the fast corner | met | tile +9.7 ps; top -238 ps after the clock tree, before repair | S4, P2 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps | not measured (no routed top) | -- |
@@ -81,8 +82,8 @@ link to a cache folder.
 
 ## Open items
 
-- Tile setup: 3 endpoints miss by up to 6.0 ps in S3. A threshold-swap ECO
-  stage on the routed database (`flow/eco.tcl`) is written and being run.
+- Tile: power, IR, DRC and gate simulation were judged on T4 (S3), not on
+  the ECO layout T4e; a whole run on T4e is still to be made.
 - Throughput: 2.912 against 8 B elements a cycle (runs B1 to B6). Regions and
   column-window re-runs bound it.
 - Top timing: the spine paths and the APB read-back miss by up to 2.1 ns after
