@@ -117,5 +117,5 @@ Sign-off run S4 (``--only`` lock, design, structure, equiv, rtl, slack,
 clocks, electrical, sdc, constrained, exceptions, corners, parasitics,
 routing, lvs, placement and grid, with ``--record``) on T4e passed slack with
 setup +27.3 ps (SS) and hold +9.7 ps (FF), and the routing check found no
-marker. Power, IR, DRC, bench, coverage, mutants and gate simulation were
-not run on T4e.
+marker. A separate ``--only drc`` run on T4e passed. Power, IR, bench,
+coverage, mutants and gate simulation were not run on T4e.

@@ -14,8 +14,8 @@ The design is **not signed off**. The tile has been routed to GDS with its
 hand-off views (run T4, with an ECO of 52 threshold swaps as T4e). Its whole
 sign-off run S3 passed every check but slack (6.0 ps short at 3 endpoints) and
 mutants (20 of 30 caught against 26); after the ECO, sign-off run S4 of the
-timing, logic and layout checks passes slack too. Power, IR, DRC and gate
-simulation of the ECO layout were not rerun. The top's full flow (run P2) has reached its clock
+timing, logic and layout checks passes slack too, and DRC passes on the ECO
+layout. Power, IR and gate simulation of the ECO layout were not rerun. The top's full flow (run P2) has reached its clock
 tree; no whole `signoff run` has passed at either level. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -40,7 +40,7 @@ the run that gave it. Runs are described in `runs/`.
 | Planned size, tile | 44,000 cells | 49,506 at synthesis | T4 |
 | Planned size, top | 38,000 cells | 103,025 at synthesis | P1 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6 | T4 |
-| Line and branch coverage | 90% | tile passes; top not run | S3 |
+| Line and branch coverage | 90% | passes at both levels | S3; top `--only coverage` |
 | Full scan, four chains a tile | every chain shifts | tile: 4 chains of 2,247 to 2,248 flops, 0 mismatches; top: 9 chains (0-3 through all 16 tile netlists) on the placed P1 netlist, 0 mismatches | T3 (`tests/scan`), `tests/scan_top` |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
 
@@ -82,8 +82,8 @@ link to a cache folder.
 
 ## Open items
 
-- Tile: power, IR, DRC and gate simulation were judged on T4 (S3), not on
-  the ECO layout T4e; a whole run on T4e is still to be made.
+- Tile: power, IR and gate simulation were judged on T4 (S3), not on the
+  ECO layout T4e; a whole run on T4e is still to be made.
 - Throughput: 2.912 against 8 B elements a cycle (runs B1 to B6). Regions and
   column-window re-runs bound it.
 - Top timing: the spine paths and the APB read-back miss by up to 2.1 ns after
