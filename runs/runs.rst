@@ -34,7 +34,8 @@ S4    merge_tile    sign-off      +27.3     0           +9.7      --        --  
 P1    spgemm_slice  4 placement   -287      -177,609    -94.4     --        --     --          top_p1
 P1    spgemm_slice  4 global rt   -2,116    -3,390,244  -93.0     921       --     --          top_p1
 P2    spgemm_slice  4 placement   -402      -154,333    -13.9     --        --     18,782      top_p2
-P2    spgemm_slice  5 clock tree  -809      -817,033    -237.7    --        --     19,488      top_p2
+P2    spgemm_slice  5 clock tree  -544      -284,422    -219.8    --        --     21,072      top_p2
+P2    spgemm_slice  6 global rt   -1,560    -7,288,474  -277.1    0         --     21,072      top_p2
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. top_p2.rst  Top run P2, synthesis to clock tree
+.. top_p2.rst  Top run P2, synthesis to global route
 .. ----------------------------------------------------------------------------
 
 ======================
@@ -14,13 +14,23 @@ P2 takes the slice top from synthesis through the new back-end stages
 reached when this record was written are given in the following table; times
 in ps, setup at SS, hold at the worse corner, flow constraints.
 
-=================  ========  ============  ========  =======
-Stage              WNS       TNS           Hold WNS  Cells
-=================  ========  ============  ========  =======
-synthesis          --        --            --        102,386
-placement repair   -401.8    -154,333      -13.9     115,237
-clock tree, built  -809.1    -817,033      -237.7    118,437
-=================  ========  ============  ========  =======
+=================  ========  ============  ========  =======  ========
+Stage              WNS       TNS           Hold WNS  Cells    Overflow
+=================  ========  ============  ========  =======  ========
+synthesis          --        --            --        102,386  --
+placement repair   -401.8    -154,333      -13.9     115,237  --
+clock tree, built  -809.1    -817,033      -237.7    118,437  --
+setup repair       -542.1    -270,624      -275.9    118,443  --
+hold repair        -544.4    -284,422      -219.8    139,987  --
+global route       -1,559.5  -7,288,474    -277.1    139,987  0
+=================  ========  ============  ========  =======  ========
+
+Global route ends with no overflow (P1 had 1,304), over 30 extra
+iterations. The M7 gap over ``u_tile_8`` that held most of P1's overflow no
+longer shows; P2 changed the pin placement, the A and C register placement
+and the routing stages together, and which change removed it was not
+isolated. Hold repair added 21,544 buffers, a fifth of the
+design, against its cap of 20%.
 
 Placement repair took 20 minutes. The tree took the 36 SRAM clock pins off
 ``clk`` before it was built and hung them on the register tree after it. Each
@@ -43,8 +53,26 @@ Clock arrivals. The tile delay balancing read arrivals from the path
 iterator before any timing update and stopped with no arrival at
 ``u_tile_0/clk``; timing is now brought up to date first.
 
-3. Open
+3. Clock tree
+=============
+
+The tree reaches the top's registers late. The skew report gives a source
+latency of 1,096.8 ps at ``g_group[3].u_partial.par_rd_valid[3]_reg`` against
+620.5 ps at ``u_tile_15/clk``, a setup skew of 497.4 ps, far over the 100 ps
+limit across the hierarchy. The pclk tree is within 39 ps. Setup repair was
+limited to the worst endpoint after the first attempt, on all 7,755 failing
+endpoints, made no visible progress in 20 minutes.
+
+4. Open
 =======
 
-Setup repair after the tree works on 7,755 endpoints. Global route, detailed
-route, GDS, flat timing and the top's sign-off run follow in the same run.
+P2's floorplan was made from the tile abstract of T3 (137.3 x 104.2 um), so
+the die is 1,190.2 x 360.7 um with channels of 10.0 um, and the placed top
+passes the project's floorplan and scan check (``make top-check``). The tile
+of T4 is 0.65 um wider, so the top must be floorplanned again before its
+layout is merged with the tile's GDS.
+
+Repair after global route, detailed route, GDS, flat timing and the top's
+sign-off run had not been reached when this record was written. The clock
+tree depth and the top's size (about 140,000 cells after repair against the
+planned 33,000 placed) are the first causes to take up.

@@ -15,8 +15,9 @@ hand-off views (run T4, with an ECO of 52 threshold swaps as T4e). Its whole
 sign-off run S3 passed every check but slack (6.0 ps short at 3 endpoints) and
 mutants (20 of 30 caught against 26); after the ECO, sign-off run S4 of the
 timing, logic and layout checks passes slack too, and DRC passes on the ECO
-layout. Power, IR and gate simulation of the ECO layout were not rerun. The top's full flow (run P2) has reached its clock
-tree; no whole `signoff run` has passed at either level. The open items are listed below and in `signoff/pending`.
+layout. Power, IR and gate simulation of the ECO layout were not rerun. The top's run P2 has
+reached global route with no overflow and timing far from closed; no whole
+`signoff run` has passed at either level. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,19 +27,19 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +27.3 ps, hold +9.7 ps (FF), both modes; slack, clocks, electrical, sdc, constrained pass | T4e, S4 |
-| Core clock, top | 1.0 GHz | setup -809 ps, hold -238 ps after the clock tree, before repair; -2,116 ps after global route in P1 | P2, P1 |
-| Hold at the fast corner | met | tile +9.7 ps; top -238 ps after the clock tree, before repair | S4, P2 |
+| Core clock, top | 1.0 GHz | setup -1,560 ps, hold -277 ps after global route, no overflow | P2 |
+| Hold at the fast corner | met | tile +9.7 ps; top -277 ps after global route | S4, P2 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
-| Skew across the hierarchy | <= 100 ps | not measured (no routed top) | -- |
+| Skew across the hierarchy | <= 100 ps | not measured flat; the top's tree report reads 497 ps of setup skew against the tile clock pins | P2 |
 | SLVT share | <= 25% of cells | tile 1.0% routed | T4 (`tests/checks`) |
 | Tile utilization, routed | 58% | 56.8% | T4, S3 |
-| Channels between tiles | <= 12 um | 10.2 um | P1 (`make top-check`) |
-| Outline | about 3:1 | 1,209.6 x 365.0 um (3.3:1) | P1 |
+| Channels between tiles | <= 12 um | 10.0 um | P2 (`make top-check`) |
+| Outline | about 3:1 | 1,190.2 x 360.7 um (3.3:1) | P2 |
 | Static IR drop | 1% tile, 2% top | tile 0.24%; top not run | S3 |
 | Power, workload, TT | -- | tile 11.1 mW | S3 |
 | Planned size, tile | 44,000 cells | 49,506 at synthesis | T4 |
-| Planned size, top | 38,000 cells | 103,025 at synthesis | P1 |
+| Planned size, top | 38,000 cells | 102,386 at synthesis, 139,987 after hold repair | P2 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6 | T4 |
 | Line and branch coverage | 90% | passes at both levels | S3; top `--only coverage` |
 | Full scan, four chains a tile | every chain shifts | tile: 4 chains of 2,247 to 2,248 flops, 0 mismatches; top: 9 chains (0-3 through all 16 tile netlists) on the placed P1 netlist, 0 mismatches | T3 (`tests/scan`), `tests/scan_top` |
@@ -94,8 +95,9 @@ link to a cache folder.
   tile, and is not in this RTL.
 - Top size: 103,025 cells at synthesis against the planned 38,000; the cache
   system alone maps to about 43,000.
-- The top's run P2 (clock tree, routing, GDS, flat timing, IR) had not ended
-  when this was written; see `runs/runs.rst`.
+- The top's run P2 reached global route: detailed route, GDS, flat timing,
+  skew across the hierarchy, IR and the top's sign-off run are not done. The
+  top clock tree reaches registers up to 1.1 ns late (`runs/top_p2.rst`).
 - Tile mutants: 20 of 30 caught in an earlier run (bar 26); the survivors need
   bench cases.
 - The bench takes about 150 s against the 40 s aimed at; the 65,535-element B
