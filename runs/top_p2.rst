@@ -72,7 +72,9 @@ passes the project's floorplan and scan check (``make top-check``). The tile
 of T4 is 0.65 um wider, so the top must be floorplanned again before its
 layout is merged with the tile's GDS.
 
-Repair after global route, detailed route, GDS, flat timing and the top's
-sign-off run had not been reached when this record was written. The clock
+The design repair after global route (``repair_design`` on global-route
+parasitics) showed no progress on its 144,710 nets in 20 minutes and was
+stopped, so detailed route, GDS, flat timing and the top's sign-off run were
+not reached. The clock
 tree depth and the top's size (about 140,000 cells after repair against the
 planned 33,000 placed) are the first causes to take up.
