@@ -34,8 +34,12 @@ puts "cts: [llength $srams] SRAM clock pins taken off $::env(CLOCK_NET)"
 # The tiles are balanced by the insertion delay that their Liberty gives for
 # the clock pin, which the builder reads by default.
 set start [clock seconds]
+# Level balancing keeps the branches behind the clock gates as deep as the
+# free branches: in P2 the registers behind a partial-buffer entry gate and
+# the free read pointer beside them stood 300 ps apart, which cost 21,544
+# hold buffers.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
 # ----------------------------------------------------------------------------

@@ -27,21 +27,29 @@ log_stage $summary global_route
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
-set start [clock seconds]
-repair_design -max_wire_length $::env(MAX_WIRE_UM)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-puts "grt: repair in [expr {[clock seconds] - $start}] s"
+# In P2, repair_design on the 144,710 nets of the routed top made no
+# visible progress in 20 minutes, so repair here runs only when GRT_REPAIR
+# is 1 and the run otherwise goes to detailed routing with the slack it has.
+if {$::env(GRT_REPAIR)} {
+  set start [clock seconds]
+  repair_design -max_wire_length $::env(MAX_WIRE_UM)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  puts "grt: repair in [expr {[clock seconds] - $start}] s"
 
-# Reroute what repair moved
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_grt_overflow_repair.rpt
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
-log_stage $summary repair
+  # Reroute what repair moved
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/6_grt_overflow_repair.rpt
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+  log_stage $summary repair
+} else {
+  file delete $reports/6_grt_overflow_repair.rpt
+  puts $summary "repair             not run (GRT_REPAIR 0)"
+}
 
 # Overflow markers of the last route, which detailed routing is held to
 set overflow_file $reports/6_grt_overflow_repair.rpt

@@ -100,6 +100,8 @@ set_output_delay {*}$apb_arrival -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[8]}]
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_arrival 0 [get_ports {scan_en test_mode}]
+  # Static scan_en: the tester switches it at least one shift period (10 ns, the shift mode's clk period) ahead of the next clk edge, so its paths to the clock gates and scan muxes get one shift period
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
   # Static test_mode: it is set before a test and held throughout, so its paths through the reset bypasses get one APB period
   set_max_delay $pclk_period -ignore_clock_latency -from [get_ports test_mode]
   # Static test_mode: it never changes near a clock edge, so it has no hold relation

@@ -227,10 +227,13 @@ top-place: $(TOP_BUILD)/logs/3_grid_check.log $(TOP_BUILD)/4_place.odb $(TOP_BUI
 # of the tiles each took a few ps of it in the tile's own runs. Setup repair
 # works on the worst endpoint only: with 7,755 failing endpoints at -809 ps
 # in P2, full repair made no visible progress in 20 minutes.
-TOP_CTS_ENV = $(TOP_PLACE_ENV) CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
-              CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L' \
+# The tree is built of SLVT buffers: in P2 the LVT tree reached the top's
+# registers 1.1 ns after the clock port. Hold repair is capped at 10% of the
+# cells; P2 spent its whole 20% cap (21,544 buffers).
+TOP_CTS_ENV = $(TOP_PLACE_ENV) CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
+              CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' \
               CLOCK_NET=clk SRAM_CLOCK_PIN=clk SETUP_MARGIN_PS=0 HOLD_MARGIN_PS=10 \
-              REPAIR_TNS_PERCENT=0 HOLD_BUFFER_PERCENT=20 TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) \
+              REPAIR_TNS_PERCENT=0 HOLD_BUFFER_PERCENT=10 TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) \
               TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_STEP_PS=12 TILE_DELAY_ROUNDS=6
 
 $(TOP_BUILD)/stamps/5_cts: TOP_FORCE
@@ -246,7 +249,7 @@ top-cts: $(TOP_BUILD)/5_cts.odb
 # 6 Global route, detailed route
 # ----------------------------------------------------------------------------
 TOP_ROUTE_ENV = $(TOP_CTS_ENV) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25 \
-                CONGESTION_ITERATIONS=30
+                CONGESTION_ITERATIONS=30 GRT_REPAIR=0
 
 # The iterations are capped so that the route ends within about 75 minutes
 # on 8 threads, with whatever markers are left reported.
