@@ -149,8 +149,11 @@ $(TOP_BUILD)/stamps/1_synth: TOP_FORCE
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth
 	$(call top_run,$(TOP_BUILD)/logs/1_synth.log,env $(TOP_KIT_ENV) $(TOP_SYNTH_ENV) yosys -c $(TOP_FLOW_DIR)/synth.tcl)
 
+# The scan stage reads the tile abstract into the first database, so a new
+# tile outline takes effect from here (P2 kept the T3 outline this way).
 $(TOP_BUILD)/stamps/1_scan: TOP_FORCE
-	$(call top_stamp,$(TOP_FLOW_DIR)/scan.py $(TOP_FLOW_DIR)/../scan_common.py,$(TOP_SCAN_ENV))
+	@for view in $(TOP_TILE_LEF); do test -s $$view || { echo "[top] no tile view $$view"; exit 1; }; done
+	$(call top_stamp,$(TOP_FLOW_DIR)/scan.py $(TOP_FLOW_DIR)/../scan_common.py $(TOP_TILE_LEF),$(TOP_SCAN_ENV))
 
 $(TOP_BUILD)/1_scan.odb: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/stamps/1_scan
 	$(call top_run,$(TOP_BUILD)/logs/1_scan.log,env $(TOP_KIT_ENV) $(TOP_SCAN_ENV) $(TOP_OPENROAD_PYTHON) $(TOP_FLOW_DIR)/scan.py insert)
