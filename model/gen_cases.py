@@ -23,6 +23,7 @@ SEEDS = {
     "multipass": 14,
     "windows": 15,
     "empty": 16,
+    "corners": 17,
 }
 
 RMAT_SCALE = 8
@@ -254,7 +255,68 @@ def empty_case(ways):
     for index, shape in enumerate(shapes):
         row = 0x300 + index
         a_rows.append([element(row, key, value, b_rows) for key, value in shape])
-    return Case("empty", "rows whose B rows are all empty, one normal row", 256, a_rows, b_rows)
+    a_rows += corner_rows(ways, b_rows)
+    return Case("empty", "rows whose B rows are all empty, one normal row, "
+                "then blocks of single-pass rows on arithmetic corners", 256, a_rows, b_rows)
+
+
+def corner_rows(ways, b_rows):
+    """Blocks of 16 rows of exactly W elements, so element i is on way i.
+
+    The dispatcher deals a block over the tiles, and every row of a block
+    repeats its layout with new A values, so every tree node meets it.
+    """
+    rng = random.Random(SEEDS["corners"])
+    a_rows = []
+    next_key = 0x5000
+
+    def new_b_row(entries):
+        nonlocal next_key
+        b_rows[next_key] = entries
+        next_key += 1
+        return next_key - 1
+
+    def wide_row(length):
+        return [(column, random_bf16(rng, 112, 142))
+                for column in sorted(rng.sample(range(12), length))]
+
+    def add_block(make_row):
+        for _ in range(16):
+            row = 0x8000 + len(a_rows)
+            a_rows.append([element(row, key, value, b_rows) for key, value in make_row()])
+
+    # Exponents over 60 binades, so products and sums round at every node
+    for _ in range(2):
+        keys = [new_b_row(wide_row(rng.randint(3, 10))) for _ in range(ways)]
+        add_block(lambda keys=keys: [(key, random_bf16(rng, 112, 142)) for key in keys])
+
+    # Special operands: NaN and infinite products on ways 0 and 1, sums past
+    # the largest finite number on ways 2 and 3, infinity minus infinity on
+    # ways 4 and 5, product overflow on way 6 and underflow on way 7
+    special = new_b_row(random_b_row(rng, 6, range(12), special_rate=0.5))
+    normal = new_b_row(wide_row(6))
+    largest = [new_b_row([(column, 0x7F7F) for column in range(2, 8)]) for _ in range(2)]
+    positive = new_b_row([(column, random_bf16(rng, 120, 134) & 0x7FFF) for column in range(4, 10)]
+                         + [(10, 0x0000)])
+    huge = new_b_row([(column, rng.choice((0x7D00, 0x7F00, 0x4000))) for column in range(0, 12, 2)])
+    tiny = new_b_row([(column, rng.choice((0x0280, 0x0100, 0x0001, 0x807F))) for column in range(1, 12, 2)])
+    number = 0
+
+    def special_row():
+        nonlocal number
+        number += 1
+        return [(special, random_bf16(rng)),
+                (normal, SPECIAL_BF16[number % len(SPECIAL_BF16)]),
+                (largest[0], 0x3F80),
+                (largest[1], 0x3F80 if number % 2 else 0xBF80),
+                (positive, 0x7F80),
+                (positive, 0xFF80 if number % 4 else 0x7F80),
+                (huge, rng.choice((0x7D00, 0x7F7F, 0x4000))),
+                (tiny, rng.choice((0x0280, 0x0080, 0x3F80)))]
+
+    if ways >= 8:
+        add_block(special_row)
+    return a_rows
 
 
 CASES = (smoke_case, random_case, multipass_case, windows_case, workload_case,

@@ -1679,6 +1679,54 @@ module spgemm_slice_tb;
     run_job("job after the sweep", 200000);
   endtask
 
+  // Long rows at one region per group. Rows 0, 1 and 3 hold their regions
+  // for hundreds of cycles and row 2 for a few tens. Row 4 finds no group
+  // with a free region, so it waits and must go to the group of row 2.
+  task automatic long_row_waits_for_region();
+    int n;
+    int lanes;
+
+    set_region(2);
+    for (int index = 0; index < bound(MERGE_WAYS); index++)
+      define_brow(16'h4600 + index, 32, 0, 1);
+    define_brow(16'h4610, 1, 0, 1);
+    n = MERGE_WAYS + 1;
+    job_begin();
+    for (int row = 0; row < bound(5); row++)
+      for (int element = 0; element < n; element++)
+        job_element(16'h7900 + row, (row == 2 || row == 4) ? 16'h4610 : 16'h4600 + element % MERGE_WAYS,
+                    random_weight(), element == n - 1);
+    job_end();
+    run_job("long row waiting for a region", 20000);
+    wait_idle("long row waiting for a region");
+
+    lanes = 0;
+    for (int row = 0; row < bound(4); row++)
+      if (row_lane[16'h7900 + row] >= 0)
+        lanes |= 1 << row_lane[16'h7900 + row];
+    if (lanes != 4'b1111)
+      fail($sformatf("long rows at one region per group ended on lanes %0d %0d %0d %0d, expected four lanes",
+                     row_lane[16'h7900], row_lane[16'h7901], row_lane[16'h7902], row_lane[16'h7903]));
+    if (row_lane[16'h7904] != row_lane[16'h7902])
+      fail($sformatf("the long row that waited for a region ended on lane %0d, the first free region is in group %0d",
+                     row_lane[16'h7904], row_lane[16'h7902]));
+  endtask
+
+  // One row that stores more than 128 elements in a 256-entry region
+  task automatic row_of_140_elements();
+    int n;
+
+    for (int index = 0; index < bound(40); index++)
+      define_brow(16'h4620 + index, 1 + index % 3, index % 13, 1);
+    n = 128 + MERGE_WAYS + 4;
+    job_begin();
+    for (int element = 0; element < n; element++)
+      job_element(16'h7910, 16'h4620 + element % 40, random_weight(), element == n - 1);
+    job_end();
+    run_job("row of 140 elements", 40000);
+    wait_idle("row of 140 elements");
+  endtask
+
   task automatic test_workload();
     logic [31:0] first [6];
     logic [31:0] second [6];
@@ -1715,6 +1763,14 @@ module spgemm_slice_tb;
     note($sformatf("FIGURE b_elements_per_cycle %0.3f", rate));
     note($sformatf("FIGURE workload_start_ns %0.1f", a_job_first_ns));
     note($sformatf("FIGURE workload_end_ns %0.1f", c_job_last_ns));
+
+    // The merge tile's own sign-off bench is this run alone, so the run goes
+    // on after the measurement with traffic for the tile's corners. The flush
+    // drops the workload's B rows, whose numbers the next case reuses.
+    apb_write(ADDR_CONTROL, CONTROL_FLUSH, 1'b0);
+    run_case("empty", 100000);
+    long_row_waits_for_region();
+    row_of_140_elements();
   endtask
 
   // ==========================================================================
