@@ -16,11 +16,13 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTM
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
+file delete $reports/6_grt_overflow.rpt $reports/6_grt_overflow_repair.rpt
 set start [clock seconds]
 global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -verbose \
   -congestion_report_file $reports/6_grt_overflow.rpt
 puts "grt: routed in [expr {[clock seconds] - $start}] s"
 write_guides $::env(STAGE_DIR)/6_grt.guide
+write_db $::env(STAGE_DIR)/6_1_grt_route.odb
 estimate_parasitics -global_routing
 log_stage $summary global_route
 
@@ -47,7 +49,6 @@ if {$::env(GRT_REPAIR)} {
   estimate_parasitics -global_routing
   log_stage $summary repair
 } else {
-  file delete $reports/6_grt_overflow_repair.rpt
   puts $summary "repair             not run (GRT_REPAIR 0)"
 }
 
@@ -56,9 +57,16 @@ set overflow_file $reports/6_grt_overflow_repair.rpt
 if {![file exists $overflow_file]} {
   set overflow_file $reports/6_grt_overflow.rpt
 }
-set file [open $overflow_file]
-set markers [regexp -all {violation type} [read $file]]
-close $file
+# The router writes the report only when overflow is left, so a missing
+# report counts as no overflow once global_route has returned.
+if {[file exists $overflow_file]} {
+  set file [open $overflow_file]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
+} else {
+  set markers 0
+  set overflow_file "no report written"
+}
 puts $summary [format "%-18s overflow markers %d (%s)" overflow $markers [file tail $overflow_file]]
 close $summary
 
