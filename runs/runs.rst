@@ -31,6 +31,7 @@ T4    merge_tile    final         -2.1      -2.1        +5.9      0         0   
 S3    merge_tile    sign-off      -6.0      -8.7        +4.2      --        0      7,826       tile_t3
 T4e   merge_tile    ECO, final    +27.3     0           +10.5     0         0      7,876       tile_t3
 S4    merge_tile    sign-off      +27.3     0           +9.7      --        --     --          tile_t3
+S6    merge_tile    sign-off      +27.3     0           +9.7      --        0      7,826       tile_t3
 P1    spgemm_slice  4 placement   -287      -177,609    -94.4     --        --     --          top_p1
 P1    spgemm_slice  4 global rt   -2,116    -3,390,244  -93.0     921       --     --          top_p1
 P2    spgemm_slice  4 placement   -402      -154,333    -13.9     --        --     18,782      top_p2

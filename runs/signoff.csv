@@ -10,7 +10,7 @@ merge_tile,excepted_endpoints,0
 merge_tile,exceptions,4
 merge_tile,hold_slack_ns,0.009725
 merge_tile,period_ns,1
-merge_tile,power_mw,11.086
+merge_tile,power_mw,11.0645
 merge_tile,setup_slack_ns,0.027312
 merge_tile,synth_cells,49669
 merge_tile,timed_endpoints,36604

@@ -119,3 +119,54 @@ routing, lvs, placement and grid, with ``--record``) on T4e passed slack with
 setup +27.3 ps (SS) and hold +9.7 ps (FF), and the routing check found no
 marker. A separate ``--only drc`` run on T4e passed. Power, IR, bench,
 coverage, mutants and gate simulation were not run on T4e.
+
+6. Whole sign-off run S6 on T4e
+===============================
+
+The bench's workload run, which is the tile's own sign-off bench, now goes
+on after its measurement with traffic aimed at the mutants that survived S3
+(run record of the bench in the commit log): rows of one element a way over
+60 binades with special operands, a long row that waits for the first freed
+region, and a row of 140 elements. The throughput figure is unchanged.
+
+S6 is a whole ``signoff run signoff/merge_tile.toml --record`` (6 cores) on
+T4e with that bench. Its last lines::
+
+    PASS  mutants      2 of 2 items passed, 1352 s
+    PASS  gatesim      2 of 2 items passed, 2375 s
+    PASS  power        3 of 3 items passed, 3656 s
+    PASS  ir           2 of 2 items passed, 3748 s
+    SIGNOFF PASS merge_tile: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+The tile is signed off. Its figures, which ``runs/signoff.csv`` holds, are
+given in the following table.
+
+=========================  ==================================
+Figure                     S6
+=========================  ==================================
+Setup slack, SS            +27.3 ps
+Hold slack, FF             +9.7 ps
+Power, workload, TT        11.06 mW
+Static IR drop             0.24% (1.67 mV)
+Mutants                    26 of 30 (86.7%), control 18 of 20
+Synthesis cells            49,669
+Wire length                242,756 um
+=========================  ==================================
+
+Four mutants survive. Three cannot change an output. Node 2 of the tree adds
+two BF16 products of at most 16 significant bits, so a non-zero difference
+never brings its leading one down to bit 6 (survivor 17). Region bases are
+multiples of 64, and an inverted bit 2 moves every tile's addresses alike, so
+the regions stay disjoint (survivor 27). A wrong cut identifier lets the cut
+job's ways stream to the ends of their B rows while the sink drops the data,
+which changes timing and cache traffic but no result (survivor 4). Survivor
+1 (``begin_passes``) needs a row of at most eight stored elements whose last
+store waits two cycles or more for a partial-buffer credit. Three traffic
+patterns reached that state only rarely and never under the mutant's timing,
+so it has no test yet.
+
+An earlier whole run (S5) on the same layout, started while the bench was
+being changed, is not counted. A first attempt at a standalone GDS test of
+the top's streaming script also rewrote the tile's GDS once during S5; the
+GDS was streamed again from the unchanged final database before S6.

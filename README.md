@@ -10,14 +10,11 @@ a block of its own and placed sixteen times in the top.
 
 ![Routed merge tile (run T3)](runs/pictures/merge_tile_routed.png)
 
-The design is **not signed off**. The tile has been routed to GDS with its
-hand-off views (run T4, with an ECO of 52 threshold swaps as T4e). Its whole
-sign-off run S3 passed every check but slack (6.0 ps short at 3 endpoints) and
-mutants (20 of 30 caught against 26); after the ECO, sign-off run S4 of the
-timing, logic and layout checks passes slack too, and DRC passes on the ECO
-layout. Power, IR and gate simulation of the ECO layout were not rerun. The top's run P2 has
-reached global route with no overflow and timing far from closed; no whole
-`signoff run` has passed at either level. The open items are listed below and in `signoff/pending`.
+The slice is **not signed off**. The merge tile is: its whole sign-off run S6
+on the routed tile with its ECO (run T4e) ended `SIGNOFF PASS merge_tile`.
+The top's run P3 takes the first full pass through global route, detailed
+route and GDS, with timing far from closed; no `signoff run` of the top has
+passed. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,7 +23,7 @@ the run that gave it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +27.3 ps, hold +9.7 ps (FF), both modes; slack, clocks, electrical, sdc, constrained pass | T4e, S4 |
+| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +27.3 ps, hold +9.7 ps (FF), both modes | T4e, S6 |
 | Core clock, top | 1.0 GHz | setup -1,560 ps, hold -277 ps after global route, no overflow | P2 |
 | Hold at the fast corner | met | tile +9.7 ps; top -277 ps after global route | S4, P2 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
@@ -36,8 +33,8 @@ the run that gave it. Runs are described in `runs/`.
 | Tile utilization, routed | 58% | 56.8% | T4, S3 |
 | Channels between tiles | <= 12 um | 10.0 um | P2 (`make top-check`) |
 | Outline | about 3:1 | 1,190.2 x 360.7 um (3.3:1) | P2 |
-| Static IR drop | 1% tile, 2% top | tile 0.24%; top not run | S3 |
-| Power, workload, TT | -- | tile 11.1 mW | S3 |
+| Static IR drop | 1% tile, 2% top | tile 0.24%; top not run | S6 |
+| Power, workload, TT | -- | tile 11.06 mW | S6 |
 | Planned size, tile | 44,000 cells | 49,506 at synthesis | T4 |
 | Planned size, top | 38,000 cells | 102,386 at synthesis, 139,987 after hold repair | P2 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6 | T4 |
@@ -83,8 +80,6 @@ link to a cache folder.
 
 ## Open items
 
-- Tile: power, IR and gate simulation were judged on T4 (S3), not on the
-  ECO layout T4e; a whole run on T4e is still to be made.
 - Throughput: 2.912 against 8 B elements a cycle (runs B1 to B6). Regions and
   column-window re-runs bound it.
 - Top timing: the spine paths and the APB read-back miss by up to 2.1 ns after
@@ -98,8 +93,9 @@ link to a cache folder.
 - The top's run P2 reached global route: detailed route, GDS, flat timing,
   skew across the hierarchy, IR and the top's sign-off run are not done. The
   top clock tree reaches registers up to 1.1 ns late (`runs/top_p2.rst`).
-- Tile mutants: 20 of 30 caught in an earlier run (bar 26); the survivors need
-  bench cases.
+- Tile mutants: 26 of 30 caught (S6). Survivors 4, 17 and 27 cannot change an
+  output; survivor 1 (`begin_passes`) has no test that reaches it
+  (`runs/tile_t3.rst`, section 6).
 - The bench takes about 150 s against the 40 s aimed at; the 65,535-element B
   row of the `random` run takes most of it.
 - Round robin in a bank can keep one tile waiting while another repeats
