@@ -254,9 +254,11 @@ top-cts: $(TOP_BUILD)/5_cts.odb
 TOP_ROUTE_ENV = $(TOP_CTS_ENV) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25 \
                 CONGESTION_ITERATIONS=30 GRT_REPAIR=0
 
-# The iterations are capped so that the route ends within about 75 minutes
-# on 8 threads, with whatever markers are left reported.
-TOP_DETAIL_ENV = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MAX_OVERFLOW=100 ROUTE_ITERATIONS=3
+# The iterations are capped so that the route ends in bounded time, with
+# whatever markers are left reported. In P3 the first iteration took 37
+# minutes on 14 threads and left 66,758 markers, and each further one about
+# 40 minutes, so the first pass stops after one.
+TOP_DETAIL_ENV = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MAX_OVERFLOW=100 ROUTE_ITERATIONS=1
 
 TOP_CONGESTION_ENV = CONGESTION_DB=6_1_grt.odb CONGESTION_GUIDE=6_grt.guide \
                      CONGESTION_OVERFLOW=6_grt_overflow.rpt CONGESTION_REPORT=6_grt_congestion.rpt
