@@ -46,7 +46,11 @@ R10  Upright SRAMs block M1 to M4 over the macro  high      A spine of about 130
      row, leaving too few tracks for the spine.             R90 macros as the fallback.                 slack. Run P1: 1,304 overflows; edge 2
                                                                                                         -306 ps after placement, the trigger for a
                                                                                                         wire stage; edge 4 not among the 200 worst
-                                                                                                        endpoints, so better than -234 ps
+                                                                                                        endpoints, so better than -234 ps. Runs P2
+                                                                                                        and P3: no overflow; the centre spine
+                                                                                                        columns carry the densest routing, and
+                                                                                                        P3's first detailed-route iteration left
+                                                                                                        66,758 markers
 R11  The tile reached 58% at synthesis, so the    high      Routed tile held at 58%, sized from the     floorplan check on the routed tile
      routed tile would be 70 to 81%.                        scan netlist plus about 15%.
 R12  Rows dealt to groups at random overload one  high      Rows longer than W go to the group with     workload run (throughput figure)
@@ -54,8 +58,9 @@ R12  Rows dealt to groups at random overload one  high      Rows longer than W g
 R13  With 100 ps of skew, the few-um paths        high      30 ps between each tile port register and   flat timing script
      between tile and spine registers need                  its spine neighbour.
      about 13,000 hold cells.
-R14  The top's size left out repeaters and hold   medium    About 33,000 placed cells planned at the    top placement and routed cell counts
-     buffers.                                               top, with room for hold cells by each       bank.
+R14  The top's size left out repeaters and hold   medium    About 33,000 placed cells planned at the    top placement and routed cell counts. Run
+     buffers.                                               top, with room for hold cells by each       P3: 102,386 cells at synthesis, 115,249
+                                                            bank.                                       placed, 130,417 after hold repair
 ===  ===========================================  ========  ==========================================  ===========================================
 
 2. Second review

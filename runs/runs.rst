@@ -37,6 +37,9 @@ P1    spgemm_slice  4 global rt   -2,116    -3,390,244  -93.0     921       --  
 P2    spgemm_slice  4 placement   -402      -154,333    -13.9     --        --     18,782      top_p2
 P2    spgemm_slice  5 clock tree  -544      -284,422    -219.8    --        --     21,072      top_p2
 P2    spgemm_slice  6 global rt   -1,560    -7,288,474  -277.1    0         --     21,072      top_p2
+P3    spgemm_slice  4 placement   -356      -145,157    -14.0     --        --     18,778      top_p3
+P3    spgemm_slice  5 clock tree  -394      -151,102    -174.0    --        --     20,375      top_p3
+P3    spgemm_slice  6 global rt   -884      -516,242    -188.4    0         --     20,375      top_p3
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

@@ -25,7 +25,7 @@ global route      -2,116    -3,390,244    -93.0     --
 The die is 1,209.6 x 365.0 um (3.3:1): eight tiles of 139.8 x 105.8 um at a
 pitch of 149.9 um (channels of 10.2 um) in each row, the north row mirrored,
 and a spine of 131.8 um with the SRAM row along its centre. The placed top
-is shown in ``pictures/spgemm_slice_placed.png``.
+was shown in ``pictures/spgemm_slice_placed.png``, which now holds run P3.
 
 2. Diagnosis
 ============

@@ -257,7 +257,8 @@ TOP_ROUTE_ENV = $(TOP_CTS_ENV) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTING_AD
 # The iterations are capped so that the route ends in bounded time, with
 # whatever markers are left reported. In P3 the first iteration took 37
 # minutes on 14 threads and left 66,758 markers, and each further one about
-# 40 minutes, so the first pass stops after one.
+# 40 minutes. The router counts its iterations from 0 and runs the last one
+# named, so ROUTE_ITERATIONS = 1 runs two.
 TOP_DETAIL_ENV = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MAX_OVERFLOW=100 ROUTE_ITERATIONS=1
 
 TOP_CONGESTION_ENV = CONGESTION_DB=6_1_grt.odb CONGESTION_GUIDE=6_grt.guide \

@@ -8,13 +8,13 @@ partial-output buffers (4 SRAMs), the bank crossbar, the output collector and
 APB registers. It is implemented on ASAP7 for 1.0 GHz. The tile is hardened as
 a block of its own and placed sixteen times in the top.
 
-![Routed merge tile (run T3)](runs/pictures/merge_tile_routed.png)
+![Routed merge tile (run T4e)](runs/pictures/merge_tile_routed.png)
 
 The slice is **not signed off**. The merge tile is: its whole sign-off run S6
 on the routed tile with its ECO (run T4e) ended `SIGNOFF PASS merge_tile`.
-The top's run P3 takes the first full pass through global route, detailed
-route and GDS, with timing far from closed; no `signoff run` of the top has
-passed. The open items are listed below and in `signoff/pending`.
+The top's run P3 is the first pass of the top through every stage; it has
+reached detailed routing with no global-route overflow and timing far from
+closed, and no `signoff run` of the top has been made on a final database. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,19 +24,19 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +27.3 ps, hold +9.7 ps (FF), both modes | T4e, S6 |
-| Core clock, top | 1.0 GHz | setup -1,560 ps, hold -277 ps after global route, no overflow | P2 |
-| Hold at the fast corner | met | tile +9.7 ps; top -277 ps after global route | S4, P2 |
+| Core clock, top | 1.0 GHz | setup -884 ps after global route (no repair there), -394 ps after the clock tree; no overflow | P3 |
+| Hold at the fast corner | met | tile +9.7 ps; top -188 ps after global route | S6, P3 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
-| Skew across the hierarchy | <= 100 ps | not measured flat; the top's tree report reads 497 ps of setup skew against the tile clock pins | P2 |
+| Skew across the hierarchy | <= 100 ps | not measured flat; the top's own tree clocks the registers behind a clock gate about 200 ps before the free registers | P3 |
 | SLVT share | <= 25% of cells | tile 1.0% routed | T4 (`tests/checks`) |
 | Tile utilization, routed | 58% | 56.8% | T4, S3 |
-| Channels between tiles | <= 12 um | 10.0 um | P2 (`make top-check`) |
-| Outline | about 3:1 | 1,190.2 x 360.7 um (3.3:1) | P2 |
+| Channels between tiles | <= 12 um | 10.3 um | P3 floorplan |
+| Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1) | P3 |
 | Static IR drop | 1% tile, 2% top | tile 0.24%; top not run | S6 |
 | Power, workload, TT | -- | tile 11.06 mW | S6 |
 | Planned size, tile | 44,000 cells | 49,506 at synthesis | T4 |
-| Planned size, top | 38,000 cells | 102,386 at synthesis, 139,987 after hold repair | P2 |
+| Planned size, top | 38,000 cells | 102,386 at synthesis, 130,417 after hold repair | P3 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6 | T4 |
 | Line and branch coverage | 90% | passes at both levels | S3; top `--only coverage` |
 | Full scan, four chains a tile | every chain shifts | tile: 4 chains of 2,247 to 2,248 flops, 0 mismatches; top: 9 chains (0-3 through all 16 tile netlists) on the placed P1 netlist, 0 mismatches | T3 (`tests/scan`), `tests/scan_top` |
@@ -82,17 +82,22 @@ link to a cache folder.
 
 - Throughput: 2.912 against 8 B elements a cycle (runs B1 to B6). Regions and
   column-window re-runs bound it.
-- Top timing: the spine paths and the APB read-back miss by up to 2.1 ns after
-  global route in P1. The edge-2 broadcast is about 300 ps short, which the
-  plan answers with a wire stage on every tile-bank path. That stage is built
-  and tested outside the main line (hit latency 6 cycles, workload 2.819), but
-  it needs the tile's round-trip constant changed from 4 to 5 and so a new
-  tile, and is not in this RTL.
-- Top size: 103,025 cells at synthesis against the planned 38,000; the cache
+- Top timing: after global route of P3 the worst paths run from `c_ready` into
+  the output collector, from the output ports of the tiles at the row ends,
+  and along the request broadcast into the bank arbiters (edge 2). The plan
+  answers edge 2 with a wire stage on every tile-bank path. That stage is
+  built and tested outside the main line (hit latency 6 cycles, workload
+  2.819), but it needs the tile's round-trip constant changed from 4 to 5 and
+  so a new tile, and is not in this RTL.
+- Top clock tree: the tree builder puts the 218 clock gates on the macro tree
+  with the tiles, about 200 ps ahead of the free registers, which leaves
+  10,710 hold endpoints after the tree; hold repair capped at 10% left
+  -174 ps (`runs/top_p3.rst`).
+- Top size: 102,386 cells at synthesis against the planned 38,000; the cache
   system alone maps to about 43,000.
-- The top's run P2 reached global route: detailed route, GDS, flat timing,
-  skew across the hierarchy, IR and the top's sign-off run are not done. The
-  top clock tree reaches registers up to 1.1 ns late (`runs/top_p2.rst`).
+- The top's run P3 had not finished its detailed route when this was written:
+  final database, GDS, flat timing, skew across the hierarchy, IR, the scan
+  shift of the final netlists and the top's sign-off run are not done.
 - Tile mutants: 26 of 30 caught (S6). Survivors 4, 17 and 27 cannot change an
   output; survivor 1 (`begin_passes`) has no test that reaches it
   (`runs/tile_t3.rst`, section 6).
