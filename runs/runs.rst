@@ -2,9 +2,9 @@
 .. runs.rst  Table of the implementation runs
 .. ----------------------------------------------------------------------------
 
-=================
+===================
 Implementation runs
-=================
+===================
 
 Each row is one run of the flow or of the bench that decided something. Times
 are in ps; setup is at the slow corner (SS, 0.63 V, 100 C) with 5% derate and
