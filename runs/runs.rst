@@ -40,6 +40,7 @@ P2    spgemm_slice  6 global rt   -1,560    -7,288,474  -277.1    0         --  
 P3    spgemm_slice  4 placement   -356      -145,157    -14.0     --        --     18,778      top_p3
 P3    spgemm_slice  5 clock tree  -394      -151,102    -174.0    --        --     20,375      top_p3
 P3    spgemm_slice  6 global rt   -884      -516,242    -188.4    0         --     20,375      top_p3
+P3    spgemm_slice  final         -874      -469,429    -172.4    --        18743  20,375      top_p3
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

@@ -42,7 +42,11 @@ clock tree, built  -715.7    -339,104      -184.6    118,489  --
 setup repair       -393.9    -145,322      -184.6    118,486  --
 hold repair        -393.9    -151,102      -174.0    130,417  --
 global route       -884.2    -516,242      -188.4    130,417  0
+final, extracted   -873.9    -469,429      -172.4    130,417  --
 =================  ========  ============  ========  =======  ========
+
+The final row reads the stage's own extraction (``extract_parasitics`` with
+the kit's rules) after fill; its cell count leaves the fillers out.
 
 2. Clock tree
 =============
@@ -103,3 +107,22 @@ iteration. With the three iterations first set, the route would have ended
 too late for a sign-off run in this session, so the cap was lowered. The
 router counts its iterations from 0 and runs the last one it is given, so
 ``ROUTE_ITERATIONS = 1`` runs two, and the stage's own report counts one.
+
+After the second iteration 18,743 markers were left (``reports/6_route.rpt``,
+86 minutes for both iterations), so the layout is not clean. Antenna checking
+found nothing, as expected, since the kit's technology file has no antenna
+rules.
+
+5. Final database and GDS
+=========================
+
+The final stage (7 minutes) filled the rows, wrote the database, DEF and
+netlist, and extracted both corners. The GDS merge took one minute and holds
+176 cells, three of them the empty SRAM abstracts for which the kit ships no
+layout. Setup at SS reads -873.9 ps, and hold at FF -172.4 ps, worst at the
+``dsp_data`` registers of the dispatcher. The tree's own skew report reads
+523.5 ps of setup skew between ``u_cache.answer_data[322]_reg`` (999.7 ps)
+and the clock pin of ``u_tile_14`` (506.2 ps), where the tile's internal
+latency of 245.8 ps still has to be added.
+
+.. image:: pictures/spgemm_slice_routed.png

@@ -12,9 +12,13 @@ a block of its own and placed sixteen times in the top.
 
 The slice is **not signed off**. The merge tile is: its whole sign-off run S6
 on the routed tile with its ECO (run T4e) ended `SIGNOFF PASS merge_tile`.
-The top's run P3 is the first pass of the top through every stage; it has
-reached detailed routing with no global-route overflow and timing far from
-closed, and no `signoff run` of the top has been made on a final database. The open items are listed below and in `signoff/pending`.
+The top's run P3 is the first pass of the top through every stage to GDS:
+global route without overflow, a detailed route that leaves 18,743 router
+markers after two iterations, and timing far from closed (setup -874 ps,
+hold -172 ps on its own extraction). Its sign-off run is described in
+`runs/top_p3.rst`.
+
+![Routed slice top (run P3)](runs/pictures/spgemm_slice_routed.png) The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,8 +28,8 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +27.3 ps, hold +9.7 ps (FF), both modes | T4e, S6 |
-| Core clock, top | 1.0 GHz | setup -884 ps after global route (no repair there), -394 ps after the clock tree; no overflow | P3 |
-| Hold at the fast corner | met | tile +9.7 ps; top -188 ps after global route | S6, P3 |
+| Core clock, top | 1.0 GHz | routed, flow extraction: setup -874 ps (SS); no repair after global route | P3 |
+| Hold at the fast corner | met | tile +9.7 ps; top -172 ps | S6, P3 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps | not measured flat; the top's own tree clocks the registers behind a clock gate about 200 ps before the free registers | P3 |
@@ -95,9 +99,9 @@ link to a cache folder.
   -174 ps (`runs/top_p3.rst`).
 - Top size: 102,386 cells at synthesis against the planned 38,000; the cache
   system alone maps to about 43,000.
-- The top's run P3 had not finished its detailed route when this was written:
-  final database, GDS, flat timing, skew across the hierarchy, IR, the scan
-  shift of the final netlists and the top's sign-off run are not done.
+- Top layout: P3's detailed route was stopped after two iterations with
+  18,743 router markers, so its GDS is not clean; the spine centre carries
+  the densest routing.
 - Tile mutants: 26 of 30 caught (S6). Survivors 4, 17 and 27 cannot change an
   output; survivor 1 (`begin_passes`) has no test that reaches it
   (`runs/tile_t3.rst`, section 6).
