@@ -126,3 +126,60 @@ and the clock pin of ``u_tile_14`` (506.2 ps), where the tile's internal
 latency of 245.8 ps still has to be added.
 
 .. image:: pictures/spgemm_slice_routed.png
+
+6. Sign-off run and own checks
+==============================
+
+The whole sign-off run of the top would include a gate-level simulation of
+the full slice for ``gatesim`` and ``power``, which could not end inside the
+session, so P3 was judged by ``--only`` runs. The RTL-level checks ran first
+(``--only lock,design,bench,mutants,coverage``), and passed. The layout and
+timing checks then ran on the final database and GDS (10 cores); the lines
+that had come in when this record was written were::
+
+    OPEN  size         1 of 2 items passed, 97 s
+          fail cells: 93164 cells (at most 57000), buffers and ties aside
+    PASS  design       14 of 14 items passed, 129 s
+    OPEN  structure    5 of 6 items passed, 148 s
+          fail unread_input: 1 unread inputs not listed under [[allow]]
+          what = "unread_input": apb_penable
+    PASS  equiv, antenna, rtl, grid, placement, macros (each failed only on
+          its stale pending row: "nothing fails under the pending row")
+    OPEN  crossings    1 of 2 items passed, 506 s
+          fail unlisted/func: 78 crossings with no [[crossing]] entry
+    OPEN  lvs          6 of 7 items passed, 1766 s
+          fail shorts: 1028 shorts
+
+The APB crossings are now listed in the sign-off configuration (the two
+handshake toggles as synchronizers, both reset pins, and the command and
+answer registers as qualified by the toggles), and a ``--only crossings``
+run then passed. The 1,028 shorts are the unfinished detailed route. The
+APB slave starts a transfer on ``psel`` and never reads ``penable``, which
+the structure check reports as an unread input; it is listed as open.
+``drc``, ``routing``, ``ir``, ``slack``, ``clocks``, ``electrical``, ``sdc``,
+``constrained``, ``exceptions``, ``corners`` and ``parasitics`` had not
+ended when the session closed, and are listed as not run.
+
+The project's own checks on P3:
+
+=============================  ==============================================
+Check                          Result
+=============================  ==============================================
+Scan shift, final netlists     SCAN PASS, nine chains, no mismatch
+                               (``tests/scan_top``, 580 s build)
+Flat timing, slow corner       setup -992.6 ps, hold -171.4 ps across tiles
+                               and top; the arrival and skew part of the
+                               script stopped twice on script faults, fixed
+                               in turn, and the third start had not ended
+Flat timing, fast corner       not finished
+Channels, outline              10.3 um channels, 1,196.6 x 360.7 um die
+=============================  ==============================================
+
+7. Open
+=======
+
+The next run should put the clock gates on the register tree (or give the
+tiles a branch of their own at the arrival that their Liberty asks for), add
+the edge-2 wire stage, which needs a new tile, and spread the cache system's
+logic along the spine instead of its centre. The detailed route must be run
+to completion once global route leaves margin in the centre columns.

@@ -26,7 +26,11 @@ read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design $::env(DESIGN_NAME)
 
-set tiles [lsort -dictionary [get_full_name [get_cells -filter "ref_name == merge_tile"]]]
+set tiles {}
+foreach cell [get_cells -filter "ref_name == merge_tile"] {
+  lappend tiles [get_full_name $cell]
+}
+set tiles [lsort -dictionary $tiles]
 if {[llength $tiles] != 16} {
   error "linked [llength $tiles] tiles, not 16"
 }
@@ -83,17 +87,22 @@ proc clock_arrival {pin} {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e12}]
 }
 
+# A fan-in or fan-out end may be a port, which has no instance.
 proc register_clock {pin} {
-  set cell [get_cells -of_objects $pin]
-  if {![string match {SDF*} [get_property $cell ref_name]] && ![string match {DFF*} [get_property $cell ref_name]]} {
+  set instance [$pin instance]
+  if {$instance eq "NULL" || $instance eq ""} {
     return ""
   }
-  return [get_pins [get_full_name $cell]/CLK]
+  set reference [[$instance cell] name]
+  if {![string match {SDF*} $reference] && ![string match {DFF*} $reference]} {
+    return ""
+  }
+  return [get_pins [get_full_name $instance]/CLK]
 }
 
 # Registers of the whole hierarchy, SRAMs aside
 set arrivals {}
-foreach pin [sta::all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[string match fakeram* [get_property $cell ref_name]]} continue
   dict set arrivals [get_full_name $pin] [clock_arrival $pin]

@@ -15,8 +15,11 @@ on the routed tile with its ECO (run T4e) ended `SIGNOFF PASS merge_tile`.
 The top's run P3 is the first pass of the top through every stage to GDS:
 global route without overflow, a detailed route that leaves 18,743 router
 markers after two iterations, and timing far from closed (setup -874 ps,
-hold -172 ps on its own extraction). Its sign-off run is described in
-`runs/top_p3.rst`.
+hold -172 ps on its own extraction, -993 ps of setup in flat timing with the
+tiles). It was judged by `signoff run --only` runs: the RTL-level checks and
+equivalence, placement, grid, macros, crossings and antenna pass, size,
+structure and LVS are open, and the DRC, routing, IR and timing checks had
+not ended when the session closed (`runs/top_p3.rst`, section 6).
 
 ![Routed slice top (run P3)](runs/pictures/spgemm_slice_routed.png) The open items are listed below and in `signoff/pending`.
 
@@ -28,7 +31,7 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +27.3 ps, hold +9.7 ps (FF), both modes | T4e, S6 |
-| Core clock, top | 1.0 GHz | routed, flow extraction: setup -874 ps (SS); no repair after global route | P3 |
+| Core clock, top | 1.0 GHz | routed: setup -874 ps (SS, flow extraction), -993 ps flat with the tiles; no repair after global route | P3 |
 | Hold at the fast corner | met | tile +9.7 ps; top -172 ps | S6, P3 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
@@ -43,7 +46,7 @@ the run that gave it. Runs are described in `runs/`.
 | Planned size, top | 38,000 cells | 102,386 at synthesis, 130,417 after hold repair | P3 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6 | T4 |
 | Line and branch coverage | 90% | passes at both levels | S3; top `--only coverage` |
-| Full scan, four chains a tile | every chain shifts | tile: 4 chains of 2,247 to 2,248 flops, 0 mismatches; top: 9 chains (0-3 through all 16 tile netlists) on the placed P1 netlist, 0 mismatches | T3 (`tests/scan`), `tests/scan_top` |
+| Full scan, four chains a tile | every chain shifts | tile: 4 chains of 2,247 to 2,248 flops, 0 mismatches; top: 9 chains (0-3 through all 16 tile netlists) on the final netlists of P3 and T4e, 0 mismatches | T3 (`tests/scan`), P3 (`tests/scan_top`) |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
 
 ## Running it
@@ -99,6 +102,12 @@ link to a cache folder.
   -174 ps (`runs/top_p3.rst`).
 - Top size: 102,386 cells at synthesis against the planned 38,000; the cache
   system alone maps to about 43,000.
+- Top structure: the APB slave starts a transfer on `psel` and never reads
+  `apb_penable`, which sign-off's structure check reports as an unread input.
+- Top sign-off: no whole run; DRC, routing, IR, slack, clocks, electrical and
+  corners were not finished on P3, and gate simulation and power of the whole
+  top were not run. The fast corner of the flat timing and the skew across
+  the hierarchy were not finished either.
 - Top layout: P3's detailed route was stopped after two iterations with
   18,743 router markers, so its GDS is not clean; the spine centre carries
   the densest routing.
@@ -110,4 +119,5 @@ link to a cache folder.
 - Round robin in a bank can keep one tile waiting while another repeats
   (protocol model finding); no bound is given.
 
-RTL freeze has not been declared: the wire stage above is still to come.
+RTL freeze has not been declared: the wire stage above, which the top's
+placement calls for, and the `apb_penable` finding are still to come.
