@@ -168,9 +168,13 @@ Check                          Result
 Scan shift, final netlists     SCAN PASS, nine chains, no mismatch
                                (``tests/scan_top``, 580 s build)
 Flat timing, slow corner       setup -992.6 ps, hold -171.4 ps across tiles
-                               and top; the arrival and skew part of the
-                               script stopped twice on script faults, fixed
-                               in turn, and the third start had not ended
+                               and top; 163,902 registers with clock
+                               arrivals from 61.0 to 1,014.7 ps (the pclk
+                               registers included); the skew part stopped on
+                               script faults, fixed in turn (a list given to
+                               ``get_full_name``, ``report_clock_skew``
+                               printing rather than returning), and the last
+                               start had not ended
 Flat timing, fast corner       not finished
 Channels, outline              10.3 um channels, 1,196.6 x 360.7 um die
 =============================  ==============================================

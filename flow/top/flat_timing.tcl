@@ -121,7 +121,17 @@ puts $file [format "%-28s %10.1f" "arrival spread" [expr {[lindex $values end] -
 # reports it, less the clock uncertainty that it adds.
 set limit $::env(SKEW_LIMIT_PS)
 foreach check {setup hold} {
-  set text [report_clock_skew -$check -clocks [get_clocks clk] -digits 1]
+  # report_clock_skew prints rather than returns, and stops on its own
+  # -clocks option here, so the report of every clock goes through a file
+  # and the clk section is cut from it.
+  set skew_file $::env(REPORTS_DIR)/7_flat_${corner}_skew_$check.rpt
+  report_clock_skew -$check -digits 1 > $skew_file
+  set skew_channel [open $skew_file]
+  set text [read $skew_channel]
+  close $skew_channel
+  if {![regexp {Clock clk\n(.*?)(\nClock |$)} $text -> text]} {
+    error "no clk section in report_clock_skew -$check"
+  }
   if {![regexp {([-\d.]+) source latency (\S+)} $text -> source from] ||
       ![regexp {([-\d.]+) target latency (\S+)} $text -> target to] ||
       ![regexp {([-\d.]+) clock uncertainty} $text -> uncertainty] ||
