@@ -173,8 +173,14 @@ Flat timing, slow corner       setup -992.6 ps, hold -171.4 ps across tiles
                                registers included); the skew part stopped on
                                script faults, fixed in turn (a list given to
                                ``get_full_name``, ``report_clock_skew``
-                               printing rather than returning), and the last
-                               start had not ended
+                               printing rather than returning). The last
+                               start read setup skew 394.2 ps (a dispatcher
+                               clock gate against its enable register) and
+                               hold skew 355.3 ps (bank 0's tag register
+                               against bank 15's tag SRAM), limit 100 ps,
+                               then stopped at the tile port pairs on a
+                               third fault (``all_fanin`` is not an sta
+                               command), not yet fixed
 Flat timing, fast corner       not finished
 Channels, outline              10.3 um channels, 1,196.6 x 360.7 um die
 =============================  ==============================================

@@ -35,7 +35,7 @@ the run that gave it. Runs are described in `runs/`.
 | Hold at the fast corner | met | tile +9.7 ps; top -172 ps | S6, P3 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
-| Skew across the hierarchy | <= 100 ps | not measured flat; the top's own tree clocks the registers behind a clock gate about 200 ps before the free registers | P3 |
+| Skew across the hierarchy | <= 100 ps | flat at SS: setup skew 394.2 ps, hold skew 355.3 ps; tile-port pairs (30 ps) not measured | P3 (`make top-flat-timing`) |
 | SLVT share | <= 25% of cells | tile 1.0% routed | T4 (`tests/checks`) |
 | Tile utilization, routed | 58% | 56.8% | T4, S3 |
 | Channels between tiles | <= 12 um | 10.3 um | P3 floorplan |
@@ -106,8 +106,9 @@ link to a cache folder.
   `apb_penable`, which sign-off's structure check reports as an unread input.
 - Top sign-off: no whole run; DRC, routing, IR, slack, clocks, electrical and
   corners were not finished on P3, and gate simulation and power of the whole
-  top were not run. The fast corner of the flat timing and the skew across
-  the hierarchy were not finished either.
+  top were not run. The flat timing script still stops at the tile-port
+  pairs (it calls `all_fanin`, which sta lacks), and its fast corner was not
+  run to the end.
 - Top layout: P3's detailed route was stopped after two iterations with
   18,743 router markers, so its GDS is not clean; the spine centre carries
   the densest routing.
