@@ -28,8 +28,9 @@ R2   Choosing the held-back final pass over the   critical  Running selection of
 R3   Pass 2 wrote its partial row from the start  high      Each region is a ring; a pass writes after  bench run ``multipass`` (new columns
      of the region while way 0 still read pass              the tail of the row that it reads.          before the old partial row)
      1's row there.
-R4   A retiming register on one broadcast made    high      Any wire stage goes on every tile-bank      hit-latency script over all 256 pairs: 5
-     the round trip depend on distance.                     path alike.                                 cycles for every pair
+R4   A retiming register on one broadcast made    high      Any wire stage goes on every tile-bank      hit-latency script over all 256 pairs: 6
+     the round trip depend on distance.                     path alike.                                 cycles for every pair with the column
+                                                                                                        register
 R5   Way 0 carries the partial row, which a       medium    Way 0 is 48 bits wide with a bypass around  bench run ``multipass``
      32-bit FIFO and a BF16 scaler cannot hold.             its scaler.
 R6   A core reset during an APB write cleared     high      Each reset is synchronized into the other   bench run ``resets`` (each cycle of a
@@ -44,8 +45,8 @@ R9   A B row of over 32,767 elements did not fit  high      ``a_last`` is a side
      a 15-bit length field.                                 is 16 bits.
 R10  Upright SRAMs block M1 to M4 over the macro  high      A spine of about 130 um; broadcasts on M6;  top global-route overflow and edge 2 and 4
      row, leaving too few tracks for the spine.             R90 macros as the fallback.                 slack. Run P1: 1,304 overflows; edge 2
-                                                                                                        -306 ps after placement, the trigger for a
-                                                                                                        wire stage; edge 4 not among the 200 worst
+                                                                                                        -306 ps after placement, now split by the
+                                                                                                        column register; edge 4 not among the 200 worst
                                                                                                         endpoints, so better than -234 ps. Runs P2
                                                                                                         and P3: no overflow; the centre spine
                                                                                                         columns carry the densest routing, and

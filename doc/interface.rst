@@ -122,7 +122,11 @@ interleave, and rows finish in any order. All four lanes share ``c_valid`` and
 ================
 
 The APB slave uses ``pclk`` and ``presetn``. Every transfer takes at least one
-wait state. Cycles are counted as access cycles, with ``apb_penable`` high. A
+wait state. The slave takes a transfer in its setup phase, on ``apb_psel``,
+and does not read ``apb_penable``; the registered answer keeps ``apb_pready``
+low in every setup phase. A master that breaks the protocol by holding
+``apb_psel`` high without ``apb_penable`` is served as if it had not.
+Cycles are counted as access cycles, with ``apb_penable`` high. A
 transfer to an APB-domain register ends in two access cycles. A transfer that
 starts within three ``pclk`` cycles after ``presetn`` rises, while the slave's
 own reset synchronizer still holds it in reset, takes up to three more.
@@ -267,7 +271,7 @@ Port                          Dir    Width   Function
 ``req_word``                  out    2       word within the segment
 ``req_way``                   out    WB      requesting way
 ``req_entry``                 out    3       input FIFO entry that the request owns
-``rsp_valid``                 in     1       answer to the request of three cycles before
+``rsp_valid``                 in     1       answer to the request of four cycles before
 ``rsp_ok``                    in     1       1: data; 0: RETRY or NACK, repeat the request
 ``rsp_way``                   in     WB      way of the request
 ``rsp_entry``                 in     3       FIFO entry of the request
@@ -303,5 +307,5 @@ after a write of the same entry returns the new data. A tile drops
 ``par_region_size`` does not change while a tile holds a region.
 
 The answer to a request that is in the tile's request register in cycle t is
-at the tile's ``rsp_*`` inputs in cycle t+3 and is written into the way's input
-FIFO at the end of cycle t+4. Every request is answered exactly once.
+at the tile's ``rsp_*`` inputs in cycle t+4 and is written into the way's input
+FIFO at the end of cycle t+5. Every request is answered exactly once.

@@ -28,12 +28,13 @@ File                 ``bank_messages.m``    ``bank_pipeline.m``
 Tiles                3                      3
 Entries per tile     1                      1
 Bank, sets, lines    1, 1, 2                1, 1, 2
-Loop delay           2 clocks               5 cycles
+Loop delay           2 clocks               6 cycles
 Bank decision        atomic, one a clock    SRAM read, tag compare, answer
 Fill write           5 clocks               4 words and the tag, 5 cycles
                                             (4 with ``TAG_WITH_LAST_WORD``)
 Tag clear            atomic                 one cycle (one set)
-Jobs (B versions)    2                      2
+Jobs (B versions)    2                      2 (1 with the liveness
+                                            property)
 ===================  =====================  =====================================
 
 2. Message model
@@ -69,19 +70,22 @@ Edge  Register                             Model variable
 ====  ===================================  ==========================================
 0     tile request register                ``tile_request``
 1     spine request register               ``spine_request``, ``probe_request``
-2     bank SRAM inputs                     ``sram_input``, spine copy ``spine_edge_2``
-3     bank answer register                 ``bank_response``, spine copy
-                                           ``spine_edge_3``
-4     tile answer register                 ``tile_response``
-5     FIFO entry written, or request       ``entries``, ``tile_request``
+2     column register                      ``column_request``, ``column_probe``
+3     bank SRAM inputs                     ``sram_input``, spine copy ``spine_edge_3``
+4     bank answer register                 ``bank_response``, spine copy
+                                           ``spine_edge_4``
+5     tile answer register                 ``tile_response``
+6     FIFO entry written, or request       ``entries``, ``tile_request``
       repeated
 ====  ===================================  ==========================================
 
-At edge 2 the bank loads, in this order of precedence, the next fill write,
+The column register beside the bank and the spine's own copy of the request
+at edge 2 always hold the same request, so one variable stands for both.
+At edge 3 the bank loads, in this order of precedence, the next fill write,
 the tag clear, the granted tile request or the granted probe. The SRAM
 macros sample the arrays at that edge, so a read sees every write loaded
-before it. At edge 3 the tag compare answers the read and updates the miss
-register. At edge 4 the spine beside each tile compares the bank's answer
+before it. At edge 4 the tag compare answers the read and updates the miss
+register. At edge 5 the spine beside each tile compares the bank's answer
 with its own delayed request and passes on the answer, or a NACK if the
 answer names another tile or there is none. The data array holds four words
 per line, each tagged with the line and the B version that wrote it.
@@ -129,7 +133,9 @@ a counter, and is off (zero) unless a run sets it.
 ===========
 
 The models keep the constants in the following table, with the values of the
-protocol as specified. The runs of section 6 change them one at a time.
+protocol as specified. The runs of section 6 change them one at a time,
+apart from the two that only make a pipeline run fit the time limit
+(``JOB_COUNT`` and ``LIVENESS_CHECK``, section 9).
 
 ======================  =======  ==================================================
 Constant                Default  Effect when changed
@@ -146,33 +152,41 @@ Constant                Default  Effect when changed
 ``TAG_WITH_LAST_WORD``  false    true: the tag is written in the last word's cycle
                                  (pipeline model)
 ``ENTRY_COUNT``         1        2: two entries per tile (message model)
+``JOB_COUNT``           2        1: one job, without the matrix change and the
+                                 flush
+``LIVENESS_CHECK``      true     false: the liveness property holds trivially
+                                 (pipeline model)
 ======================  =======  ==================================================
 
 6. Results
 ==========
 
-``model/murphi/run.sh`` runs the twelve checks in the following table. A run
-marked counterexample passes when the verifier stops with the property named
-in the last column, and fails otherwise. The time limit is 300 s a run, with
-4 threads (1 thread where the run stops at its first error, so that the
-trace is the shortest).
+``model/murphi/run.sh`` runs the thirteen checks in the following table. A
+run marked counterexample passes when the verifier stops with the property
+named in the last column, and fails otherwise. The time limit is 300 s a
+run, with 4 threads (1 thread where the run stops at its first error and the
+search is short, so that the trace is the shortest).
 
 =================================  ============================  ==========  =====  =========================
 Run                                Switches                      States      s      Outcome
 =================================  ============================  ==========  =====  =========================
 ``messages``                                                     339,969     7      no error
 ``messages_no_held_priority``      ``HELD_PRIORITY=false``       336,729     7      counterexample, liveness
-``messages_no_pass_end_drain``     ``PASS_END_DRAIN=false``      33          2      counterexample, ownership
+``messages_no_pass_end_drain``     ``PASS_END_DRAIN=false``      33          3      counterexample, ownership
 ``messages_flush_while_busy``      ``FLUSH_WAITS_IDLE=false``    145,199     4      counterexample, stale DATA
-``messages_bypass_limit``          ``BYPASS_LIMIT=3``            441,641     6      counterexample, wait
-``messages_loop_pointers``         ``LOOP_POINTERS=true``,       7,987,350   121    no error
+``messages_bypass_limit``          ``BYPASS_LIMIT=3``            441,641     8      counterexample, wait
+``messages_loop_pointers``         ``LOOP_POINTERS=true``,       7,987,350   137    no error
                                    ``BYPASS_LIMIT=3``
-``pipeline``                                                     8,734,070   144    no error
-``pipeline_tag_with_last_word``    ``TAG_WITH_LAST_WORD=true``   7,991,308   118    no error
-``pipeline_no_held_priority``      ``HELD_PRIORITY=false``       8,556,734   147    counterexample, liveness
-``pipeline_no_pass_end_drain``     ``PASS_END_DRAIN=false``      433         3      counterexample, ownership
-``pipeline_flush_while_busy``      ``FLUSH_WAITS_IDLE=false``    2,199,209   18     counterexample, stale DATA
-``pipeline_bypass_limit``          ``BYPASS_LIMIT=3``            16,230,039  139    counterexample, wait
+``pipeline``                       ``LIVENESS_CHECK=false``      46,514,630  155    no error
+``pipeline_one_job``               ``JOB_COUNT=1``               14,582,354  235    no error
+``pipeline_tag_with_last_word``    ``TAG_WITH_LAST_WORD=true``,  42,811,360  144    no error
+                                   ``LIVENESS_CHECK=false``
+``pipeline_no_held_priority``      ``HELD_PRIORITY=false``,      14,179,838  226    counterexample, liveness
+                                   ``JOB_COUNT=1``
+``pipeline_no_pass_end_drain``     ``PASS_END_DRAIN=false``      1,670       3      counterexample, ownership
+``pipeline_flush_while_busy``      ``FLUSH_WAITS_IDLE=false``    9,096,288   74     counterexample, stale DATA
+``pipeline_bypass_limit``          ``BYPASS_LIMIT=3``,           22,956,441  55     counterexample, wait
+                                   ``JOB_COUNT=1`` (4 threads)
 =================================  ============================  ==========  =====  =========================
 
 The protocol as specified has no error in either model. Each of its three
@@ -184,7 +198,11 @@ The data and order checks that no switch reaches were seen to fire on two
 altered copies of the pipeline model. Granting requests during fill writes
 stops with "hit on a line whose data is not all written", and selecting the
 answer one cycle early beside the tile stops with "bank response with no
-request beside the tile".
+request beside the tile". A third copy leaves a probe in the column register
+out of the flush's idle condition and finds no error (46,514,656 states),
+because the tag clear takes the SRAM inputs in the cycle after the flush
+and the probe is dropped. The slice still counts that probe as busy, as the
+idle condition of the interface specification (section 4.1) requires.
 
 7. Counterexamples
 ==================
@@ -192,9 +210,10 @@ request beside the tile".
 Each case is given for the 16-tile slice. Tiles 5, 7 and 9 stand for the
 model's tiles 0, 1 and 2, which keeps their round-robin order. Lines A and B
 map to one bank and one set. A cycle number is the cycle in which a request
-stands in the spine request register and is arbitrated. The tile loads it
-into its request register one cycle earlier, and a request answered RETRY or
-NACK is back in the spine request register five cycles later.
+stands in the column register and is arbitrated. The request stands in the
+spine request register one cycle earlier and in the tile's request register
+two cycles earlier. In the model a request answered RETRY or NACK is back in
+the column register six cycles later.
 
 7.1 Held requester starved without priority
 -------------------------------------------
@@ -208,14 +227,14 @@ Cycle  Requests            Granted  Answers                 Miss register
 =====  ==================  =======  ======================  ================
 0      7 (B)               7        7 RETRY                 HELD (5, A)
 1      5 (A), 9 (B)        9        9 RETRY, 5 NACK         HELD (5, A)
-5      7 (B)               7        7 RETRY                 HELD (5, A)
-6      5 (A), 9 (B)        9        9 RETRY, 5 NACK         HELD (5, A)
+6      7 (B)               7        7 RETRY                 HELD (5, A)
+7      5 (A), 9 (B)        9        9 RETRY, 5 NACK         HELD (5, A)
 =====  ==================  =======  ======================  ================
 
 The pattern repeats for ever, because each grant of tile 7 moves the pointer
 to tile 8, from which tile 9 comes before tile 5. Neither model can leave
 it, so the liveness check fails. With the held priority tile 5 is granted in
-cycle 1 and hits, the register becomes FREE, and tile 7's miss in cycle 5
+cycle 1 and hits, the register becomes FREE, and tile 7's miss in cycle 6
 takes it. Testbench case: set up the register as above, with tile 7's
 request for B one cycle ahead of tile 5's repeat and tile 9's request for B.
 All three tiles must receive their data.
@@ -224,7 +243,7 @@ All three tiles must receive their data.
 -----------------------------
 
 Tile 5 asks for line A in cycle 0. The bank grants it, it misses, and the
-register becomes FILLING for tile 5 and line A at edge 3. In cycle 2, before
+register becomes FILLING for tile 5 and line A at edge 4. In cycle 2, before
 the RETRY reaches the tile, tile 5 ends its pass (a column window) and,
 with ``PASS_END_DRAIN`` false, frees its FIFO entry. The ownership invariant
 fails there. The register then becomes HELD for a request that no longer
@@ -265,7 +284,7 @@ write reaching the core in the cycle after a probe is granted.
 This case is in the protocol as specified. The wait check with a limit of 3
 shows it in both models. Tile 5 wants line B and its requests keep missing
 while its fill is outstanding. Tile 7 and tile 9 want line A, which hits,
-and tile 7 sends a new request for A to this bank every five cycles. The
+and tile 7 sends a new request for A to this bank every six cycles. The
 cycles are listed in the following table.
 
 =====  ==================  =======  ======================  ==================
@@ -273,20 +292,19 @@ Cycle  Requests            Granted  Answers                 Pointer after
 =====  ==================  =======  ======================  ==================
 0      5 (B)               5        5 RETRY                 6
 1      7 (A), 9 (A)        7        7 DATA, 9 NACK          8
-5      5 (B)               5        5 RETRY                 6
-6      7 (A), 9 (A)        7        7 DATA, 9 NACK          8
+6      5 (B)               5        5 RETRY                 6
+7      7 (A), 9 (A)        7        7 DATA, 9 NACK          8
 =====  ==================  =======  ======================  ==================
 
 Tile 9 is refused for as long as tile 7 keeps asking and some tile occupies
 the cycles in between. Round robin loses its bound because a refused request
-is absent for the four cycles of its loop, in which other grants move the
+is absent for the five cycles of its loop, in which other grants move the
 pointer past it. The liveness check passes because tile 7 could stop. With
-``LOOP_POINTERS`` the bank keeps one pointer for each of the five cycles of
+``LOOP_POINTERS`` the bank keeps one pointer for each of the six cycles of
 the loop and uses them in turn, so a repeated request always meets the
 pointer that its last refusal left. The message model then passes with no
 request refused more than three times (and fails with a limit of two). The
-same variant of the pipeline model has over 500 million states and was not
-completed. Testbench case: the table above, run for 100 cycles, in which
+same variant of the pipeline model is too large to complete and is not run. Testbench case: the table above, run for 100 cycles, in which
 tile 9 must receive its data.
 
 8. Decisions taken in the models
@@ -340,6 +358,17 @@ because the protocol does not depend on it.
    dispatcher only sends probes.
 6. More than two jobs. Versions do not wrap.
 7. The loop-pointer variant of the pipeline model (section 7.4).
+8. The deadlock check of the pipeline model over two jobs. With the column
+   register the model has 46.5 million states, which the search covers in
+   about 150 s, but the liveness proof takes far longer than the time
+   limit. The two-job runs therefore check safety alone
+   (``LIVENESS_CHECK`` false), and the liveness property runs on one job,
+   which leaves out the matrix change and the flush. The wait check of the
+   pipeline model also runs on one job, with 4 threads.
+9. The tile's repeat queue. The model puts a refused request back into the
+   tile request register at the edge at which its answer arrives. The tile
+   passes it through its repeat queue, which adds one cycle, so its loop is
+   seven cycles against the model's six.
 
 10. Running
 ===========
@@ -351,5 +380,5 @@ constants, generates the verifier with rumur, compiles it with
 ``check.log`` beside it. The script fails if rumur or the compiler is
 missing, a build fails, a run exceeds 300 s, a run expected to pass finds an
 error, or a counterexample run does not stop with its expected property. All
-twelve runs take about 12 minutes. Rumur comes from the Debian package
+thirteen runs take about 18 minutes. Rumur comes from the Debian package
 ``rumur``.

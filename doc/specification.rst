@@ -276,7 +276,12 @@ the tiles that ask for one; a row that holds a region never waits for space.
 --------------------
 
 For each group a merger takes one finished element a cycle from its four
-tiles, round robin, and places it on the group's C lane.
+tiles, round robin, and places it on the group's C lane. Each lane has a
+port register and a skid register behind it. A lane takes an element from
+its merger whenever its skid register is empty; an element taken while the
+beat stalls waits in the skid register and enters the next beat. ``c_ready``
+therefore reaches only the port and skid registers, and the lane keeps one
+element a cycle under any pattern of ``c_ready``.
 
 4.7 APB and control
 -------------------
@@ -289,24 +294,35 @@ the other side's acknowledge has been seen.
 5. Cache hit pipeline
 =====================
 
-A hit takes five cycles from the tile's request register to the FIFO write,
-against the limit of eight. The registers are listed in the following table.
+A hit takes six cycles from the tile's request register to the FIFO write,
+against the limit of eight, and every tile-bank pair has the same latency.
+The registers are listed in the following table.
 
 ====  ========================================================================
 Edge  Register
 ====  ========================================================================
 0     tile request register
 1     spine request register beside the tile
-2     bank SRAM inputs (after broadcast, bank match and arbitration)
-3     bank answer register (after the SRAM read and the tag compare)
-4     tile answer register (after broadcast and select)
-5     input FIFO entry written
+2     column register beside banks 2c and 2c+1 (after the request broadcast)
+3     bank SRAM inputs (after bank match and arbitration)
+4     bank answer register (after the SRAM read and the tag compare)
+5     tile answer register (after the answer broadcast and select)
+6     input FIFO entry written
 ====  ========================================================================
 
-A full-length spine crossing is about 930 um, about 420 ps of repeated M6 at
-the slow corner, on edges 2 and 4. If placement shows that either edge cannot
-close, a register is added to every tile-bank path alike, so that the latency
-stays the same for every pair and within eight cycles.
+The request broadcast (edge 1 to 2) and the answer broadcast (edge 4 to 5)
+each cross up to the full length of the strip, 1,210 um, about 545 ps of
+repeated M6 at the slow corner. Placement of the top without the column
+register left the broadcast, match and arbitration about 300 ps short of
+the SRAM inputs, so the broadcast was given its own cycle. Each spine column
+registers every tile's request and the probe, with the bank match decoded
+ahead of the register, and both banks of the column read it. Probes pass
+the same register, so a probe still meets the tile requests of its own cycle
+at the arbiter. A request or probe in a column register is in a bank
+pipeline for the idle condition (interface specification, section 4.1).
+
+The answer broadcast has no register of its own. If it cannot close, one is
+added for every pair alike, which gives seven cycles.
 
 6. Clocks, resets and test
 ==========================
@@ -343,7 +359,12 @@ All flip-flops are muxed-D scan flops. Each tile has four chains. The top
 stitches chain k of ``u_tile_0`` to ``u_tile_15`` in order into top chain k
 (k = 0 to 3). Top chains 4 to 7 hold the top's own ``clk`` flip-flops, and
 chain 8 its ``pclk`` flip-flops, so no chain mixes clocks. ``scan_en`` also
-drives the test enable of every clock gate.
+drives the test enable of every clock gate. Chains 0 to 3 start at the west
+edge beside ``u_tile_0`` and end at the east edge beside ``u_tile_15``; the
+scan inputs and the outputs of chains 4 to 8 are on the west edge. Each of
+chains 4 to 7 takes a band of the spine, south to north, and runs east along
+the band's lower half and back west along its upper half, so that it starts
+and ends beside its pins.
 
 7. Verification
 ===============

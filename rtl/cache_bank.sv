@@ -12,18 +12,15 @@ module cache_bank
   input  logic                        scan_en,
   input  logic                        flush,
 
-  // Request broadcast of every tile
-  input  logic [TILES-1:0]            req_valid,
-  input  logic [TILES*4-1:0]          req_bank,
+  // Column register: requests of every tile and the probe (edge 2)
+  input  logic [TILES-1:0]            req_match,
   input  logic [TILES*6-1:0]          req_set,
   input  logic [TILES*20-1:0]         req_tag,
   input  logic [TILES*2-1:0]          req_word,
   input  logic [TILES*WAY_BITS-1:0]   req_way,
   input  logic [TILES*3-1:0]          req_entry,
 
-  // Probe broadcast
-  input  logic                        probe_valid,
-  input  logic [3:0]                  probe_bank,
+  input  logic                        probe_match,
   input  logic [5:0]                  probe_set,
   input  logic [19:0]                 probe_tag,
 
@@ -36,7 +33,7 @@ module cache_bank
   input  logic [3:0]                  fill_bus_bank,
   input  logic [SEG_BITS-1:0]         fill_bus_data,
 
-  // Answer register (edge 3)
+  // Answer register (edge 4)
   output logic                        answer_ok,
   output logic [3:0]                  answer_tile,
   output logic [WAY_BITS-1:0]         answer_way,
@@ -50,7 +47,6 @@ module cache_bank
 
   localparam int PAYLOAD = 6 + 2 + 20 + WAY_BITS + 3;
 
-  logic [TILES-1:0]         match;
   logic [TILES*PAYLOAD-1:0] request_payload;
   logic                     maintenance;
   logic                     enable;
@@ -64,7 +60,6 @@ module cache_bank
   logic                     holder_asks;
   logic                     holder_request;
 
-  logic                     probe_match;
   logic                     any_request;
   logic                     tile_grant;
   logic                     probe_grant;
@@ -130,17 +125,14 @@ module cache_bank
   logic [WORD_BITS-1:0]     answer_data_q;
 
   // ==========================================================================
-  // Arbitration (edge 2)
+  // Arbitration (edge 3)
   // ==========================================================================
 
-  // Requests for this bank
-  for (genvar t = 0; t < TILES; t++) begin : g_match
-    assign match[t] = req_valid[t] & (req_bank[t*4 +: 4] == BANK);
+  // Requests for this bank, decoded ahead of the column register
+  for (genvar t = 0; t < TILES; t++) begin : g_payload
     assign request_payload[t*PAYLOAD +: PAYLOAD] = {req_set[t*6 +: 6], req_word[t*2 +: 2], req_tag[t*20 +: 20],
                                                     req_way[t*WAY_BITS +: WAY_BITS], req_entry[t*3 +: 3]};
   end
-
-  assign probe_match = probe_valid & (probe_bank == BANK);
 
   // Fill writes and the tag clear own both SRAMs
   assign maintenance = writing_q | clearing_q;
@@ -164,7 +156,7 @@ module cache_bank
     end
   end
 
-  assign holder_asks = |(match & holder_select);
+  assign holder_asks = |(req_match & holder_select);
   assign holder_request = held_q & holder_asks & (holder_set == miss_set_q) & (holder_tag == miss_tag_q);
 
   // The holder's set and tag equal the miss register's, so take those early
@@ -174,7 +166,7 @@ module cache_bank
     .clk             (clk),
     .rst_n           (rst_n),
     .enable          (enable),
-    .request         (match),
+    .request         (req_match),
     .payload         (request_payload),
     .holder_request  (holder_request),
     .holder_index    (holder_tile_q),
@@ -247,7 +239,7 @@ module cache_bank
   end
 
   // ==========================================================================
-  // Lookup (edge 3)
+  // Lookup (edge 4)
   // ==========================================================================
 
   assign hit = tag_read[20] & (tag_read[19:0] == lookup_tag_q);

@@ -67,6 +67,19 @@ module cache_system
   logic [5:0]                 probe_set_q;
   logic [19:0]                probe_tag_q;
 
+  // Column registers, one for each pair of banks
+  localparam int COLUMNS = BANKS / 2;
+
+  logic [BANKS-1:0][TILES-1:0]           column_match;
+  logic [COLUMNS-1:0][TILES*6-1:0]       column_set;
+  logic [COLUMNS-1:0][TILES*20-1:0]      column_tag;
+  logic [COLUMNS-1:0][TILES*2-1:0]       column_word;
+  logic [COLUMNS-1:0][TILES*WAY_BITS-1:0] column_way;
+  logic [COLUMNS-1:0][TILES*3-1:0]       column_entry;
+  logic [BANKS-1:0]                      column_probe_match;
+  logic [COLUMNS-1:0][5:0]               column_probe_set;
+  logic [COLUMNS-1:0][19:0]              column_probe_tag;
+
   // Fills
   logic [BANKS-1:0]           bank_want;
   logic [BANKS*20-1:0]        bank_tag;
@@ -140,6 +153,65 @@ module cache_system
   end
 
   // ==========================================================================
+  // Column registers (edge 2)
+  // ==========================================================================
+  // Banks 2c and 2c+1 stand in spine column c. The broadcast along the spine
+  // ends in a register beside each column, so that it has a cycle of its own
+  // for every tile-bank pair alike. Match and arbitration follow the register.
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic [TILES-1:0]          even_match_q;
+    logic [TILES-1:0]          odd_match_q;
+    logic [TILES*6-1:0]        set_q;
+    logic [TILES*20-1:0]       tag_q;
+    logic [TILES*2-1:0]        word_q;
+    logic [TILES*WAY_BITS-1:0] way_q;
+    logic [TILES*3-1:0]        entry_q;
+    logic                      probe_even_q;
+    logic                      probe_odd_q;
+    logic [5:0]                probe_set_column_q;
+    logic [19:0]               probe_tag_column_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        even_match_q <= '0;
+        odd_match_q <= '0;
+        probe_even_q <= 1'b0;
+        probe_odd_q <= 1'b0;
+      end else begin
+        for (int t = 0; t < TILES; t++) begin
+          even_match_q[t] <= request_valid[t] && (request_bank[t*4 +: 4] == 4'(2*c));
+          odd_match_q[t] <= request_valid[t] && (request_bank[t*4 +: 4] == 4'(2*c+1));
+        end
+        probe_even_q <= probe_valid_q && (probe_bank_q == 4'(2*c));
+        probe_odd_q <= probe_valid_q && (probe_bank_q == 4'(2*c+1));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      set_q <= request_set;
+      tag_q <= request_tag;
+      word_q <= request_word;
+      way_q <= request_way;
+      entry_q <= request_entry;
+      probe_set_column_q <= probe_set_q;
+      probe_tag_column_q <= probe_tag_q;
+    end
+
+    assign column_match[2*c] = even_match_q;
+    assign column_match[2*c+1] = odd_match_q;
+    assign column_set[c] = set_q;
+    assign column_tag[c] = tag_q;
+    assign column_word[c] = word_q;
+    assign column_way[c] = way_q;
+    assign column_entry[c] = entry_q;
+    assign column_probe_match[2*c] = probe_even_q;
+    assign column_probe_match[2*c+1] = probe_odd_q;
+    assign column_probe_set[c] = probe_set_column_q;
+    assign column_probe_tag[c] = probe_tag_column_q;
+  end
+
+  // ==========================================================================
   // Cache banks
   // ==========================================================================
 
@@ -151,17 +223,15 @@ module cache_system
       .rst_n          (rst_n),
       .scan_en        (scan_en),
       .flush          (flush),
-      .req_valid      (request_valid),
-      .req_bank       (request_bank),
-      .req_set        (request_set),
-      .req_tag        (request_tag),
-      .req_word       (request_word),
-      .req_way        (request_way),
-      .req_entry      (request_entry),
-      .probe_valid    (probe_valid_q),
-      .probe_bank     (probe_bank_q),
-      .probe_set      (probe_set_q),
-      .probe_tag      (probe_tag_q),
+      .req_match      (column_match[b]),
+      .req_set        (column_set[b/2]),
+      .req_tag        (column_tag[b/2]),
+      .req_word       (column_word[b/2]),
+      .req_way        (column_way[b/2]),
+      .req_entry      (column_entry[b/2]),
+      .probe_match    (column_probe_match[b]),
+      .probe_set      (column_probe_set[b/2]),
+      .probe_tag      (column_probe_tag[b/2]),
       .fill_want      (bank_want[b]),
       .fill_tag       (bank_tag[b*20 +: 20]),
       .fill_set       (bank_set[b*6 +: 6]),
@@ -208,6 +278,7 @@ module cache_system
   // ==========================================================================
 
   assign clearing = |bank_clearing;
-  assign fill_busy = probe_valid_q | (|bank_busy);
+  // A probe counts as busy from its register to its tag compare
+  assign fill_busy = probe_valid_q | (|column_probe_match) | (|bank_busy);
 
 endmodule

@@ -59,29 +59,56 @@ module output_collector
   // Every lane advances on one handshake. A lane without a beat shows
   // c_keep and c_last low, and it is loaded only with the rest of the beat,
   // so a stalled beat never changes.
+  //
+  // Each lane has a skid register behind its port register. A lane pops its
+  // merger whenever its skid register is empty, which depends on registers
+  // only, so c_ready reaches no further than the load of the port and skid
+  // registers (run P3: c_ready into the mergers' queue logic was the worst
+  // setup path, -874 ps). An element popped while the beat stalls waits in
+  // the skid register and enters the next beat ahead of the lane's head.
 
   logic              fire;
+  logic              advance;
   logic [GROUPS-1:0] full;
   logic [GROUPS-1:0] full_next;
+  logic [GROUPS-1:0] skid_full;
+  logic [GROUPS-1:0] port_load;
+  logic [GROUPS-1:0] skid_load;
   logic [GROUPS-1:0] lane_clk;
+  logic [GROUPS-1:0] skid_clk;
 
   assign fire = c_valid && c_ready;
+  assign advance = !c_valid || c_ready;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_port
     logic [ELEM_BITS-1:0] data;
+    logic [ELEM_BITS+1:0] skid;
 
-    assign lane_pop[g] = lane_valid[g] && (!c_valid || c_ready);
-    assign full_next[g] = lane_pop[g] || (full[g] && !fire);
+    assign lane_pop[g] = lane_valid[g] && !skid_full[g];
+    assign port_load[g] = advance && (skid_full[g] || lane_pop[g]);
+    assign skid_load[g] = lane_pop[g] && !advance;
+    assign full_next[g] = advance ? (skid_full[g] || lane_pop[g]) : full[g];
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (lane_pop[g]),
+      .enable      (port_load[g]),
       .test_enable (scan_en),
       .gated_clk   (lane_clk[g])
     );
 
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load[g]),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk[g])
+    );
+
+    always_ff @(posedge skid_clk[g]) begin
+      skid <= lane_head[g];
+    end
+
     always_ff @(posedge lane_clk[g]) begin
-      data <= lane_head[g][ELEM_BITS-1:0];
+      data <= skid_full[g] ? skid[ELEM_BITS-1:0] : lane_head[g][ELEM_BITS-1:0];
     end
 
     assign c_data[g] = data;
@@ -89,13 +116,15 @@ module output_collector
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         full[g] <= 1'b0;
+        skid_full[g] <= 1'b0;
         c_keep[g] <= 1'b0;
         c_last[g] <= 1'b0;
       end else begin
         full[g] <= full_next[g];
-        if (lane_pop[g]) begin
-          c_keep[g] <= lane_head[g][ELEM_BITS+1];
-          c_last[g] <= lane_head[g][ELEM_BITS];
+        skid_full[g] <= advance ? 1'b0 : (skid_full[g] || lane_pop[g]);
+        if (port_load[g]) begin
+          c_keep[g] <= skid_full[g] ? skid[ELEM_BITS+1] : lane_head[g][ELEM_BITS+1];
+          c_last[g] <= skid_full[g] ? skid[ELEM_BITS] : lane_head[g][ELEM_BITS];
         end else if (fire) begin
           c_keep[g] <= 1'b0;
           c_last[g] <= 1'b0;
@@ -112,7 +141,7 @@ module output_collector
     end else begin
       c_valid <= |full_next;
       c_sent <= fire ? 3'(c_keep[0]) + 3'(c_keep[1]) + 3'(c_keep[2]) + 3'(c_keep[3]) : 3'd0;
-      idle <= &merger_idle && !c_valid;
+      idle <= &merger_idle && !c_valid && !(|skid_full);
     end
   end
 

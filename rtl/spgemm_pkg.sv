@@ -23,6 +23,6 @@ package spgemm_pkg;
   localparam int OUT_CREDITS = 4;
 
   // Loop delay from the tile request register to its answer at the tile port
-  localparam int RSP_DELAY  = 3;
+  localparam int RSP_DELAY  = 4;
 
 endpackage

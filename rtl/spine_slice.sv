@@ -59,9 +59,14 @@ module spine_slice
   logic [2:0]           entry_d2;
 
   logic                 valid_d3;
-  logic [BANKS-1:0]     select_d3;
+  logic [3:0]           bank_d3;
   logic [WAY_BITS-1:0]  way_d3;
   logic [2:0]           entry_d3;
+
+  logic                 valid_d4;
+  logic [BANKS-1:0]     select_d4;
+  logic [WAY_BITS-1:0]  way_d4;
+  logic [2:0]           entry_d4;
 
   logic [BANKS-1:0]     ok_column;
   logic [BANKS-1:0]     tile_column;
@@ -109,16 +114,18 @@ module spine_slice
   assign req_way = way_q;
   assign req_entry = entry_q;
 
-  // Own request, delayed to meet its answer (edges 2 and 3)
+  // Own request, delayed to meet its answer (edges 2 to 4)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_d2 <= 1'b0;
       valid_d3 <= 1'b0;
-      select_d3 <= '0;
+      valid_d4 <= 1'b0;
+      select_d4 <= '0;
     end else begin
       valid_d2 <= valid_q;
       valid_d3 <= valid_d2;
-      select_d3 <= valid_d2 ? (BANKS'(1) << bank_d2) : '0;
+      valid_d4 <= valid_d3;
+      select_d4 <= valid_d3 ? (BANKS'(1) << bank_d3) : '0;
     end
   end
 
@@ -126,22 +133,25 @@ module spine_slice
     bank_d2 <= bank_q;
     way_d2 <= way_q;
     entry_d2 <= entry_q;
+    bank_d3 <= bank_d2;
     way_d3 <= way_d2;
     entry_d3 <= entry_d2;
+    way_d4 <= way_d3;
+    entry_d4 <= entry_d3;
   end
 
   // One-hot select of the asked bank's answer
   for (genvar b = 0; b < BANKS; b++) begin : g_column
-    assign ok_column[b] = select_d3[b] & answer_ok[b];
-    assign tile_column[b] = select_d3[b] & (answer_tile[b*4 +: 4] == TILE);
+    assign ok_column[b] = select_d4[b] & answer_ok[b];
+    assign tile_column[b] = select_d4[b] & (answer_tile[b*4 +: 4] == TILE);
     for (genvar i = 0; i < WAY_BITS; i++) begin : g_way
-      assign way_column[i][b] = select_d3[b] & answer_way[b*WAY_BITS + i];
+      assign way_column[i][b] = select_d4[b] & answer_way[b*WAY_BITS + i];
     end
     for (genvar i = 0; i < 3; i++) begin : g_entry
-      assign entry_column[i][b] = select_d3[b] & answer_entry[b*3 + i];
+      assign entry_column[i][b] = select_d4[b] & answer_entry[b*3 + i];
     end
     for (genvar i = 0; i < WORD_BITS; i++) begin : g_data
-      assign data_column[i][b] = select_d3[b] & answer_data[b*WORD_BITS + i];
+      assign data_column[i][b] = select_d4[b] & answer_data[b*WORD_BITS + i];
     end
   end
 
@@ -158,10 +168,10 @@ module spine_slice
   end
 
   // An answer for another request means this one lost arbitration (NACK)
-  assign tile_rsp_valid = valid_d3;
-  assign tile_rsp_ok = picked_ok & picked_tile & (picked_way == way_d3) & (picked_entry == entry_d3);
-  assign tile_rsp_way = way_d3;
-  assign tile_rsp_entry = entry_d3;
+  assign tile_rsp_valid = valid_d4;
+  assign tile_rsp_ok = picked_ok & picked_tile & (picked_way == way_d4) & (picked_entry == entry_d4);
+  assign tile_rsp_way = way_d4;
+  assign tile_rsp_entry = entry_d4;
   assign tile_rsp_data = picked_data;
 
 endmodule

@@ -34,8 +34,8 @@ module tile_fetch #(
   localparam int REQ_BITS = 30 + 2 + WAY_BITS + 3;
 
   // Requests in flight, aligned with their answers in the answer register
-  // (request register, three cycles to the port, one in the port register)
-  localparam int LOOP = 4;
+  // (request register, four cycles to the port, one in the port register)
+  localparam int LOOP = 5;
 
   logic [LOOP:1]               flight_valid;
   logic [LOOP:1][REQ_BITS-1:0] flight_request;
@@ -138,7 +138,7 @@ module tile_fetch #(
 
   assign busy = req_valid || (flight_valid != '0) || (repeat_count != 2'd0);
 
-  // Every answer matches a request sent four cycles before
+  // Every answer matches a request sent five cycles before
   always @(posedge clk) begin
     if (rst_n) begin
       assert (answer_valid == flight_valid[LOOP]);

@@ -20,12 +20,13 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 read_sdc $::env(SDC_FILE)
 
 # Parasitics estimate
-# Long spine nets are routed on M4 to M6 rather than on the average layer that
-# the kit assumes, and the tree is set on M5.
+# Signal nets keep the kit's correlated estimate. Run P3 set them on M4 to
+# M6, which has half its resistance; the router then put long nets on M2 and
+# M3, and setup fell from -394 ps after the tree to -884 ps at global route
+# (one OA21x2 on the C port went from 252 to 592 ps). The tree is set on M5.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
-set_wire_rc -signal -layers {M4 M5 M6}
 set_wire_rc -clock -layer M5
 
 # Cells left to synthesis or barred

@@ -95,13 +95,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Tile clock pins against their spine neighbours
+# Clock arrivals
 # ----------------------------------------------------------------------------
-# The builder balances each tile by one insertion delay, while the registers
-# at a tile's ports must see the tile's own registers within a few tens of
-# ps. Each tile whose mean internal arrival (its pin arrival plus the mean of
-# the Liberty's clock tree paths) runs early against its neighbours gets
-# buffers in front of its clock pin, one a round.
 proc clock_arrival {pin corner} {
   # The path iterator reads arrivals as they stand, so timing is brought up
   # to date first.
@@ -122,6 +117,145 @@ proc clock_arrival {pin corner} {
   }
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e12}]
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates against the register tree
+# ----------------------------------------------------------------------------
+# The builder hangs every clock gate on the macro tree with the tiles, which
+# in run P3 clocked the registers behind the gates about 200 ps before the
+# free registers beside them (10,710 hold endpoints, setup skew of 394 ps
+# between a gate and its enable register). Each gate whose registers run
+# early against the median of the free registers gets delay buffers in
+# front of its clock pin. The first round puts one buffer on each early
+# gate and measures what a buffer adds; later rounds put as many as the
+# remaining lead asks for, up to GATE_DELAY_CHAIN a round.
+proc clock_sinks {net depth} {
+  # Registers at most depth clock buffers below net
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend sinks [$inst getName]
+    } elseif {$depth > 0 && ([string match clkbuf* [$inst getName]] || [string match BUF* $master])} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[clock_sinks [$output getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {flops} {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [clock_arrival [get_pins $flop/CLK] slow]}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+set free {}
+foreach net [$block getNets] {
+  if {![string match "clknet_*_$::env(CLOCK_NET)_regs" [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend free [[$iterm getInst] getName]
+    }
+  }
+}
+if {[llength $free] < 100} {
+  error "cts: only [llength $free] registers found on the register tree"
+}
+set stride [expr {max(1, [llength $free] / 400)}]
+set free_sample {}
+for {set i 0} {$i < [llength $free]} {incr i $stride} {
+  lappend free_sample [lindex $free $i]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} continue
+  set sinks [lsort -unique [clock_sinks [$output getNet] 4]]
+  if {![llength $sinks]} {
+    error "cts: clock gate [$inst getName] has no registers behind it"
+  }
+  dict set gates [$inst getName] [lrange $sinks 0 3]
+}
+puts "cts: [dict size $gates] clock gates, [llength $free] registers on the register tree"
+
+set file [open $reports/5_cts_gate_clocks.rpt w]
+puts $file [format "%-5s %-64s %9s %9s %8s %6s" round gate target gated early added]
+set buffer_delay 0.0
+set inserted 0
+for {set round 0} {$round <= $::env(GATE_DELAY_ROUNDS)} {incr round} {
+  set arrivals {}
+  foreach flop $free_sample {
+    lappend arrivals [clock_arrival [get_pins $flop/CLK] slow]
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set measured {}
+  set now {}
+  dict for {name flops} $gates {
+    set gated [mean_arrival $flops]
+    dict set now $name $gated
+    if {[info exists previous($name)] && $added($name) > 0} {
+      lappend measured [expr {($gated - $previous($name)) / $added($name)}]
+    }
+  }
+  if {[llength $measured]} {
+    set buffer_delay [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
+    if {$buffer_delay < 1.0} {
+      error "cts: a gate delay buffer adds only $buffer_delay ps"
+    }
+  }
+  set late 0
+  dict for {name gated} $now {
+    set early [expr {$target - $gated}]
+    set count 0
+    if {$round < $::env(GATE_DELAY_ROUNDS) && $early > $::env(GATE_DELAY_STEP_PS)} {
+      if {$buffer_delay > 0} {
+        set count [expr {min($::env(GATE_DELAY_CHAIN), max(1, int($early / $buffer_delay)))}]
+      } else {
+        set count 1
+      }
+    }
+    puts $file [format "%-5d %-64s %9.1f %9.1f %8.1f %6d" $round $name $target $gated $early $count]
+    set previous($name) $gated
+    set added($name) $count
+    if {!$count} continue
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set box [$clock_pin getBBox]
+    set pin [get_pins $name/CLK]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $::env(GATE_DELAY_BUFFER) -net [get_nets -of_objects $pin] \
+        -load_pins [list $pin] -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+        -buffer_name gate_delay_${inserted}
+      incr inserted
+    }
+    incr late
+  }
+  puts "cts: gate round $round, target $target ps, $late gates delayed, [format %.1f $buffer_delay] ps a buffer"
+  if {!$late} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+close $file
+puts "cts: $inserted gate delay buffers"
+
+# ----------------------------------------------------------------------------
+# Tile clock pins against their spine neighbours
+# ----------------------------------------------------------------------------
+# The builder balances each tile by one insertion delay, while the registers
+# at a tile's ports must see the tile's own registers within a few tens of
+# ps. Each tile whose mean internal arrival (its pin arrival plus the mean of
+# the Liberty's clock tree paths) runs early against its neighbours gets
+# buffers in front of its clock pin, one a round.
 
 set file [open $::env(TILE_LIB_SLOW)]
 set liberty [read $file]

@@ -163,11 +163,11 @@ foreach tile $tiles {
     set name [get_full_name $port]
     if {[string match */clk $name] || [string match */scan_* $name] || [string match */test_mode $name]} continue
     if {[get_property $port direction] eq "input"} {
-      set inside [all_fanout -from $port -flat -endpoints_only]
-      set outside [all_fanin -to $port -flat -startpoints_only]
+      set inside [get_fanout -from $port -flat -endpoints_only]
+      set outside [get_fanin -to $port -flat -startpoints_only]
     } else {
-      set inside [all_fanin -to $port -flat -startpoints_only]
-      set outside [all_fanout -from $port -flat -endpoints_only]
+      set inside [get_fanin -to $port -flat -startpoints_only]
+      set outside [get_fanout -from $port -flat -endpoints_only]
     }
     set inside_clocks {}
     foreach pin $inside {

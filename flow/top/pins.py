@@ -42,8 +42,13 @@ centre_x = (die.xMin() + die.xMax()) // 2
 # ----------------------------------------------------------------------------
 # South centre: A and C links on either side of clk. North centre: fill
 # links. West, inside the spine: APB, its clock and resets, test ports.
-groups = {"south_a": [], "south_c": [], "clock": [], "north": [], "west": []}
+# East, inside the spine: the outputs of the four scan chains that run
+# through the tiles from tile 0 at the west end to tile 15 at the east end
+# (run P3: tile 15 to a west scan_out pin was the worst path at placement,
+# -356 ps).
+groups = {"south_a": [], "south_c": [], "clock": [], "north": [], "west": [], "east": []}
 west_names = ("apb_", "pclk", "presetn", "rst_n", "scan_", "test_mode")
+east_names = ("scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]")
 
 
 def natural_key(name):
@@ -63,6 +68,8 @@ for bterm in sorted(block.getBTerms(), key=lambda bterm: natural_key(bterm.getNa
         groups["south_c"].append(bterm)
     elif name.startswith("fill_"):
         groups["north"].append(bterm)
+    elif name in east_names:
+        groups["east"].append(bterm)
     elif name.startswith(west_names):
         groups["west"].append(bterm)
     else:
@@ -186,20 +193,25 @@ for bterm, x in zip(north, tracks_from(centre_x - shift, spacing, len(north), "n
     vertical_pin(bterm, x, north=True)
 
 # ----------------------------------------------------------------------------
-# West pins on M4 and M6
+# West and east pins on M4 and M6
 # ----------------------------------------------------------------------------
 m4, m6 = db_tech.findLayer("M4"), db_tech.findLayer("M6")
-west = groups["west"]
-west_pitch = to_dbu(0.384)
+side_pitch = to_dbu(0.384)
 spine_centre = (core.yMin() + core.yMax()) // 2
-first_y = spine_centre - west_pitch * len(west) // 2
-for position, bterm in enumerate(west):
-    layer = m4 if position % 2 == 0 else m6
-    track_offset, track_pitch = (to_dbu(0.012), to_dbu(0.048)) if layer == m4 else (to_dbu(0.016), to_dbu(0.064))
-    y = first_y + position * west_pitch
-    y = track_offset + (y - track_offset) // track_pitch * track_pitch
-    half = layer.getWidth() // 2
-    place(bterm, layer, (die.xMin(), y - half, die.xMin() + pin_depth, y + half))
+for side in ("west", "east"):
+    side_pins = groups[side]
+    first_y = spine_centre - side_pitch * len(side_pins) // 2
+    for position, bterm in enumerate(side_pins):
+        layer = m4 if position % 2 == 0 else m6
+        track_offset, track_pitch = (to_dbu(0.012), to_dbu(0.048)) if layer == m4 else (to_dbu(0.016), to_dbu(0.064))
+        y = first_y + position * side_pitch
+        y = track_offset + (y - track_offset) // track_pitch * track_pitch
+        half = layer.getWidth() // 2
+        if side == "west":
+            box = (die.xMin(), y - half, die.xMin() + pin_depth, y + half)
+        else:
+            box = (die.xMax() - pin_depth, y - half, die.xMax(), y + half)
+        place(bterm, layer, box)
 
 # ----------------------------------------------------------------------------
 # Bump sites

@@ -124,16 +124,30 @@ def serpentine(strip, column_width):
     return path
 
 
+def out_and_back(band):
+    """A band of the spine walked east along its lower half and back west
+    along its upper half, so that the chain starts and ends at the west edge."""
+    band = sorted(band, key=lambda flop: (centre(flop)[1], flop.getName()))
+    lower, upper = band[:len(band) // 2], band[len(band) // 2:]
+    lower.sort(key=lambda flop: (centre(flop)[0], flop.getName()))
+    upper.sort(key=lambda flop: (centre(flop)[0], flop.getName()), reverse=True)
+    return lower + upper
+
+
 # Before placement the chains follow the netlist order. After global
-# placement each chain takes a strip of the spine of equal flop count, west
-# to east, walked in columns.
+# placement each chain takes a band of the spine of equal flop count, south
+# to north, walked east and back west, so that both of its ends lie at the
+# west edge beside its scan pins. Run P3 cut the spine into strips along its
+# length instead, and a chain that ended at the east end of its strip
+# reached its west scan_out pin over up to 1,100 um (-945 ps at placement in
+# func mode).
 order = {}
 core = sorted(domains["clk"], key=lambda flop: flop.getName())
 apb = sorted(domains["pclk"], key=lambda flop: flop.getName())
 if step == "stitch":
     column_width = int(float(env["SCAN_COLUMN_WIDTH"]) * dbu)
-    core = sorted(core, key=lambda flop: (centre(flop)[0], flop.getName()))
-    parts = [serpentine(strip, column_width) for strip in split(core, len(CORE_CHAINS))]
+    core = sorted(core, key=lambda flop: (centre(flop)[1], flop.getName()))
+    parts = [out_and_back(band) for band in split(core, len(CORE_CHAINS))]
     apb = serpentine(apb, column_width)
 else:
     parts = split(core, len(CORE_CHAINS))

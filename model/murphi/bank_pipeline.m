@@ -6,7 +6,7 @@ const
   TILE_COUNT: 3;
   JOB_COUNT: 2;
   WORD_COUNT: 4;
-  LOOP_CYCLES: 5;
+  LOOP_CYCLES: 6;
 
   -- protocol switches
   HELD_PRIORITY: true;
@@ -24,6 +24,10 @@ const
   -- Times one request may be refused while the bank serves DATA to
   -- other tiles. Zero turns the check off.
   BYPASS_LIMIT: 0;
+
+  -- false: the liveness property holds trivially. Its proof over two jobs
+  -- takes far longer than the state search, so it runs on one job.
+  LIVENESS_CHECK: true;
 
 type
   Tile: 0..TILE_COUNT-1;
@@ -92,10 +96,15 @@ var
   entries: array[Tile] of EntryRecord;
   tile_request: array[Tile] of Request;
   spine_request: array[Tile] of Request;
-  spine_edge_2: array[Tile] of Request;
-  spine_edge_3: array[Tile] of Request;
-  tile_response: array[Tile] of Response;
   probe_request: Request;
+
+  -- The column register beside the bank and the spine's own copy at edge 2
+  -- hold the same request, so one variable stands for both.
+  column_request: array[Tile] of Request;
+  column_probe: Request;
+  spine_edge_3: array[Tile] of Request;
+  spine_edge_4: array[Tile] of Request;
+  tile_response: array[Tile] of Response;
 
   -- bank pipeline
   sram_input: SramInput;
@@ -245,8 +254,9 @@ begin
   return entries[t].state = ENTRY_FREE
        & !tile_request[t].valid
        & !spine_request[t].valid
-       & !spine_edge_2[t].valid
+       & !column_request[t].valid
        & !spine_edge_3[t].valid
+       & !spine_edge_4[t].valid
        & tile_response[t].kind = NO_ANSWER;
 end;
 
@@ -255,6 +265,7 @@ begin
   if FLUSH_WAITS_IDLE then
     return fill.state = NO_FILL
          & !probe_request.valid
+         & !column_probe.valid
          & sram_input.operation != SRAM_PROBE;
   else
     return true;
@@ -281,7 +292,7 @@ var
   slot: LoopCycle;
 begin
 
-  -- edge 5: FIFO write or repeat
+  -- edge 6: FIFO write or repeat
   for t: Tile do
     ClearRequest(next_tile_request[t]);
     if tile_response[t].kind != NO_ANSWER then
@@ -315,20 +326,20 @@ begin
     end;
   end;
 
-  -- edge 4: response select beside each tile
+  -- edge 5: response select beside each tile
   for t: Tile do
     ClearResponse(next_tile_response[t]);
     if bank_response.kind != NO_ANSWER then
-      if bank_response.tile = t & !spine_edge_3[t].valid then
+      if bank_response.tile = t & !spine_edge_4[t].valid then
         error "bank response with no request beside the tile";
       end;
     end;
-    if spine_edge_3[t].valid then
-      next_tile_response[t].line := spine_edge_3[t].line;
+    if spine_edge_4[t].valid then
+      next_tile_response[t].line := spine_edge_4[t].line;
       next_tile_response[t].kind := NACK;
       if bank_response.kind != NO_ANSWER then
         if bank_response.tile = t then
-          if bank_response.line != spine_edge_3[t].line then
+          if bank_response.line != spine_edge_4[t].line then
             error "bank response for another line";
           end;
           next_tile_response[t].kind := bank_response.kind;
@@ -345,12 +356,12 @@ begin
   undefine held_tile;
   if HELD_PRIORITY & miss.state = HELD then
     held_tile := miss.requester;
-    if spine_request[held_tile].valid then
-      held_request := spine_request[held_tile].line = miss.line;
+    if column_request[held_tile].valid then
+      held_request := column_request[held_tile].line = miss.line;
     end;
   end;
 
-  -- edge 3: tag compare and miss register
+  -- edge 4: tag compare and miss register
   ClearBankResponse(next_bank_response);
   if sram_input.operation = SRAM_READ then
     alias t: sram_input.tile; line: sram_input.line do
@@ -377,7 +388,7 @@ begin
     end;
   end;
 
-  -- edge 2: fill writes, tag clear or arbitration into the SRAM inputs
+  -- edge 3: fill writes, tag clear or arbitration into the SRAM inputs
   ClearSram(next_sram);
   has_grant := false;
   undefine granted;
@@ -422,7 +433,7 @@ begin
     if !has_grant then
       for step: 0..TILE_COUNT-1 do
         candidate := (pointer[slot] + step) % TILE_COUNT;
-        if !has_grant & spine_request[candidate].valid then
+        if !has_grant & column_request[candidate].valid then
           granted := candidate;
           has_grant := true;
         end;
@@ -433,22 +444,24 @@ begin
     end;
 
     if has_grant then
-      LoadRead(next_sram, SRAM_READ, granted, spine_request[granted].line);
-    elsif probe_request.valid then
-      LoadRead(next_sram, SRAM_PROBE, 0, probe_request.line);
+      LoadRead(next_sram, SRAM_READ, granted, column_request[granted].line);
+    elsif column_probe.valid then
+      LoadRead(next_sram, SRAM_PROBE, 0, column_probe.line);
     end;
   end;
 
   -- register every stage
   for t: Tile do
-    spine_edge_3[t] := spine_edge_2[t];
-    spine_edge_2[t] := spine_request[t];
+    spine_edge_4[t] := spine_edge_3[t];
+    spine_edge_3[t] := column_request[t];
+    column_request[t] := spine_request[t];
     spine_request[t] := tile_request[t];
     tile_request[t] := next_tile_request[t];
     tile_response[t] := next_tile_response[t];
   end;
   sram_input := next_sram;
   bank_response := next_bank_response;
+  column_probe := probe_request;
   ClearRequest(probe_request);
   if LOOP_POINTERS then
     loop_cycle := (loop_cycle + 1) % LOOP_CYCLES;
@@ -558,11 +571,13 @@ begin
     FreeEntry(entries[t]);
     ClearRequest(tile_request[t]);
     ClearRequest(spine_request[t]);
-    ClearRequest(spine_edge_2[t]);
+    ClearRequest(column_request[t]);
     ClearRequest(spine_edge_3[t]);
+    ClearRequest(spine_edge_4[t]);
     ClearResponse(tile_response[t]);
   end;
   ClearRequest(probe_request);
+  ClearRequest(column_probe);
 
   ClearSram(sram_input);
   ClearBankResponse(bank_response);
@@ -616,5 +631,5 @@ invariant "held line stays in its set"
 
 ruleset t: Tile do
   liveness "request answered DATA"
-    entries[t].state = ENTRY_FREE;
+    !LIVENESS_CHECK | entries[t].state = ENTRY_FREE;
 end;

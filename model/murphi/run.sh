@@ -28,12 +28,13 @@ runs=(
   "messages_flush_while_busy|bank_messages|1|FLUSH_WAITS_IDLE=false|DATA from a stale line"
   "messages_bypass_limit|bank_messages|1|BYPASS_LIMIT=3|request bypassed more often than the limit"
   "messages_loop_pointers|bank_messages|4|LOOP_POINTERS=true BYPASS_LIMIT=3|PASS"
-  "pipeline|bank_pipeline|4||PASS"
-  "pipeline_tag_with_last_word|bank_pipeline|4|TAG_WITH_LAST_WORD=true|PASS"
-  "pipeline_no_held_priority|bank_pipeline|4|HELD_PRIORITY=false|liveness property \"request answered DATA\" violated"
+  "pipeline|bank_pipeline|4|LIVENESS_CHECK=false|PASS"
+  "pipeline_one_job|bank_pipeline|4|JOB_COUNT=1|PASS"
+  "pipeline_tag_with_last_word|bank_pipeline|4|TAG_WITH_LAST_WORD=true LIVENESS_CHECK=false|PASS"
+  "pipeline_no_held_priority|bank_pipeline|4|HELD_PRIORITY=false JOB_COUNT=1|liveness property \"request answered DATA\" violated"
   "pipeline_no_pass_end_drain|bank_pipeline|1|PASS_END_DRAIN=false|invariant \"held register owned by its requester\" failed"
   "pipeline_flush_while_busy|bank_pipeline|1|FLUSH_WAITS_IDLE=false|DATA from a stale line"
-  "pipeline_bypass_limit|bank_pipeline|1|BYPASS_LIMIT=3|request bypassed more often than the limit"
+  "pipeline_bypass_limit|bank_pipeline|4|BYPASS_LIMIT=3 JOB_COUNT=1|request bypassed more often than the limit"
 )
 
 # run selection

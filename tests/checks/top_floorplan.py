@@ -20,6 +20,7 @@ PORT_SIDES = {
     "north": ["fill_"],
     "south": ["a_", "c_", "clk"],
     "west": ["apb_", "pclk", "presetn", "rst_n", "scan_", "test_mode"],
+    "east": ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"],
 }
 TILE_CHAINS = 4
 CORE_CHAINS = [4, 5, 6, 7]
@@ -126,7 +127,10 @@ for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
     name = bterm.getName()
-    wanted = [edge for edge, prefixes in PORT_SIDES.items() if any(name.startswith(prefix) for prefix in prefixes)]
+    # A full name (with an index) takes its side before any prefix does.
+    wanted = [edge for edge, prefixes in PORT_SIDES.items() if name in prefixes]
+    if not wanted:
+        wanted = [edge for edge, prefixes in PORT_SIDES.items() if any(name.startswith(prefix) for prefix in prefixes)]
     if not check(len(wanted) == 1, f"port {name} has no planned side"):
         continue
     pins = list(bterm.getBPins())

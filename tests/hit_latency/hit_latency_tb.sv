@@ -8,7 +8,7 @@ module hit_latency_tb;
   import spgemm_pkg::*;
 
   localparam int LIMIT          = 8;
-  localparam int PLANNED        = 5;
+  localparam int PLANNED        = 6;
   localparam int ROWS           = 96;
   localparam int B_ROWS         = 16;
   localparam int B_LENGTH       = 64;
@@ -467,6 +467,7 @@ module hit_latency_tb;
               $sformatf("C elements %0d, expected %0d", c_elements, 2 * ROWS * B_LENGTH));
     run_check(open == 0, $sformatf("requests left without a data answer %0d", open));
     run_check(errors == 0, $sformatf("protocol errors %0d", errors));
+    run_check(reference == PLANNED, $sformatf("common latency %0d cycles, planned pipeline %0d", reference, PLANNED));
     $display("RESULT %0d %0d", pairs_passed + run_passed, pairs_failed + run_failed);
   endtask
 
