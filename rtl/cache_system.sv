@@ -7,6 +7,11 @@ module cache_system
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  // Copies of rst_n for each spine slice and bank, from the top's reset
+  // pipeline in the same cycle, so that no reset register drives the whole
+  // spine
+  input  logic [TILES-1:0]            slice_rst_n,
+  input  logic [BANKS-1:0]            bank_rst_n,
   input  logic                        scan_en,
 
   // Tile requests
@@ -101,7 +106,7 @@ module cache_system
       .TILE(4'(t))
     ) u_spine_slice (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (slice_rst_n[t]),
       .tile_req_valid (tile_req_valid[t]),
       .tile_req_line  (tile_req_line[t*LINE_BITS +: LINE_BITS]),
       .tile_req_word  (tile_req_word[t*2 +: 2]),
@@ -220,7 +225,7 @@ module cache_system
       .BANK(4'(b))
     ) u_cache_bank (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (bank_rst_n[b]),
       .scan_en        (scan_en),
       .flush          (flush),
       .req_match      (column_match[b]),

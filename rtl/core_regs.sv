@@ -156,8 +156,13 @@ module core_regs
   // Overflow status
   // --------------------------------------------------------------------------
   // Of several rows abandoned in one cycle, the lowest tile's is recorded. A
-  // row abandoned in the cycle of a CLEAR is kept.
+  // row abandoned in the cycle of a CLEAR is kept. The tiles' pulses are
+  // registered on arrival, like the counter pulses, so the wire from the far
+  // tiles has a cycle to itself (run P4 placement: u_tile_15 into
+  // overflow_first through the selection, -543 ps).
 
+  logic [TILES-1:0]       overflow_pulse;
+  logic [TILES-1:0][15:0] overflow_row_q;
   logic        overflow_any;
   logic [15:0] overflow_first;
   logic        overflow_sticky;
@@ -166,13 +171,25 @@ module core_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      overflow_pulse <= '0;
+    end else begin
+      overflow_pulse <= overflow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    overflow_row_q <= overflow_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       overflow_any <= 1'b0;
       overflow_first <= '0;
     end else begin
-      overflow_any <= |overflow;
+      overflow_any <= |overflow_pulse;
       for (int t = TILES - 1; t >= 0; t--) begin
-        if (overflow[t]) begin
-          overflow_first <= overflow_row[t];
+        if (overflow_pulse[t]) begin
+          overflow_first <= overflow_row_q[t];
         end
       end
     end

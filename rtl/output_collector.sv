@@ -7,6 +7,8 @@ module output_collector
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  // Copies of rst_n for each group merger, in the same cycle
+  input  logic [GROUPS-1:0]                   merger_rst_n,
   input  logic                                scan_en,
 
   // Tiles
@@ -39,7 +41,7 @@ module output_collector
   for (genvar g = 0; g < GROUPS; g++) begin : g_merger
     group_merger u_merger (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (merger_rst_n[g]),
       .scan_en    (scan_en),
       .out_valid  (out_valid[g*PORTS +: PORTS]),
       .out_data   (out_data[g*PORTS +: PORTS]),

@@ -63,6 +63,9 @@ module spgemm_slice
   logic                dispatch_rst_n;
   logic                cache_rst_n;
   logic                collect_rst_n;
+  logic [TILES-1:0]    slice_rst_n;
+  logic [BANKS-1:0]    bank_rst_n;
+  logic [GROUPS-1:0]   merger_rst_n;
   logic                regs_rst_n;
   logic [GROUPS-1:0]   group_rst_n;
   logic                apb_rst_n;
@@ -106,6 +109,12 @@ module spgemm_slice
     dispatch_rst_n <= core_root_n;
     cache_rst_n <= core_root_n;
     collect_rst_n <= core_root_n;
+    // One copy for each spine slice, bank and group merger: in run P4's
+    // placement the single cache and collector reset registers reached
+    // their far loads through some 30 buffers (-357 ps at out_credit).
+    slice_rst_n <= {TILES{core_root_n}};
+    bank_rst_n <= {BANKS{core_root_n}};
+    merger_rst_n <= {GROUPS{core_root_n}};
     regs_rst_n <= core_root_n;
     group_rst_n <= {GROUPS{core_root_n}};
   end
@@ -982,6 +991,8 @@ module spgemm_slice
   cache_system u_cache (
     .clk            (clk),
     .rst_n          (cache_rst_n),
+    .slice_rst_n    (slice_rst_n),
+    .bank_rst_n     (bank_rst_n),
     .scan_en        (scan_en),
     .tile_req_valid (req_valid),
     .tile_req_line  (req_line),
@@ -1054,6 +1065,7 @@ module spgemm_slice
   output_collector u_collector (
     .clk        (clk),
     .rst_n      (collect_rst_n),
+    .merger_rst_n (merger_rst_n),
     .scan_en    (scan_en),
     .out_valid  (out_valid),
     .out_data   (out_data),

@@ -176,20 +176,28 @@ for {set i 0} {$i < [llength $free]} {incr i $stride} {
 }
 
 set gates {}
+set idle_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set output [$inst findITerm GCLK]
   if {[$output getNet] eq "NULL"} continue
   set sinks [lsort -unique [clock_sinks [$output getNet] 4]]
   if {![llength $sinks]} {
-    error "cts: clock gate [$inst getName] has no registers behind it"
+    # Repair clones a gate with many registers; a gate whose registers all
+    # went to its clone has none left here and is listed as such.
+    lappend idle_gates [$inst getName]
+    continue
   }
   dict set gates [$inst getName] [lrange $sinks 0 3]
 }
-puts "cts: [dict size $gates] clock gates, [llength $free] registers on the register tree"
+puts "cts: [dict size $gates] clock gates, [llength $idle_gates] without registers,\
+  [llength $free] registers on the register tree"
 
 set file [open $reports/5_cts_gate_clocks.rpt w]
 puts $file [format "%-5s %-64s %9s %9s %8s %6s" round gate target gated early added]
+foreach name $idle_gates {
+  puts $file "-     $name: no registers within four clock buffers"
+}
 set buffer_delay 0.0
 set inserted 0
 for {set round 0} {$round <= $::env(GATE_DELAY_ROUNDS)} {incr round} {

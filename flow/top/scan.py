@@ -134,6 +134,34 @@ def out_and_back(band):
     return lower + upper
 
 
+def spread(flop):
+    """Half perimeter of the box around a flop's output net."""
+    net = output_net(block, flop)
+    if net is None:
+        return 0
+    xs, ys = [], []
+    for iterm in net.getITerms():
+        # Scan inputs are restitched below; only functional loads count.
+        if iterm.getMTerm().getName() == "SI":
+            continue
+        x, y = centre(iterm.getInst())
+        xs.append(x)
+        ys.append(y)
+    return (max(xs) - min(xs)) + (max(ys) - min(ys)) if xs else 0
+
+
+def quiet_end(chain, candidates=64):
+    """The chain ends on the flop, among its last candidates, whose output
+    net stays closest to it. In the first placement of run P4 the chain's
+    last flop also fed logic 800 um east, and repair hung the scan output on
+    the end of that net's buffer chain (-732 ps in func mode)."""
+    tail = chain[-candidates:]
+    best = min(tail, key=lambda flop: (spread(flop), flop.getName()))
+    chain.remove(best)
+    chain.append(best)
+    return chain
+
+
 # Before placement the chains follow the netlist order. After global
 # placement each chain takes a band of the spine of equal flop count, south
 # to north, walked east and back west, so that both of its ends lie at the
@@ -147,7 +175,7 @@ apb = sorted(domains["pclk"], key=lambda flop: flop.getName())
 if step == "stitch":
     column_width = int(float(env["SCAN_COLUMN_WIDTH"]) * dbu)
     core = sorted(core, key=lambda flop: (centre(flop)[1], flop.getName()))
-    parts = [out_and_back(band) for band in split(core, len(CORE_CHAINS))]
+    parts = [quiet_end(out_and_back(band)) for band in split(core, len(CORE_CHAINS))]
     apb = serpentine(apb, column_width)
 else:
     parts = split(core, len(CORE_CHAINS))
