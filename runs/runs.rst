@@ -41,6 +41,13 @@ P3    spgemm_slice  4 placement   -356      -145,157    -14.0     --        --  
 P3    spgemm_slice  5 clock tree  -394      -151,102    -174.0    --        --     20,375      top_p3
 P3    spgemm_slice  6 global rt   -884      -516,242    -188.4    0         --     20,375      top_p3
 P3    spgemm_slice  final         -874      -469,429    -172.4    --        18743  20,375      top_p3
+T5    merge_tile    6 placement   +11.2     0           +3.9      --        --     7,058       tile_t5
+T5    merge_tile    8 global rt   +8.1      0           +15.0     0         --     7,837       tile_t5
+T5    merge_tile    final         +23.2     0           +11.3     0         0      7,837       tile_t5
+S7    merge_tile    sign-off      +21.9     0           +9.5      --        0      7,788       tile_t5
+P4    spgemm_slice  4 placement   -538      -68,511     -13.8     --        --     21,490      top_p4
+P4    spgemm_slice  5 clock tree  -602      -87,963     -227.1    --        --     23,441      top_p4
+P4    spgemm_slice  6 global rt   -804      -310,953    -289.8    0         --     23,441      top_p4
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

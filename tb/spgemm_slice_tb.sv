@@ -1727,6 +1727,36 @@ module spgemm_slice_tb;
     wait_idle("row of 140 elements");
   endtask
 
+  // Rows of 15 elements at 64-entry regions, so every tile of a group runs
+  // passes at once. The last of each row's eight stores often waits for a
+  // partial-buffer credit behind the group's ring traffic, and the first pass
+  // reads that element. Each last element has a B row of its own, so a read
+  // of a stale region entry shows in C.
+  task automatic rows_storing_behind_ring_traffic();
+    int n;
+    int rows;
+
+    set_region(0);
+    for (int index = 0; index < bound(MERGE_WAYS - 1); index++)
+      define_brow(16'h4700 + index, 8, 300 + 2 * index, 3);
+    for (int index = 0; index < bound(MERGE_WAYS - 1); index++)
+      define_brow(16'h4710 + index, 5, 5 * index, 1);
+    rows = 32;
+    for (int row = 0; row < bound(rows); row++)
+      define_brow(16'h4740 + row, 1, 1000 + row, 1);
+    n = 2 * MERGE_WAYS - 1;
+    job_begin();
+    for (int row = 0; row < bound(rows); row++)
+      for (int element = 0; element < n; element++)
+        job_element(16'h7A00 + row,
+                    element == n - 1 ? 16'h4740 + row
+                    : element < MERGE_WAYS - 1 ? 16'h4700 + element : 16'h4710 + element - (MERGE_WAYS - 1),
+                    random_weight(), element == n - 1);
+    job_end();
+    run_job("rows storing behind ring traffic", 20000);
+    wait_idle("rows storing behind ring traffic");
+  endtask
+
   task automatic test_workload();
     logic [31:0] first [6];
     logic [31:0] second [6];
@@ -1771,6 +1801,7 @@ module spgemm_slice_tb;
     run_case("empty", 100000);
     long_row_waits_for_region();
     row_of_140_elements();
+    rows_storing_behind_ring_traffic();
   endtask
 
   // ==========================================================================

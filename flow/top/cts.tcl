@@ -336,6 +336,31 @@ for {set round 0} {$round <= $::env(TILE_DELAY_ROUNDS)} {incr round} {
 }
 close $file
 
+# Spread of the register tree: the free registers by clock arrival, with the
+# earliest and latest named, and the clock gates' registers beside them.
+set arrivals {}
+foreach flop $free {
+  lappend arrivals [list [clock_arrival [get_pins $flop/CLK] slow] $flop]
+}
+set arrivals [lsort -real -index 0 $arrivals]
+set count [llength $arrivals]
+set file [open $reports/5_cts_arrivals.rpt w]
+puts $file "Clock arrivals at SS of the $count registers on the register tree, ps"
+foreach {label fraction} {min 0.0 p1 0.01 p10 0.1 median 0.5 p90 0.9 p99 0.99 max 1.0} {
+  set index [expr {min($count - 1, int($fraction * $count))}]
+  puts $file [format "%-8s %9.1f  %s" $label {*}[lindex $arrivals $index]]
+}
+puts $file "\nLatest 40:"
+foreach entry [lrange $arrivals end-39 end] {
+  puts $file [format "%9.1f  %s" {*}$entry]
+}
+puts $file "\nEarliest 20:"
+foreach entry [lrange $arrivals 0 19] {
+  puts $file [format "%9.1f  %s" {*}$entry]
+}
+close $file
+write_db $::env(STAGE_DIR)/5_cts_tree.odb
+
 report_clock_skew -digits 1 > $reports/5_cts_skew.rpt
 report_clock_skew -include_internal_latency -digits 1 >> $reports/5_cts_skew.rpt
 
@@ -358,8 +383,15 @@ puts "cts: setup repair in [expr {[clock seconds] - $start}] s"
 log_stage $summary setup_repair
 
 set start [clock seconds]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# Hold repair stops with RSZ-0060 when it reaches its cap; what it has
+# inserted stays, and the stage goes on to report what is left.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "cts: hold repair reached its cap of $::env(HOLD_BUFFER_PERCENT)% ($message)"
+}
 puts "cts: hold repair in [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose

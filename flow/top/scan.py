@@ -212,6 +212,14 @@ for index, chain in chains.items():
     if old is not None:
         remove_dead_net(old)
     source.connect(previous)
+    # The buffer stood where global placement left it for the chain end of
+    # the insertion step; it moves beside the new chain end, so that the
+    # scan output leaves from there (run P4: -778 ps at scan_out[4] through
+    # a buffer left 800 um away). Detailed placement legalizes it.
+    if step == "stitch":
+        x, y = centre(chain[-1])
+        buffer.setLocation(x, y)
+        buffer.setPlacementStatus("PLACED")
 removed = remove_dead_ties(block)
 
 # ----------------------------------------------------------------------------

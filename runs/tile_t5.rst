@@ -1,0 +1,87 @@
+.. ----------------------------------------------------------------------------
+.. tile_t5.rst  Tile run T5 and sign-off run S7
+.. ----------------------------------------------------------------------------
+
+=============================
+Tile run T5 and sign-off S7
+=============================
+
+1. Run
+======
+
+T5 builds the tile from the RTL with the column register of the cache (the
+wire stage that the plan adds to every tile-bank path once placement shows
+that edge 2 cannot close). The only change inside the tile is the fetch
+unit's round trip, from four to five cycles, which adds one stage to its
+in-flight request registers. ``make tile-final tile-views`` ran it with 8
+threads. The first detailed route was ended by the machine's out-of-memory
+killer 40 minutes in, while a sign-off run of the top and two top flow
+stages ran beside it; the route was started again alone and took 48
+minutes.
+
+The figures are given in the following table; times in ps, setup at SS with
+5% derate and 30 ps uncertainty, hold at the worse corner, flow constraints
+and, for the final row, the flow's own extraction.
+
+============  ========  ========  ========  ========  =======  ========  ======
+Stage         WNS       TNS       Hold WNS  Overflow  Markers  Area um2  Minutes
+============  ========  ========  ========  ========  =======  ========  ======
+placement     +11.2     0         +3.9      --        --       7,058     7.5
+clock tree    +10.2     0         +14.5     --        --       7,820     2.7
+global route  +8.1      0         +15.0     0         --       7,837     7.5
+detail route  --        --        --        --        0        --        48.3
+ECO           +23.2     0         +11.3     --        0        7,837     1.1
+final         +23.2     0         +11.3     0         0        7,837     2.0
+============  ========  ========  ========  ========  =======  ========  ======
+
+The ECO stage found nothing to repair (``eco: 0 cells swapped``). The
+hand-off views, each written in a session with its corner alone, give a mean
+clock-pin arrival of 243.3 ps at the slow corner, 181.2 ps at the typical
+and 145.6 ps at the fast one (T4e: 245.8 ps at the slow corner). The tile
+LEF is the same as T4e's apart from its header, so the outline and every pin
+are unchanged.
+
+.. image:: pictures/merge_tile_routed.png
+
+2. Sign-off run S7
+==================
+
+S7 is a whole ``signoff run signoff/merge_tile.toml --record`` on T5 (6
+cores). The result is given in section 3.
+
+3. Result
+=========
+
+S7 ended ``SIGNOFF PASS merge_tile: 26 passed; not applicable: frozen,
+macros, antenna, rebuilt, levels, goals, faults, record`` (build folder
+``so_tile_s7``). The slowest checks, as the tool printed them::
+
+    PASS  drc          3 of 3 items passed, 980 s
+    PASS  gatesim      2 of 2 items passed, 1010 s
+    PASS  power        3 of 3 items passed, 1133 s
+    PASS  rtl          6 of 6 items passed, 1136 s
+    PASS  ir           2 of 2 items passed, 1216 s
+    PASS  mutants      2 of 2 items passed, 1265 s
+
+Its figures replace those of S6 in ``runs/signoff.csv``. They are compared
+in the following table.
+
+=========================  ==============  ==============
+Figure                     S6 (T4e)        S7 (T5)
+=========================  ==============  ==============
+Setup slack, SS            +27.3 ps        +21.9 ps
+Hold slack, FF             +9.7 ps         +9.5 ps
+Power, workload, TT        11.06 mW        11.12 mW
+Workload, B elements/cycle 2.912           2.819
+Mutants, all               26 of 30        26 of 30
+Mutants, control           18 of 20        18 of 20
+Synthesis cells            49,669          49,632
+Cell area                  7,826 um2       7,788 um2
+=========================  ==============  ==============
+
+The workload figure is lower because every cache hit now takes six cycles
+instead of five. The surviving mutants are the same four of the whole draw
+as in S6 (1, 4, 17 and 27; ``runs/tile_t3.rst``, section 6) and two of the
+control draw: 97 (``append`` stuck at 1 in the slot selection of
+``tile_select``) and 102 (``present_end`` stuck at 1 in ``stop_fetch`` of
+way 2). No test catches 1, 97 or 102 yet; they are listed as open.

@@ -8,20 +8,22 @@ partial-output buffers (4 SRAMs), the bank crossbar, the output collector and
 APB registers. It is implemented on ASAP7 for 1.0 GHz. The tile is hardened as
 a block of its own and placed sixteen times in the top.
 
-![Routed merge tile (run T4e)](runs/pictures/merge_tile_routed.png)
+![Routed merge tile (run T5)](runs/pictures/merge_tile_routed.png)
 
-The slice is **not signed off**. The merge tile is: its whole sign-off run S6
-on the routed tile with its ECO (run T4e) ended `SIGNOFF PASS merge_tile`.
-The top's run P3 is the first pass of the top through every stage to GDS:
-global route without overflow, a detailed route that leaves 18,743 router
-markers after two iterations, and timing far from closed (setup -874 ps,
-hold -172 ps on its own extraction, -993 ps of setup in flat timing with the
-tiles). It was judged by `signoff run --only` runs: the RTL-level checks and
-equivalence, placement, grid, macros, crossings and antenna pass, size,
-structure and LVS are open, and the DRC, routing, IR and timing checks had
-not ended when the session closed (`runs/top_p3.rst`, section 6).
+The slice is **not signed off**. The merge tile is: its whole sign-off run S7
+on the routed tile of run T5 ended `SIGNOFF PASS merge_tile`
+(`runs/tile_t5.rst`). The top's run P4 took the current RTL through global
+route without overflow, with setup at -804 ps and hold at -290 ps against
+the flow's constraints (`runs/top_p4.rst`); it was not detail-routed. The last
+top with a GDS is run P3, on the RTL before the column register, whose
+detailed route was stopped with 18,743 router markers (`runs/top_p3.rst`).
 
-![Routed slice top (run P3)](runs/pictures/spgemm_slice_routed.png) The open items are listed below and in `signoff/pending`.
+![Placed slice top (run P4)](runs/pictures/spgemm_slice_p4_placed.png)
+
+RTL freeze is declared at commit `cab77f7` (the tile as signed off in S7 and
+the top as placed in P4). Every later change to `rtl/` needs a reason from a
+report, a review or a failing test, written in its commit. The open items
+are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,23 +32,24 @@ the run that gave it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +27.3 ps, hold +9.7 ps (FF), both modes | T4e, S6 |
-| Core clock, top | 1.0 GHz | routed: setup -874 ps (SS, flow extraction), -993 ps flat with the tiles; no repair after global route | P3 |
-| Hold at the fast corner | met | tile +9.7 ps; top -172 ps | S6, P3 |
-| Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.912 | B6 (`signoff run --only bench`) |
-| Cache hit latency, every tile-bank pair | <= 8 cycles | 5 cycles, all 256 pairs | `make hit-latency` |
-| Skew across the hierarchy | <= 100 ps | flat at SS: setup skew 394.2 ps, hold skew 355.3 ps; tile-port pairs (30 ps) not measured | P3 (`make top-flat-timing`) |
-| SLVT share | <= 25% of cells | tile 1.0% routed | T4 (`tests/checks`) |
-| Tile utilization, routed | 58% | 56.8% | T4, S3 |
-| Channels between tiles | <= 12 um | 10.3 um | P3 floorplan |
-| Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1) | P3 |
-| Static IR drop | 1% tile, 2% top | tile 0.24%; top not run | S6 |
-| Power, workload, TT | -- | tile 11.06 mW | S6 |
-| Planned size, tile | 44,000 cells | 49,506 at synthesis | T4 |
-| Planned size, top | 38,000 cells | 102,386 at synthesis, 130,417 after hold repair | P3 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6 | T4 |
-| Line and branch coverage | 90% | passes at both levels | S3; top `--only coverage` |
-| Full scan, four chains a tile | every chain shifts | tile: 4 chains of 2,247 to 2,248 flops, 0 mismatches; top: 9 chains (0-3 through all 16 tile netlists) on the final netlists of P3 and T4e, 0 mismatches | T3 (`tests/scan`), P3 (`tests/scan_top`) |
+| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes | T5, S7 |
+| Core clock, top | 1.0 GHz | global route, flow estimate: setup -804 ps (SS); routed P3: -874 ps, -993 ps flat with the tiles | P4, P3 |
+| Hold at the fast corner | met | tile +9.5 ps; top -244 ps at global route (-290 ps at SS) | S7, P4 |
+| Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
+| Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
+| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P3: setup skew 394.2 ps (SS), 287.7 ps (FF); hold skew 355.3 and 280.8 ps; 15,946 of 33,520 tile-port pairs over 30 ps (SS), worst 156.1 ps. P4 has no final netlist | P3 (`make top-flat-timing`) |
+| SLVT share | <= 25% of cells | tile 1.1% routed; top 5.4% at global route | T5, P4 |
+| Tile utilization, routed | 58% | 56.6% | S7 |
+| Channels between tiles | <= 12 um | 10.3 um | P4 floorplan |
+| Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1) | P4 |
+| Static IR drop | 1% tile, 2% top | tile 0.25%; top not run | S7 |
+| Power, workload, TT | -- | tile 11.12 mW | S7 |
+| Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
+| Planned size, top | 38,000 cells | 111,949 at synthesis, 144,869 after hold repair | P4 |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top globally routed on M2-M7 | T5, P4 |
+| Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
+| Mutants | 85%, control 70% | tile 26 of 30, control 18 of 20; top 29 of 30, control 18 of 20 | S7; top `--only mutants` |
+| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P3 and T4e, 0 mismatches; not run on P4 | T3 (`tests/scan`), P3 (`tests/scan_top`) |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
 
 ## Running it
@@ -87,38 +90,32 @@ link to a cache folder.
 
 ## Open items
 
-- Throughput: 2.912 against 8 B elements a cycle (runs B1 to B6). Regions and
-  column-window re-runs bound it.
-- Top timing: after global route of P3 the worst paths run from `c_ready` into
-  the output collector, from the output ports of the tiles at the row ends,
-  and along the request broadcast into the bank arbiters (edge 2). The plan
-  answers edge 2 with a wire stage on every tile-bank path. That stage is
-  built and tested outside the main line (hit latency 6 cycles, workload
-  2.819), but it needs the tile's round-trip constant changed from 4 to 5 and
-  so a new tile, and is not in this RTL.
-- Top clock tree: the tree builder puts the 218 clock gates on the macro tree
-  with the tiles, about 200 ps ahead of the free registers, which leaves
-  10,710 hold endpoints after the tree; hold repair capped at 10% left
-  -174 ps (`runs/top_p3.rst`).
-- Top size: 102,386 cells at synthesis against the planned 38,000; the cache
-  system alone maps to about 43,000.
-- Top structure: the APB slave starts a transfer on `psel` and never reads
-  `apb_penable`, which sign-off's structure check reports as an unread input.
-- Top sign-off: no whole run; DRC, routing, IR, slack, clocks, electrical and
-  corners were not finished on P3, and gate simulation and power of the whole
-  top were not run. The flat timing script still stops at the tile-port
-  pairs (it calls `all_fanin`, which sta lacks), and its fast corner was not
-  run to the end.
-- Top layout: P3's detailed route was stopped after two iterations with
-  18,743 router markers, so its GDS is not clean; the spine centre carries
-  the densest routing.
-- Tile mutants: 26 of 30 caught (S6). Survivors 4, 17 and 27 cannot change an
-  output; survivor 1 (`begin_passes`) has no test that reaches it
-  (`runs/tile_t3.rst`, section 6).
+- Throughput: 2.819 against 8 B elements a cycle. Regions and column-window
+  re-runs bound it; the column register costs one cycle of hit latency.
+- Top placement: the placer gathers the all-to-all cache system (column
+  registers, spine slices, bank logic) in the middle of the spine, so the far
+  tiles reach it over up to 500 um and spine columns 2 to 4 carry most of the
+  routing. A placement with fences for the cache flip-flops is recorded in
+  `runs/top_p4.rst`, section 6.
+- Top clock tree: the register tree sits about 850 ps deep, so 5% derate
+  alone costs about 85 ps on paths that part near the root; group 0's partial
+  buffer hangs on a branch 120 to 180 ps late, and its SRAM on a leaf of that
+  branch. Hold repair at its 10% cap left -227 ps after the tree.
+- Top timing at global route of P4: a clock gate cloned by the tree builder
+  far from its enable register (-804 ps), and bank 0's tag SRAM into its
+  lookup logic (-595 ps).
+- Top size: 111,949 cells at synthesis against the planned 38,000.
+- Top sign-off: no whole run. DRC, LVS and the timing checks of a final
+  layout wait for a routed top on the current RTL; P3's `--only` run of
+  IR, corners, parasitics and electrical was stopped to free memory for the
+  tile's detailed route. Gate simulation and power of the whole top have
+  not been run.
+- Tile mutants: S7 leaves survivors 1, 4, 17 and 27 of the whole draw and 97
+  and 102 of the control draw. A bench case now reaches survivor 1; 4, 17 and
+  27 cannot change an output (`runs/tile_t3.rst`, section 6). Small
+  k-induction proofs run outside the repository showed that 97 and 102 cannot
+  change an output either; the proofs are not part of the repository.
 - The bench takes about 150 s against the 40 s aimed at; the 65,535-element B
   row of the `random` run takes most of it.
 - Round robin in a bank can keep one tile waiting while another repeats
   (protocol model finding); no bound is given.
-
-RTL freeze has not been declared: the wire stage above, which the top's
-placement calls for, and the `apb_penable` finding are still to come.
