@@ -151,10 +151,42 @@ report again puts the densest routing in spine columns 2 to 4, where the
 cache system gathers (mean horizontal use of the guides 70 to 172%, peaks
 to 473%, against 14 to 52% in the other five columns).
 
-5. Open
+5. Fence experiment (P4f)
+=========================
+
+P4f repeated P4's global placement with a fence in each tile column across
+the SRAM row, 60 um high, holding the flip-flops of that column's two banks,
+its column registers and the spine slices of its two tiles (1,192 to 1,194
+flip-flops a fence, ``flow/top/regions.tcl``). Global placement honoured the
+fences. With the fences still in place, detailed placement after
+``repair_design`` failed (``DPL-0036``), because repair buffers join no
+group; the fences were then removed after global placement, and the rest of
+the placement ran as in P4.
+
+=================  ========  ============  ========  ============
+Stage              P4 WNS    P4 TNS        P4f WNS   P4f TNS
+=================  ========  ============  ========  ============
+repair_design      -1,038.8  -145,101      -1,357.8  -558,684
+repair_timing      -537.9    -68,511       -736.6    -287,124
+=================  ========  ============  ========  ============
+
+Spreading the cache this way made timing worse, so it was not carried into a
+run. The fences are kept in the flow behind ``CACHE_FENCE_HALF_HEIGHT_UM``,
+which no run sets.
+
+While reading P4f's paths, a fault of the top's synthesis came to light: the
+reset copies of the RTL (one for each bank, spine slice, group merger and
+partial buffer) are merged into one register each, so that bank 0's reset
+register drives all sixteen banks (410 failing endpoints in P4f, 152 in
+P4). The synthesis script set ``keep`` on the flip-flops before the
+processes had become flip-flops, so the attribute reached none of them. The
+script now converts the processes and maps the flip-flops to single bits
+first; the run after P4 takes this netlist.
+
+6. Open
 =======
 
 The next run must spread the cache system along the spine, make the clock
 tree shallower, and hang each SRAM on a leaf whose arrival matches its
 registers. A placement experiment with fences for the cache flip-flops is
-described in section 6.
+described in section 5.

@@ -19,7 +19,21 @@ unset_dont_touch $scan_buffers
 # Timing-driven placement stalled for over ten minutes in its first virtual
 # repair at 100,000 cells, so placement is routability driven and timing is
 # left to the repair steps after it.
+# Cache fences, when set, hold only during global placement: repair buffers
+# join no group, and legalisation failed with the fences still in place.
+set fenced [expr {[info exists ::env(CACHE_FENCE_HALF_HEIGHT_UM)] && $::env(CACHE_FENCE_HALF_HEIGHT_UM) ne ""}]
+if {$fenced} {
+  source $::env(FLOW_DIR)/regions.tcl
+}
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
+if {$fenced} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
 
 # A and C port registers
 # The placer pulls the link registers towards the dispatcher and collector

@@ -43,10 +43,13 @@ foreach module $::env(BLACKBOX_MODULES) {
 
 # Registers
 # Equal registers stay apart. The RTL copies a register where its loads lie
-# far apart (the reset pipeline, the request copy in every bank), and a
-# merged flop would drive the whole strip.
-splitcells {t:$*dff*}
-setattr -set keep 1 {t:$*dff*}
+# far apart (the reset pipeline), and a merged flop would drive the whole
+# strip. The processes become flops and the flops single bits first: the
+# elaborator leaves processes, so a keep set on them earlier found no flop,
+# and run P4 had one reset register for all sixteen banks.
+yosys proc
+simplemap {t:$dff} {t:$dffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$adff} {t:$adffe}
+setattr -set keep 1 {t:$_*DFF*}
 
 # Generic synthesis
 synth -top $top -flatten -noabc -extra-map $::env(ADDER_EXTRA_MAP)

@@ -202,7 +202,7 @@ top-grid-check: $(TOP_BUILD)/logs/3_grid_check.log
 # 4 Placement, chain order and repair
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/stamps/4_place: TOP_FORCE
-	$(call top_stamp,$(TOP_FLOW_DIR)/global_place.tcl $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST),$(TOP_PLACE_ENV))
+	$(call top_stamp,$(TOP_FLOW_DIR)/global_place.tcl $(TOP_FLOW_DIR)/regions.tcl $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST),$(TOP_PLACE_ENV))
 
 $(TOP_BUILD)/4_1_global.odb: $(TOP_BUILD)/3_pins.odb $(TOP_BUILD)/stamps/4_place
 	$(call top_run,$(TOP_BUILD)/logs/4_1_global.log,env $(TOP_KIT_ENV) $(TOP_PLACE_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/global_place.tcl)

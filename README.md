@@ -96,7 +96,7 @@ link to a cache folder.
   registers, spine slices, bank logic) in the middle of the spine, so the far
   tiles reach it over up to 500 um and spine columns 2 to 4 carry most of the
   routing. A placement with fences for the cache flip-flops is recorded in
-  `runs/top_p4.rst`, section 6.
+  `runs/top_p4.rst`, section 5.
 - Top clock tree: the register tree sits about 850 ps deep, so 5% derate
   alone costs about 85 ps on paths that part near the root; group 0's partial
   buffer hangs on a branch 120 to 180 ps late, and its SRAM on a leaf of that
@@ -105,14 +105,17 @@ link to a cache folder.
   far from its enable register (-804 ps), and bank 0's tag SRAM into its
   lookup logic (-595 ps).
 - Top size: 111,949 cells at synthesis against the planned 38,000.
+- Top synthesis merged the RTL's reset copies into one register each until
+  after P4 (`runs/top_p4.rst`, section 5); the fix was not yet judged by a
+  run when this was written.
 - Top sign-off: no whole run. DRC, LVS and the timing checks of a final
   layout wait for a routed top on the current RTL; P3's `--only` run of
   IR, corners, parasitics and electrical was stopped to free memory for the
   tile's detailed route. Gate simulation and power of the whole top have
   not been run.
 - Tile mutants: S7 leaves survivors 1, 4, 17 and 27 of the whole draw and 97
-  and 102 of the control draw. A bench case now reaches survivor 1; 4, 17 and
-  27 cannot change an output (`runs/tile_t3.rst`, section 6). Small
+  and 102 of the control draw. A bench case added after S7 catches survivor 1
+  (tile `--only mutants`: 27 of 30); 4, 17 and 27 cannot change an output (`runs/tile_t3.rst`, section 6). Small
   k-induction proofs run outside the repository showed that 97 and 102 cannot
   change an output either; the proofs are not part of the repository.
 - The bench takes about 150 s against the 40 s aimed at; the 65,535-element B
