@@ -56,12 +56,15 @@ R11  The tile reached 58% at synthesis, so the    high      Routed tile held at 
      routed tile would be 70 to 81%.                        scan netlist plus about 15%.
 R12  Rows dealt to groups at random overload one  high      Rows longer than W go to the group with     workload run (throughput figure)
      group's single-port buffer.                            the fewest multi-pass rows in flight.
-R13  With 100 ps of skew, the few-um paths        high      30 ps between each tile port register and   flat timing script
-     between tile and spine registers need                  its spine neighbour.
-     about 13,000 hold cells.
+R13  With 100 ps of skew, the few-um paths        high      30 ps between each tile port register and   flat timing script. Run P3, flat at SS:
+     between tile and spine registers need                  its spine neighbour.                        15,946 of 33,520 pairs over 30 ps. Run
+     about 13,000 hold cells.                                                                           P4 tree estimate: every tile within 11 ps
+                                                                                                        of its spine neighbours' mean
 R14  The top's size left out repeaters and hold   medium    About 33,000 placed cells planned at the    top placement and routed cell counts. Run
      buffers.                                               top, with room for hold cells by each       P3: 102,386 cells at synthesis, 115,249
-                                                            bank.                                       placed, 130,417 after hold repair
+                                                            bank.                                       placed, 130,417 after hold repair. Run
+                                                                                                        P4: 111,949 at synthesis, 144,869 after
+                                                                                                        hold repair
 ===  ===========================================  ========  ==========================================  ===========================================
 
 2. Second review

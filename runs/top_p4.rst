@@ -13,7 +13,9 @@ P4 is the second pass of the slice top, through global route. It carries the
 RTL and flow changes that the reports of run P3 called for, and two rounds of
 RTL changes that its own first placements called for. It ran in its own
 build folder with the tile views of run T4e, because the views of T5 were
-not ready when it started. The T5 tile has the same outline and pins (its
+not ready when it started (``make top-grt TOP_BUILD=build/p4x`` with the
+``TOP_TILE_*`` views pointed at a copy of T4e's). The T5 tile has the same
+outline and pins (its
 LEF differs only in its header), and its Liberty clock-pin arrival is
 2.5 ps shorter at the slow corner (243.3 against 245.8 ps). Detailed route
 was not started, since timing is far from met.

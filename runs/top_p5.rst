@@ -1,0 +1,59 @@
+.. ----------------------------------------------------------------------------
+.. top_p5.rst  Top run P5, P4's flow with separate reset copies
+.. ----------------------------------------------------------------------------
+
+======================
+Top run P5
+======================
+
+1. Run
+======
+
+P5 is the top's flow as committed, run by ``make top-grt`` in the standard
+build folder with the views of tile run T5. It differs from P4 in two ways:
+the tile views are T5's instead of T4e's (same LEF, clock-pin arrival 2.5 ps
+shorter), and the synthesis keeps the RTL's register copies apart, so that
+every bank, spine slice, group merger and partial buffer has a reset
+register of its own (``runs/top_p4.rst``, section 5). The synthesis gives
+112,445 cells against P4's 111,949 (86 more flip-flops).
+
+2. Placement
+============
+
+The separate reset registers took most of the failing endpoints away. The
+figures are given in the following table; times in ps, setup at SS, hold at
+the worse corner, flow constraints and the kit's estimate.
+
+=================  ========  ============  ========  ========  ============
+Stage              P4 WNS    P4 TNS        P5 WNS    P5 TNS    P5 Hold WNS
+=================  ========  ============  ========  ========  ============
+repair_design      -1,038.8  -145,101      -697.7    -104,070  -14.1
+repair_timing      -537.9    -68,511       -426.4    -15,092   -14.1
+=================  ========  ============  ========  ========  ============
+
+The worst paths now run from the registered overflow pulses into the
+overflow selection of the core registers (-426 ps), which the placer puts
+beside the tiles rather than beside the selection. The queue counters of
+the group mergers, the dispatcher's read pointer and the column registers
+start most of the other failing paths.
+The cache system still gathers in the middle of the spine.
+
+.. image:: pictures/spgemm_slice_p5_placed.png
+
+3. Clock tree
+=============
+
+The tree behaves as in P4. The registers on the register tree (10,440) reach
+their clock between 839.5 and 1,031.2 ps at SS, 1% to 90% of them inside
+844.9 to 879.6 ps. Three rounds put 65 delay buffers in front of 44 early
+clock gates. Hold repair reached its cap of 10% (14,783 buffers for 14,006
+endpoints) and left -217.5 ps at SS and -198.7 ps at FF, worst at the write
+data and address of group 3's partial SRAM, which hangs on a late leaf.
+
+=================  ========  ============  ========  ========  ============
+Stage              P4 WNS    P4 TNS        P5 WNS    P5 TNS    P5 Hold WNS
+=================  ========  ============  ========  ========  ============
+clock tree built   -1,401.9  -173,744      -1,452.4  -121,609  -245.3
+setup repair       -602.1    -82,501       -468.6    -39,835   -245.3
+hold repair        -602.1    -87,963       -468.6    -41,510   -217.5
+=================  ========  ============  ========  ========  ============
