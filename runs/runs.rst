@@ -51,6 +51,7 @@ P4    spgemm_slice  6 global rt   -804      -310,953    -289.8    0         --  
 P4f   spgemm_slice  4 placement   -737      -287,124    -12.5     --        --     22,482      top_p4
 P5    spgemm_slice  4 placement   -426      -15,092     -14.1     --        --     21,628      top_p5
 P5    spgemm_slice  5 clock tree  -469      -41,510     -217.5    --        --     23,600      top_p5
+P5    spgemm_slice  6 global rt   -438      -190,846    -240.8    0         --     23,600      top_p5
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

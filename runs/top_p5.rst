@@ -46,7 +46,9 @@ The cache system still gathers in the middle of the spine.
 The tree behaves as in P4. The registers on the register tree (10,440) reach
 their clock between 839.5 and 1,031.2 ps at SS, 1% to 90% of them inside
 844.9 to 879.6 ps. Three rounds put 65 delay buffers in front of 44 early
-clock gates. Hold repair reached its cap of 10% (14,783 buffers for 14,006
+clock gates, after which the gates' registers lie between 104 ps late and
+15 ps early against the median, and every tile is within 12 ps of its spine
+neighbours. Hold repair reached its cap of 10% (14,783 buffers for 14,006
 endpoints) and left -217.5 ps at SS and -198.7 ps at FF, worst at the write
 data and address of group 3's partial SRAM, which hangs on a late leaf.
 
@@ -57,3 +59,42 @@ clock tree built   -1,401.9  -173,744      -1,452.4  -121,609  -245.3
 setup repair       -602.1    -82,501       -468.6    -39,835   -245.3
 hold repair        -602.1    -87,963       -468.6    -41,510   -217.5
 =================  ========  ============  ========  ========  ============
+
+4. Global route
+===============
+
+Global route took 27 minutes for 150,675 nets and left no overflow. Setup
+fell by 31 ps from the tree to global route (P4: 202 ps).
+
+=================  ========  ============  ========  ========
+Run                WNS       TNS           Hold WNS  Overflow
+=================  ========  ============  ========  ========
+P4, global route   -803.8    -310,953      -289.8    0
+P5, global route   -437.5    -190,846      -240.8    0
+=================  ========  ============  ========  ========
+
+Hold is given at SS (P5: -218.7 ps at FF). The worst setup path runs from a
+column register through bank 2's arbitration to its tag SRAM's address. It
+starts on a late branch of the register tree (1,075.5 ps) and ends at an
+SRAM clocked at 952.4 ps, and the bank's logic sits in the middle of the
+spine while its SRAMs stand in column 1::
+
+    1075.54 1075.54   clock network delay (propagated)
+     329.81 2054.29 ^ _155739_/Y (INVx1_ASAP7_75t_SL)
+      14.36 2388.41 v u_cache.g_bank[2].u_cache_bank.u_tag_sram.u_macro/addr_in[5]
+     952.39 1952.39   clock network delay (propagated)
+            -437.45   slack (VIOLATED)
+
+The congestion report is P4's again: spine columns 2 to 4 carry mean
+horizontal use of the guides of 69 to 174%, with peaks to 490%.
+
+5. Open
+=======
+
+Detailed route was not started: setup is 437 ps short and hold 241 ps.
+The next steps are those of ``runs/top_p4.rst``, section 6: keep each bank's
+logic beside its SRAMs without lengthening the answer paths, make the tree
+shallower so that derate costs less, and hang each SRAM on a leaf whose
+arrival matches its registers. The largest single gain of this run, the
+separate reset registers, came from reading the startpoints of the failing
+endpoints, which is where the next run should start again.

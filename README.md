@@ -12,16 +12,18 @@ a block of its own and placed sixteen times in the top.
 
 The slice is **not signed off**. The merge tile is: its whole sign-off run S7
 on the routed tile of run T5 ended `SIGNOFF PASS merge_tile`
-(`runs/tile_t5.rst`). The top's run P4 took the current RTL through global
-route without overflow, with setup at -804 ps and hold at -290 ps against
-the flow's constraints (`runs/top_p4.rst`); it was not detail-routed. The last
+(`runs/tile_t5.rst`). The top's run P5, the committed flow on the current
+RTL and the T5 views, reached global route without overflow, with setup at
+-438 ps and hold at -241 ps against the flow's constraints
+(`runs/top_p5.rst`, after run P4 in `runs/top_p4.rst`); it was not
+detail-routed. The last
 top with a GDS is run P3, on the RTL before the column register, whose
 detailed route was stopped with 18,743 router markers (`runs/top_p3.rst`).
 
-![Placed slice top (run P4)](runs/pictures/spgemm_slice_p4_placed.png)
+![Placed slice top (run P5)](runs/pictures/spgemm_slice_p5_placed.png)
 
 RTL freeze is declared at commit `cab77f7` (the tile as signed off in S7 and
-the top as placed in P4). Every later change to `rtl/` needs a reason from a
+the top as routed globally in P5). Every later change to `rtl/` needs a reason from a
 report, a review or a failing test, written in its commit. The open items
 are listed below and in `signoff/pending`.
 
@@ -33,23 +35,23 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes | T5, S7 |
-| Core clock, top | 1.0 GHz | global route, flow estimate: setup -804 ps (SS); routed P3: -874 ps, -993 ps flat with the tiles | P4, P3 |
-| Hold at the fast corner | met | tile +9.5 ps; top -244 ps at global route (-290 ps at SS) | S7, P4 |
+| Core clock, top | 1.0 GHz | global route, flow estimate: setup -438 ps (SS); routed P3: -874 ps, -993 ps flat with the tiles | P5, P3 |
+| Hold at the fast corner | met | tile +9.5 ps; top -219 ps at global route (-241 ps at SS) | S7, P5 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
-| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P3: setup skew 394.2 ps (SS), 287.7 ps (FF); hold skew 355.3 and 280.8 ps; 15,946 of 33,520 tile-port pairs over 30 ps (SS), worst 156.1 ps. P4 has no final netlist | P3 (`make top-flat-timing`) |
-| SLVT share | <= 25% of cells | tile 1.1% routed; top 5.4% at global route | T5, P4 |
+| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P3: setup skew 394.2 ps (SS), 287.7 ps (FF); hold skew 355.3 and 280.8 ps; 15,946 of 33,520 tile-port pairs over 30 ps (SS), worst 156.1 ps. P4 and P5 have no final netlist | P3 (`make top-flat-timing`) |
+| SLVT share | <= 25% of cells | tile 1.1% routed; top 5.8% at global route | T5, P5 |
 | Tile utilization, routed | 58% | 56.6% | S7 |
-| Channels between tiles | <= 12 um | 10.3 um | P4 floorplan |
-| Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1) | P4 |
+| Channels between tiles | <= 12 um | 10.3 um | P5 floorplan |
+| Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1) | P5 |
 | Static IR drop | 1% tile, 2% top | tile 0.25%; top not run | S7 |
 | Power, workload, TT | -- | tile 11.12 mW | S7 |
 | Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
-| Planned size, top | 38,000 cells | 111,949 at synthesis, 144,869 after hold repair | P4 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top globally routed on M2-M7 | T5, P4 |
+| Planned size, top | 38,000 cells | 112,445 at synthesis, 145,953 after hold repair | P5 |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top globally routed on M2-M7 | T5, P5 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
-| Mutants | 85%, control 70% | tile 26 of 30, control 18 of 20; top 29 of 30, control 18 of 20 | S7; top `--only mutants` |
-| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P3 and T4e, 0 mismatches; not run on P4 | T3 (`tests/scan`), P3 (`tests/scan_top`) |
+| Mutants | 85%, control 70% | tile 26 of 30 in S7, 27 of 30 with the bench case added after it; control 18 of 20; top 29 of 30, control 18 of 20 | S7, tile and top `--only mutants` |
+| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P3 and T4e, 0 mismatches; not run on P4 or P5 | T3 (`tests/scan`), P3 (`tests/scan_top`) |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
 
 ## Running it
@@ -101,13 +103,13 @@ link to a cache folder.
   alone costs about 85 ps on paths that part near the root; group 0's partial
   buffer hangs on a branch 120 to 180 ps late, and its SRAM on a leaf of that
   branch. Hold repair at its 10% cap left -227 ps after the tree.
-- Top timing at global route of P4: a clock gate cloned by the tree builder
-  far from its enable register (-804 ps), and bank 0's tag SRAM into its
-  lookup logic (-595 ps).
-- Top size: 111,949 cells at synthesis against the planned 38,000.
-- Top synthesis merged the RTL's reset copies into one register each until
-  after P4 (`runs/top_p4.rst`, section 5); the fix was not yet judged by a
-  run when this was written.
+- Top timing at global route of P5: the column registers through the bank
+  arbitration to the bank SRAMs' addresses (-438 ps), where the bank logic
+  sits in the middle of the spine and the SRAMs along it. Until P5 the top's
+  synthesis merged the RTL's reset copies into one register each
+  (`runs/top_p4.rst`, section 5); keeping them apart took placement TNS from
+  -68,511 to -15,092 ps.
+- Top size: 112,445 cells at synthesis against the planned 38,000.
 - Top sign-off: no whole run. DRC, LVS and the timing checks of a final
   layout wait for a routed top on the current RTL; P3's `--only` run of
   IR, corners, parasitics and electrical was stopped to free memory for the
