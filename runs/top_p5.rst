@@ -88,7 +88,26 @@ spine while its SRAMs stand in column 1::
 The congestion report is P4's again: spine columns 2 to 4 carry mean
 horizontal use of the guides of 69 to 174%, with peaks to 490%.
 
-5. Open
+5. Checks on the globally routed database
+=========================================
+
+The project's floorplan and scan check (``tests/checks/top_floorplan.py``)
+passed on ``6_1_grt.odb``: 16 tiles, 36 SRAMs, 600 ports on their planned
+edges, 25,923 scan flip-flops on nine chains that mix no clocks. The SLVT
+share is 5.8% against 25%. An early sign-off run on the same database
+(``signoff run --early``, ideal clocks, no parasitics) printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 23 s
+    PASS  constrained  19 of 19 items passed, 125 s
+    PASS  exceptions   3 of 3 items passed, 125 s
+    PASS  sdc          21 of 21 items passed, 125 s
+
+Nothing that needs a detailed route (DRC, LVS, extraction, slack at sign-off,
+IR drop, power, gate simulation, flat timing, scan shift on final netlists)
+was run on P5.
+
+6. Open
 =======
 
 Detailed route was not started: setup is 437 ps short and hold 241 ps.
