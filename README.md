@@ -16,16 +16,16 @@ on the routed tile of run T5 ended `SIGNOFF PASS merge_tile`
 RTL and the T5 views, reached global route without overflow, with setup at
 -438 ps and hold at -241 ps against the flow's constraints
 (`runs/top_p5.rst`, after run P4 in `runs/top_p4.rst`); it was not
-detail-routed. The last
-top with a GDS is run P3, on the RTL before the column register, whose
-detailed route was stopped with 18,743 router markers (`runs/top_p3.rst`).
+detail-routed. The last top with a GDS is run P3, on the RTL before the
+column register, whose detailed route was stopped with 18,743 router markers
+(`runs/top_p3.rst`).
 
 ![Placed slice top (run P5)](runs/pictures/spgemm_slice_p5_placed.png)
 
-RTL freeze is declared at commit `cab77f7` (the tile as signed off in S7 and
-the top as routed globally in P5). Every later change to `rtl/` needs a reason from a
-report, a review or a failing test, written in its commit. The open items
-are listed below and in `signoff/pending`.
+RTL freeze is declared at commit `cab77f7` (the tile as signed off in S7
+and the top as routed globally in P5). Every later change to `rtl/` needs a
+reason from a report, a review or a failing test, written in its commit.
+The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -99,10 +99,11 @@ link to a cache folder.
   tiles reach it over up to 500 um and spine columns 2 to 4 carry most of the
   routing. A placement with fences for the cache flip-flops is recorded in
   `runs/top_p4.rst`, section 5.
-- Top clock tree: the register tree sits about 850 ps deep, so 5% derate
-  alone costs about 85 ps on paths that part near the root; group 0's partial
-  buffer hangs on a branch 120 to 180 ps late, and its SRAM on a leaf of that
-  branch. Hold repair at its 10% cap left -227 ps after the tree.
+- Top clock tree: the register tree sits about 860 ps deep, so 5% derate
+  alone costs about 85 ps on paths that part near the root; a few branches
+  run 100 to 170 ps late, and the partial SRAMs hang on the nearest leaf,
+  late or not. Hold repair at its 10% cap left -217.5 ps after the tree in
+  P5.
 - Top timing at global route of P5: the column registers through the bank
   arbitration to the bank SRAMs' addresses (-438 ps), where the bank logic
   sits in the middle of the spine and the SRAMs along it. Until P5 the top's
@@ -115,11 +116,12 @@ link to a cache folder.
   IR, corners, parasitics and electrical was stopped to free memory for the
   tile's detailed route. Gate simulation and power of the whole top have
   not been run.
-- Tile mutants: S7 leaves survivors 1, 4, 17 and 27 of the whole draw and 97
-  and 102 of the control draw. A bench case added after S7 catches survivor 1
-  (tile `--only mutants`: 27 of 30); 4, 17 and 27 cannot change an output (`runs/tile_t3.rst`, section 6). Small
-  k-induction proofs run outside the repository showed that 97 and 102 cannot
-  change an output either; the proofs are not part of the repository.
+- Tile mutants: S7 leaves survivors 1, 4, 17 and 27 of the whole draw and
+  97 and 102 of the control draw. A bench case added after S7 catches
+  survivor 1 (tile `--only mutants`: 27 of 30). Survivors 4, 17 and 27
+  cannot change an output (`runs/tile_t3.rst`, section 6). Small k-induction
+  proofs run outside the repository showed that 97 and 102 cannot change an
+  output either; the proofs are not part of the repository.
 - The bench takes about 150 s against the 40 s aimed at; the 65,535-element B
   row of the `random` run takes most of it.
 - Round robin in a bank can keep one tile waiting while another repeats
