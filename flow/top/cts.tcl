@@ -38,8 +38,19 @@ set start [clock seconds]
 # free branches: in P2 the registers behind a partial-buffer entry gate and
 # the free read pointer beside them stood 300 ps apart, which cost 21,544
 # hold buffers.
+# Leaf clusters: left to itself the builder chose 10 sinks within 50 um. In
+# P5 such leaves grew to 27 fF and 154 ps of slew at global route, and the
+# registers on them reached their clock up to 250 ps after the median,
+# launching the worst paths of the run (bank answer to u_tile_15/rsp_ok,
+# -378 ps). CTS_SINK_CLUSTER_SIZE and CTS_SINK_CLUSTER_DIAMETER_UM, when
+# set, make the leaves smaller.
+set cluster_args {}
+if {[info exists ::env(CTS_SINK_CLUSTER_SIZE)] && $::env(CTS_SINK_CLUSTER_SIZE) ne ""} {
+  lappend cluster_args -sink_clustering_size $::env(CTS_SINK_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_SINK_CLUSTER_DIAMETER_UM)
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$cluster_args
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
 # ----------------------------------------------------------------------------
@@ -333,6 +344,76 @@ for {set round 0} {$round <= $::env(TILE_DELAY_ROUNDS)} {incr round} {
   if {!$late} break
   detailed_placement
   estimate_parasitics -placement
+}
+close $file
+
+# ----------------------------------------------------------------------------
+# SRAMs on a leaf of median arrival
+# ----------------------------------------------------------------------------
+# The nearest leaf can be a late one: in P5 group 3's partial SRAM hung on a
+# leaf 207 ps behind the registers that drive its address and data, which
+# left -198.7 ps of hold at FF after repair had reached its cap. Each SRAM
+# now moves to the leaf, among those within SRAM_LEAF_RADIUS_UM of its clock
+# pin, whose registers reach their clock nearest the median of the register
+# tree; with none in reach it keeps the nearest.
+set arrivals {}
+foreach flop $free_sample {
+  lappend arrivals [clock_arrival [get_pins $flop/CLK] slow]
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set radius [expr {$::env(SRAM_LEAF_RADIUS_UM) * $dbu}]
+set leaf_arrival [dict create]
+set file [open $reports/5_cts_sram_clocks.rpt a]
+puts $file "\nSRAMs moved to a leaf near the register tree's median arrival of [format %.1f $median] ps (SS):"
+puts $file [format "%-56s %-28s %8s %8s %8s" sram leaf distance before after]
+foreach inst $srams {
+  set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
+  set box [$pin getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set before [clock_arrival [get_pins [$inst getName]/$::env(SRAM_CLOCK_PIN)] slow]
+  set best ""
+  set best_error 0
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance > $radius} continue
+    set name [$net getName]
+    if {![dict exists $leaf_arrival $name]} {
+      set sink ""
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master]} {
+          set sink [[$iterm getInst] getName]
+          break
+        }
+      }
+      if {$sink eq ""} {
+        dict set leaf_arrival $name ""
+      } else {
+        dict set leaf_arrival $name [clock_arrival [get_pins $sink/CLK] slow]
+      }
+    }
+    set arrival [dict get $leaf_arrival $name]
+    if {$arrival eq ""} continue
+    set error [expr {abs($arrival - $median)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best eq [$pin getNet]} {
+    puts $file [format "%-56s %-28s %8s %8.1f %8s" [$inst getName] [[$pin getNet] getName] kept $before -]
+    continue
+  }
+  $pin disconnect
+  $pin connect $best
+  estimate_parasitics -placement
+  puts $file [format "%-56s %-28s %5.1f um %8.1f %8.1f" [$inst getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}] $before [clock_arrival [get_pins [$inst getName]/$::env(SRAM_CLOCK_PIN)] slow]]
 }
 close $file
 

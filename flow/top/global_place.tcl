@@ -13,19 +13,39 @@ log_stage $summary synthesis
 set scan_buffers [get_cells scan_out*_buffer]
 set_dont_touch $scan_buffers
 remove_buffers
-unset_dont_touch $scan_buffers
 
 # Placement
-# Timing-driven placement stalled for over ten minutes in its first virtual
-# repair at 100,000 cells, so placement is routability driven and timing is
-# left to the repair steps after it.
+# Placement is routability driven, and timing driven when
+# GPL_TIMING_OVERFLOWS lists the overflows at which the placer reweights the
+# critical nets. In P2 the first virtual repair of the timing-driven mode
+# stalled for over ten minutes; on the netlist of P5 two reweights took 4 to
+# 5 minutes, and setup TNS after repair fell from -15,092 to -3,911 ps.
 # Cache fences, when set, hold only during global placement: repair buffers
 # join no group, and legalisation failed with the fences still in place.
 set fenced [expr {[info exists ::env(CACHE_FENCE_HALF_HEIGHT_UM)] && $::env(CACHE_FENCE_HALF_HEIGHT_UM) ne ""}]
 if {$fenced} {
   source $::env(FLOW_DIR)/regions.tcl
 }
-global_placement -density $::env(PLACE_DENSITY) -routability_driven
+set timing_driven [expr {[info exists ::env(GPL_TIMING_OVERFLOWS)] && $::env(GPL_TIMING_OVERFLOWS) ne ""}]
+set gpl_args [list -density $::env(PLACE_DENSITY) -routability_driven]
+if {$timing_driven} {
+  lappend gpl_args -timing_driven -timing_driven_net_reweight_overflow $::env(GPL_TIMING_OVERFLOWS)
+}
+set start [clock seconds]
+global_placement {*}$gpl_args
+puts "place: global placement ($gpl_args) took [expr {[clock seconds] - $start}] s"
+
+# The timing-driven mode keeps the buffers of its last virtual repair. They
+# follow the netlist's scan order, which the stitch then replaces: in the
+# first timing-driven run the buffers of scan_out[4]'s old net stayed along
+# its old route, 1,000 um east of the new chain end (-1,070 ps). They are
+# removed again, and repair buffers the placed nets as before. The scan
+# output buffers stay untouched until here, because the virtual repair would
+# otherwise replace them, and the stitch looks for them by name.
+if {$timing_driven} {
+  remove_buffers
+}
+unset_dont_touch $scan_buffers
 if {$fenced} {
   foreach region [[ord::get_db_block] getRegions] {
     foreach group [$region getGroups] {

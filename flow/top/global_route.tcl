@@ -18,8 +18,15 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTM
 # ----------------------------------------------------------------------------
 file delete $reports/6_grt_overflow.rpt $reports/6_grt_overflow_repair.rpt
 set start [clock seconds]
+# Resistance-aware layer assignment, when set, moves long nets off the thin
+# lower layers: in P5 the broadcasts and clock leaves came out far slower at
+# global route than the placement estimate had them.
+set grt_args {}
+if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
+  lappend grt_args -resistance_aware
+}
 global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -verbose \
-  -congestion_report_file $reports/6_grt_overflow.rpt
+  -congestion_report_file $reports/6_grt_overflow.rpt {*}$grt_args
 puts "grt: routed in [expr {[clock seconds] - $start}] s"
 write_guides $::env(STAGE_DIR)/6_grt.guide
 write_db $::env(STAGE_DIR)/6_1_grt_route.odb
@@ -74,6 +81,10 @@ close $summary
 # Reports
 # ----------------------------------------------------------------------------
 report_clock_skew -digits 1 > $reports/6_grt_skew.rpt
+source $::env(FLOW_DIR)/clock_report.tcl
+report_register_arrivals $reports/6_grt_arrivals.rpt slow 5 100
+report_checks -path_delay max -corner slow -format end -slack_max 0 -group_path_count 100000 \
+  -endpoint_path_count 1 > $reports/6_grt_endpoints.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 > $reports/6_grt_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/6_grt_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_grt_drv.rpt

@@ -109,7 +109,7 @@ TOP_GRID_ENV = M7_STRAP_WIDTH=0.544 M7_STRAP_PITCH=21.6 M7_STRAP_OFFSET=5.4 \
 TOP_SCAN_ENV = COMMON_FLOW_DIR=$(TOP_FLOW_DIR)/.. SCAN_COLUMN_WIDTH=20 \
                SCAN_TREE_BUFFER=BUFx4f_ASAP7_75t_L SCAN_TREE_FANOUT=24 SCAN_TREE_BRANCHING=8
 
-TOP_PLACE_ENV = PLACE_DENSITY=0.35 SETUP_MARGIN_PS=0 MAX_WIRE_UM=250 \
+TOP_PLACE_ENV = PLACE_DENSITY=0.35 SETUP_MARGIN_PS=0 MAX_WIRE_UM=250 GPL_TIMING_OVERFLOWS='60 30' \
                 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 # ----------------------------------------------------------------------------
@@ -235,7 +235,7 @@ top-place: $(TOP_BUILD)/logs/3_grid_check.log $(TOP_BUILD)/4_place.odb $(TOP_BUI
 # cells; P2 spent its whole 20% cap (21,544 buffers).
 TOP_CTS_ENV = $(TOP_PLACE_ENV) CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
               CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' \
-              CLOCK_NET=clk SRAM_CLOCK_PIN=clk SETUP_MARGIN_PS=0 HOLD_MARGIN_PS=10 \
+              CLOCK_NET=clk SRAM_CLOCK_PIN=clk SRAM_LEAF_RADIUS_UM=80 SETUP_MARGIN_PS=0 HOLD_MARGIN_PS=10 \
               REPAIR_TNS_PERCENT=0 HOLD_BUFFER_PERCENT=10 TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) \
               TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_STEP_PS=12 TILE_DELAY_ROUNDS=6 \
               GATE_DELAY_BUFFER=BUFx2_ASAP7_75t_L GATE_DELAY_STEP_PS=15 GATE_DELAY_ROUNDS=5 \
@@ -271,7 +271,7 @@ TOP_CONGESTION_ENV = CONGESTION_DB=6_1_grt.odb CONGESTION_GUIDE=6_grt.guide \
                      CONGESTION_OVERFLOW=6_grt_overflow.rpt CONGESTION_REPORT=6_grt_congestion.rpt
 
 $(TOP_BUILD)/stamps/6_grt: TOP_FORCE
-	$(call top_stamp,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc,$(TOP_ROUTE_ENV))
+	$(call top_stamp,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc,$(TOP_ROUTE_ENV))
 
 $(TOP_BUILD)/6_1_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/6_grt
 	$(call top_run,$(TOP_BUILD)/logs/6_1_grt.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/global_route.tcl)
@@ -285,8 +285,11 @@ $(TOP_BUILD)/stamps/6_route: TOP_FORCE
 $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_1_grt.odb $(TOP_BUILD)/stamps/6_route
 	$(call top_run,$(TOP_BUILD)/logs/6_2_route.log,env $(TOP_KIT_ENV) $(TOP_DETAIL_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/detail_route.tcl)
 
+$(TOP_BUILD)/reports/6_grt_endpoint_classes.rpt: $(TOP_BUILD)/6_1_grt.odb $(TOP_FLOW_DIR)/endpoint_classes.py
+	python3 $(TOP_FLOW_DIR)/endpoint_classes.py $(TOP_BUILD)/reports/6_grt_endpoints.rpt $@
+
 .PHONY: top-grt top-route
-top-grt: $(TOP_BUILD)/6_1_grt.odb $(TOP_BUILD)/reports/6_grt_congestion.rpt
+top-grt: $(TOP_BUILD)/6_1_grt.odb $(TOP_BUILD)/reports/6_grt_congestion.rpt $(TOP_BUILD)/reports/6_grt_endpoint_classes.rpt
 top-route: $(TOP_BUILD)/6_2_route.odb
 
 # ----------------------------------------------------------------------------
