@@ -846,12 +846,25 @@ module tile_control #(
   assign idle = (state == ST_ROW) && row_start && !multi && (intake_count == 4'd0) && !dsp_valid
              && (in_flight == '0) && (region == REGION_NONE) && !store_valid && !release_wait;
 
+  // Checks wait until a reset has reached this block. From a random start,
+  // the tile's rst_n comes out of the top's reset pipeline and can be high
+  // before any reset (gate-level simulation of the top, run P5).
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A pass with a launch behind it is never cut
-  always @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(dsp_valid && (intake_count == 4'(DSP_CREDITS)) && !intake_pop));
       assert (!(defer_done && done_cut));
     end
   end
+`endif
 
 endmodule

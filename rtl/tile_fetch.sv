@@ -138,12 +138,25 @@ module tile_fetch #(
 
   assign busy = req_valid || (flight_valid != '0) || (repeat_count != 2'd0);
 
+  // Checks wait until a reset has reached this block. From a random start,
+  // the tile's rst_n comes out of the top's reset pipeline and can be high
+  // before any reset (gate-level simulation of the top, run P5).
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every answer matches a request sent five cycles before
-  always @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (answer_valid == flight_valid[LOOP]);
       assert (repeat_count <= 2'(REPEAT_DEPTH));
     end
   end
+`endif
 
 endmodule

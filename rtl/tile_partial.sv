@@ -110,11 +110,24 @@ module tile_partial #(
   assign read_data          = read_data_in;
   assign quiet              = (credits == CREDIT_BITS'(CREDITS)) && (tag_count == 6'd0) && !req_valid;
 
-  always @(posedge clk) begin
-    if (rst_n) begin
+  // Checks wait until a reset has reached this block. From a random start,
+  // the tile's rst_n comes out of the top's reset pipeline and can be high
+  // before any reset (gate-level simulation of the top, run P5).
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_valid_in && (tag_count == 6'd0)));
       assert (tag_count < 6'(TAGS));
     end
   end
+`endif
 
 endmodule
