@@ -56,9 +56,13 @@ puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM takes the leaf net whose buffer is nearest its clock pin. A leaf
-# is a net of the ungated register tree whose buffer drives no further
-# buffer.
+# Each SRAM gets a clock buffer of its own, the size of a leaf buffer, beside
+# its clock pin, fed from the net that feeds the nearest leaf buffer, so that
+# it stands beside that leaf as a peer. In P5 and P6 the SRAMs hung on the
+# nearest leaf directly: their 25 fF pins took such a leaf to 79 fF and
+# 184 ps of slew, and the SRAMs and every register on those leaves reached
+# their clock 130 to 190 ps after the median of the tree, which launched the
+# worst setup paths and ended the worst hold paths of both runs.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -74,13 +78,15 @@ foreach inst [$block getInsts] {
   }
   if {$leaf} {
     lassign [$inst getLocation] x y
-    lappend leaves [list $net $x $y]
+    lappend leaves [list $inst $x $y]
   }
 }
 if {![llength $leaves]} {
   error "cts: the tree has no leaf buffers to hang the SRAMs on"
 }
 set file [open $reports/5_cts_sram_clocks.rpt w]
+puts $file [format "%-56s %-28s %-28s %9s" sram "beside leaf" "fed from" distance]
+set index 0
 foreach inst $srams {
   set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
   set box [$pin getBBox]
@@ -89,17 +95,32 @@ foreach inst $srams {
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net x y
+    lassign $leaf buffer x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $buffer
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts $file [format "%-48s %-32s %7.1f um" [$inst getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  set feed [[$best findITerm A] getNet]
+  if {$feed eq "NULL"} {
+    error "cts: leaf buffer [$best getName] has no input net"
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # Beside the pin, outside the SRAM's halo; legalisation finds the site.
+  $buffer setLocation [expr {[$box xMin] - int($::env(SRAM_CLOCK_BUFFER_OFFSET_UM) * $dbu)}] $py
+  $buffer setPlacementStatus PLACED
+  puts $file [format "%-56s %-28s %-28s %6.1f um" [$inst getName] [$best getName] [$feed getName] \
+    [expr {double($best_distance) / $dbu}]]
+  incr index
 }
 close $file
+global_connect
 
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -347,76 +368,6 @@ for {set round 0} {$round <= $::env(TILE_DELAY_ROUNDS)} {incr round} {
 }
 close $file
 
-# ----------------------------------------------------------------------------
-# SRAMs on a leaf of median arrival
-# ----------------------------------------------------------------------------
-# The nearest leaf can be a late one: in P5 group 3's partial SRAM hung on a
-# leaf 207 ps behind the registers that drive its address and data, which
-# left -198.7 ps of hold at FF after repair had reached its cap. Each SRAM
-# now moves to the leaf, among those within SRAM_LEAF_RADIUS_UM of its clock
-# pin, whose registers reach their clock nearest the median of the register
-# tree; with none in reach it keeps the nearest.
-set arrivals {}
-foreach flop $free_sample {
-  lappend arrivals [clock_arrival [get_pins $flop/CLK] slow]
-}
-set arrivals [lsort -real $arrivals]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-set radius [expr {$::env(SRAM_LEAF_RADIUS_UM) * $dbu}]
-set leaf_arrival [dict create]
-set file [open $reports/5_cts_sram_clocks.rpt a]
-puts $file "\nSRAMs moved to a leaf near the register tree's median arrival of [format %.1f $median] ps (SS):"
-puts $file [format "%-56s %-28s %8s %8s %8s" sram leaf distance before after]
-foreach inst $srams {
-  set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
-  set box [$pin getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set before [clock_arrival [get_pins [$inst getName]/$::env(SRAM_CLOCK_PIN)] slow]
-  set best ""
-  set best_error 0
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$distance > $radius} continue
-    set name [$net getName]
-    if {![dict exists $leaf_arrival $name]} {
-      set sink ""
-      foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match SDF* $master] || [string match DFF* $master]} {
-          set sink [[$iterm getInst] getName]
-          break
-        }
-      }
-      if {$sink eq ""} {
-        dict set leaf_arrival $name ""
-      } else {
-        dict set leaf_arrival $name [clock_arrival [get_pins $sink/CLK] slow]
-      }
-    }
-    set arrival [dict get $leaf_arrival $name]
-    if {$arrival eq ""} continue
-    set error [expr {abs($arrival - $median)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
-      set best_distance $distance
-    }
-  }
-  if {$best eq "" || $best eq [$pin getNet]} {
-    puts $file [format "%-56s %-28s %8s %8.1f %8s" [$inst getName] [[$pin getNet] getName] kept $before -]
-    continue
-  }
-  $pin disconnect
-  $pin connect $best
-  estimate_parasitics -placement
-  puts $file [format "%-56s %-28s %5.1f um %8.1f %8.1f" [$inst getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}] $before [clock_arrival [get_pins [$inst getName]/$::env(SRAM_CLOCK_PIN)] slow]]
-}
-close $file
-
 # Spread of the register tree: the free registers by clock arrival, with the
 # earliest and latest named, and the clock gates' registers beside them.
 set arrivals {}
@@ -464,6 +415,13 @@ puts "cts: setup repair in [expr {[clock seconds] - $start}] s"
 log_stage $summary setup_repair
 
 set start [clock seconds]
+# The kit's delay cells (HB1xp67 to HB4xp67) are barred with every other
+# *xp* cell, so hold repair strung BUFx2 cells of about 13 ps each: in P6
+# it reached its cap of 10% (14,596 buffers) with -203 ps left. When
+# HOLD_DELAY_CELLS names them, hold repair may use them.
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 # Hold repair stops with RSZ-0060 when it reaches its cap; what it has
 # inserted stays, and the stage goes on to report what is left.
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
