@@ -107,13 +107,126 @@ Nothing that needs a detailed route (DRC, LVS, extraction, slack at sign-off,
 IR drop, power, gate simulation, flat timing, scan shift on final netlists)
 was run on P5.
 
-6. Open
+6. Detailed route and final layout
+==================================
+
+So that the slice has a routed top on the current RTL, and every sign-off
+check a layout to read, P5 was then taken through detailed route and the
+final stage as it stood, with timing far from met. The route ran four
+iterations on 12 threads (``ROUTE_ITERATIONS = 3``) in 127.7 minutes, at a
+peak of 31.3 GB; pin access and guides took the other 3.5 minutes. The
+markers left after each iteration are listed in the following table
+(``DRT-0199`` and ``DRT-0267`` lines of the route log).
+
+=========  ========  ========
+Iteration  Markers   Minutes
+=========  ========  ========
+0          67,926    30.5
+1          16,932    38.8
+2          13,391    25.9
+3          4,369     29.1
+=========  ========  ========
+
+The 4,369 markers left are end-of-line keep-outs (1,718), shorts (1,117),
+metal spacing (767), end-of-line spacing (389), cut spacing (306) and 72 to
+be checked again, 84% of them on M2 to M4 and the vias between them. Most of
+the signal wire lies on M2 to M4 (2.33 of 3.27 m); M7 carries 67 mm. The
+final stage (7 minutes) filled the rows, extracted both corners and wrote the
+GDS. On the extracted layout the flow reads setup -475.6 ps (TNS -189,836 ps)
+at SS and hold -252.6 ps at SS and -209.7 ps at FF, the worst hold at the
+write data of group 3's partial SRAM as after the tree.
+
+.. image:: pictures/spgemm_slice_p5_routed.png
+
+The project's floorplan and scan check passed on ``6_final.odb`` (16
+tiles, 36 SRAMs, 600 ports, 25,923 scan flip-flops on nine chains), and the
+SLVT share is 5.8%.
+
+7. Sign-off run S8
+==================
+
+The whole sign-off run of the top (``signoff run signoff/spgemm_slice.toml
+--record``, 8 cores, folder ``build/so_top_p5``) read P5's final layout.
+It ran beside the runs of ``runs/top_p6.rst``; two of their global routes
+were stopped when memory ran out. The tool's lines, in the order printed,
+are given below (reasons of the open rows left out).
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    OPEN  size         1 of 2 items passed, 102 s
+    PASS  design       14 of 14 items passed, 126 s
+    PASS  structure    7 of 7 items passed, 177 s
+    PASS  equiv        6 of 6 items passed, 235 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 306 s
+    PASS  coverage     3 of 3 items passed, 353 s
+    OPEN  gatesim      0 of 24 items passed, 497 s
+    PASS  mutants      2 of 2 items passed, 1395 s
+    PASS  grid         7 of 7 items passed, 1614 s
+    FAIL  rtl          5 of 6 items passed, 1798 s
+    PASS  placement    4 of 4 items passed, 2103 s
+    OPEN  lvs          6 of 7 items passed, 2462 s
+    PASS  crossings    7 of 7 items passed, 3686 s
+    PASS  macros       19 of 19 items passed, 4996 s
+    OPEN  electrical   1 of 13 items passed, 5468 s
+    FAIL  parasitics   3 of 4 items passed, 5472 s
+    OPEN  slack        25 of 36 items passed, 5475 s
+    FAIL  corners      11 of 12 items passed, 5475 s
+    OPEN  drc          3 of 13 items passed, 5959 s
+    PASS  exceptions   3 of 3 items passed, 7101 s
+    OPEN  clocks       11 of 16 items passed, 7102 s
+    PASS  constrained  19 of 19 items passed, 7102 s
+    PASS  sdc          21 of 21 items passed, 7102 s
+    FAIL  power        4 of 5 items passed, 7529 s
+    OPEN  ir           0 of 2 items passed, 9106 s
+
+The items that failed are listed below with the tool's figures.
+
+* **size**: 104,160 cells without buffers and ties, against at most 57,000
+  (38,000 planned).
+* **gatesim**: all 24 runs (12 bench runs on the synthesis netlist and on
+  the final one) stopped at the first clock edge on an assertion inside
+  ``u_tile_11`` (``tile_partial.sv:116``). From a random start the tiles'
+  reset comes out of the top's reset pipeline high before any reset has
+  been applied, and the tile's checks fired on the tile's random state. The
+  top's own checks already waited for a reset; the tile's now do the same
+  (commit after this run, simulation only). The gate-level runs were not
+  repeated in this session.
+* **rtl**: one register of 25,879, ``req_wdata``, is reported with next
+  states that differ from the RTL in the final netlist; the synthesis
+  netlist passed ``equiv``. A look at the fan-in of ``req_wdata[0]`` and
+  ``[5]`` (own script, 30 levels) found the same ports and registers in
+  the synthesis, placed and final databases. The cause was not found.
+* **lvs**: 167 shorts, from the 4,369 router markers.
+* **electrical**: slew over its limit on 3,518 pins at SS (836 at TT, 625
+  at FF); the worst are the scan-enable pins of the tree builder's copies
+  of two dispatcher clock gates (2.87 ns against 0.32 ns), which no step
+  buffers after the tree. 66 pins over their capacitance limit (79.3 fF
+  against 46.1 fF at worst).
+* **slack**: setup -475.6 ps at SS (1,945 of 56,241 endpoints), -178.1 ps
+  at TT, -91.8 ps at FF; hold -252.6 ps at SS, -219.4 ps at TT and
+  -209.7 ps at FF (7,379 endpoints at FF), the same in shift mode; output
+  hold -10.9 ps at ``c_data[202]`` (FF). The worst setup path is bank 2's
+  answer register to ``u_tile_1/rsp_ok``.
+* **drc**: in 888 of the die's 4,440 windows, spacing, bend and cut rules
+  on M4 to M7 and V3 to V6 near (440, 132) um and (634, 166) um, where the
+  router's markers are.
+* **clocks**: port skew 141.4 ps at SS against 50 ps (1,323 of 1,622 port
+  registers over), clock slew 258.7 ps at TT against 60 ps on 138 pins.
+* **ir**: static drop 10.86% on VDD (76 mV, at bank 9's tag SRAM) and
+  6.59% on VSS (at bank 3's tag SRAM), against 2%.
+* **parasitics**, **corners** and **power**: nothing failed; the tool
+  fails them only because ``signoff/pending`` still held rows for them.
+  The rows are removed.
+
+8. Open
 =======
 
-Detailed route was not started: setup is 437 ps short and hold 241 ps.
-The next steps are those of ``runs/top_p4.rst``, section 6: keep each bank's
-logic beside its SRAMs without lengthening the answer paths, make the tree
-shallower so that derate costs less, and hang each SRAM on a leaf whose
-arrival matches its registers. The largest single gain of this run, the
+The next steps, taken in runs P6 and P7 (``runs/top_p6.rst``), were
+timing-driven placement, a clock buffer of its own for each SRAM, and the
+kit's delay cells for hold repair. The largest single gain of this run, the
 separate reset registers, came from reading the startpoints of the failing
-endpoints, which is where the next run should start again.
+endpoints, which is where each run starts again.

@@ -106,3 +106,74 @@ all: each SRAM's clock pin is 25 fF, and a leaf that takes two of them
 P5 (bank answer to ``u_tile_15/rsp_ok``, merger queue counters into the
 lane entries) and end the worst hold paths of P6 (merger 3's queue 3 read
 pointer, -203 ps at FF). Run P7 gives each SRAM a clock buffer of its own.
+
+4. Run P7: a clock buffer for each SRAM, delay cells for hold
+=============================================================
+
+P7 takes P6's placement (``build/p7``) and the committed tree of its time:
+each SRAM gets a clock buffer of its own, the size of a leaf buffer, beside
+its clock pin and fed from the net that feeds the nearest leaf buffer; leaf
+clusters stay at 8 sinks within 30 um; and hold repair may use the kit's
+delay cells HB1xp67 to HB4xp67, which the flow otherwise bars with every
+other ``*xp*`` cell. The figures are given in the following table; times in
+ps, setup at SS, hold at SS and FF.
+
+==================  ========  ==========  ========  ========
+Stage               WNS       TNS         Hold SS   Hold FF
+==================  ========  ==========  ========  ========
+P6, tree built      -1,369.4  -104,456    -273.3    -214.5
+P6, setup repair    -239.9    -25,995     -273.3    -214.5
+P6, hold repair     -239.9    -25,587     -252.9    -203.2
+P7, tree built      -1,369.4  -108,410    -236.8    -192.4
+P7, setup repair    -261.8    -45,215     -236.8    -192.4
+P7, hold repair     -261.7    -56,343     -162.8    -156.4
+P7, global route    -415.2    -225,263    -189.8    -182.1
+P5, global route    -437.5    -190,846    -240.8    -218.7
+==================  ========  ==========  ========  ========
+
+Hold repair put in 13,382 cells, all HB4xp67, against P6's 14,596
+two-input buffers, and stopped short of its cap with ``RSZ-0064`` (the
+repairs left would break setup). The worst hold path at FF after the tree
+is again merger 3's queue 3 read pointer on a late leaf (-156.4 ps). The
+SRAMs now reach their clock near the median, which costs the paths into
+their address pins the lateness that had helped them: setup TNS after the
+tree rose from -25,995 to -45,215 ps. The worst setup path after the tree
+is the overflow selection of the core registers (-261.8 ps).
+
+At global route P7 gains 22 ps of setup WNS and 51 ps of hold at SS on P5,
+but loses most of what placement had gained. Reading the worst path
+(``u_cache.g_bank[2].u_cache_bank.answer_ok_reg`` to ``u_tile_1/rsp_ok``,
+-415.2 ps) showed why: the register is launched at 1,166.6 ps, and its leaf
+buffer ``clkbuf_leaf_76`` switches 114 ps later at global route than on the
+placement estimate of the same database (913.5 against 799.6 ps, slow corner,
+early derate). The clock path is the same buffer for buffer; the difference
+grows in one branch of the register tree's first level, whose segments
+``clkbuf_1_0_0`` to ``clkbuf_1_0_3`` load 22.9, 28.6, 11.0 and 18.5 fF at
+global route against 8.9, 10.2, 6.6 and 8.9 fF on the estimate. The router
+takes those trunk wires on long detours round the crowded middle of the
+spine, on M4 to M7, while M7 carries 3% of its capacity. Run P7m routes the
+same database with the clock on M6 and M7 only.
+
+P7m routed P7's database with the clock nets held to M6 and M7
+(``CLOCK_LAYERS``). Global route did not converge: after 30 extra
+iterations it still had overflow, dropped the non-default rule of the
+dispatcher's gated clock roots (``GRT-0273``) and began 30 more. It was
+stopped after 90 minutes without a result. The clock leaves need the lower
+layers near their sinks; what remains to try is a route of the clock trunk
+alone before the signals (or blockages that keep signal wires off a trunk
+corridor), so that the trunk keeps the length that the tree step assumed.
+
+5. Open
+=======
+
+* Global route lengthens the clock trunk round the middle of the spine
+  (section 4); nothing in P7 holds it to its planned length.
+* The overflow selection of the core registers (-228 ps at placement,
+  -262 ps after the tree) spans the strip in one cycle.
+* A few leaves still reach their clock 100 to 190 ps after the median
+  (``u_regs``, the group mergers' and partial buffers' queues), which ends
+  the worst hold paths after repair.
+* The scan enable reaches the tree builder's copies of two dispatcher clock
+  gates with no buffering (2.9 ns of slew in the sign-off run of P5,
+  ``runs/top_p5.rst``, section 7); the tree step repairs timing but not
+  slew on the nets that it adds.

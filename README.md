@@ -13,14 +13,19 @@ a block of its own and placed sixteen times in the top.
 The slice is **not signed off**. The merge tile is: its whole sign-off run S7
 on the routed tile of run T5 ended `SIGNOFF PASS merge_tile`
 (`runs/tile_t5.rst`). The top's run P5, the committed flow on the current
-RTL and the T5 views, reached global route without overflow, with setup at
--438 ps and hold at -241 ps against the flow's constraints
-(`runs/top_p5.rst`, after run P4 in `runs/top_p4.rst`); it was not
-detail-routed. The last top with a GDS is run P3, on the RTL before the
-column register, whose detailed route was stopped with 18,743 router markers
-(`runs/top_p3.rst`).
+RTL and the T5 views, was taken through detailed route and the final stage
+with timing far from met, so that every check has a layout to read: four
+router iterations left 4,369 markers, and the extracted layout reads setup
+-476 ps and hold -253 ps against the flow's constraints
+(`runs/top_p5.rst`, section 6). Its whole sign-off run S8 is recorded in
+`runs/top_p5.rst`, section 7. Runs P6 and P7 (`runs/top_p6.rst`) took the
+top's placement to -228 ps with timing-driven placement and its hold after
+the tree to -156 ps, and found that global route stretches a trunk of the
+clock tree round the crowded middle of the spine.
 
-![Placed slice top (run P5)](runs/pictures/spgemm_slice_p5_placed.png)
+![Routed slice top (run P5)](runs/pictures/spgemm_slice_p5_routed.png)
+
+![Placed slice top (run P6)](runs/pictures/spgemm_slice_p6_placed.png)
 
 RTL freeze is declared at commit `cab77f7` (the tile as signed off in S7
 and the top as routed globally in P5). Every later change to `rtl/` needs a
@@ -35,20 +40,21 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes | T5, S7 |
-| Core clock, top | 1.0 GHz | global route, flow estimate: setup -438 ps (SS); routed P3: -874 ps, -993 ps flat with the tiles | P5, P3 |
-| Hold at the fast corner | met | tile +9.5 ps; top -219 ps at global route (-241 ps at SS) | S7, P5 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS); placement -228 ps (P6), global route -415 ps (P7) | P5, S8; P6, P7 |
+| Hold at the fast corner | met | tile +9.5 ps; top -209.7 ps routed (-252.6 ps at SS); -182 ps at global route of P7 | S7; S8; P7 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P3: setup skew 394.2 ps (SS), 287.7 ps (FF); hold skew 355.3 and 280.8 ps; 15,946 of 33,520 tile-port pairs over 30 ps (SS), worst 156.1 ps. P4 and P5 have no final netlist | P3 (`make top-flat-timing`) |
-| SLVT share | <= 25% of cells | tile 1.1% routed; top 5.8% at global route | T5, P5 |
+| SLVT share | <= 25% of cells | tile 1.1% routed; top 5.8% routed | T5, P5 |
 | Tile utilization, routed | 58% | 56.6% | S7 |
 | Channels between tiles | <= 12 um | 10.3 um | P5 floorplan |
 | Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1) | P5 |
-| Static IR drop | 1% tile, 2% top | tile 0.25%; top not run | S7 |
+| Static IR drop | 1% tile, 2% top | tile 0.25%; top 10.86% VDD, 6.59% VSS | S7, S8 |
 | Power, workload, TT | -- | tile 11.12 mW | S7 |
 | Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
-| Planned size, top | 38,000 cells | 112,445 at synthesis, 145,953 after hold repair | P5 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top globally routed on M2-M7 | T5, P5 |
+| Planned size, top | 38,000 cells | 112,445 at synthesis; 104,160 without buffers and ties routed (limit 57,000) | P5, S8 |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top routed on M2-M7 | T5, P5 |
+| DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers | S7; S8 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
 | Mutants | 85%, control 70% | tile 26 of 30 in S7, 27 of 30 with the bench case added after it; control 18 of 20; top 29 of 30, control 18 of 20 | S7, tile and top `--only mutants` |
 | Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P3 and T4e, 0 mismatches; not run on P4 or P5 | T3 (`tests/scan`), P3 (`tests/scan_top`) |
@@ -94,28 +100,33 @@ link to a cache folder.
 
 - Throughput: 2.819 against 8 B elements a cycle. Regions and column-window
   re-runs bound it; the column register costs one cycle of hit latency.
-- Top placement: the placer gathers the all-to-all cache system (column
-  registers, spine slices, bank logic) in the middle of the spine, so the far
-  tiles reach it over up to 500 um and spine columns 2 to 4 carry most of the
-  routing. A placement with fences for the cache flip-flops is recorded in
-  `runs/top_p4.rst`, section 5.
+- Top timing: placement is at -228 ps with timing-driven placement (P6),
+  but global route loses most of it (P7: -415 ps). Global route stretches a
+  trunk of the clock tree round the crowded middle of the spine, so that
+  registers on that branch reach their clock about 110 ps later than the
+  tree step saw (`runs/top_p6.rst`, section 4). Holding the clock to M6 and
+  M7 did not route (P7m). The overflow selection of the core registers
+  spans the strip in one cycle (-228 ps at placement).
 - Top clock tree: the register tree sits about 860 ps deep, so 5% derate
-  alone costs about 85 ps on paths that part near the root; a few branches
-  run 100 to 170 ps late, and the partial SRAMs hang on the nearest leaf,
-  late or not. Hold repair at its 10% cap left -217.5 ps after the tree in
-  P5.
-- Top timing at global route of P5: the column registers through the bank
-  arbitration to the bank SRAMs' addresses (-438 ps), where the bank logic
-  sits in the middle of the spine and the SRAMs along it. Until P5 the top's
-  synthesis merged the RTL's reset copies into one register each
-  (`runs/top_p4.rst`, section 5); keeping them apart took placement TNS from
-  -68,511 to -15,092 ps.
+  alone costs about 85 ps on paths that part near the root. A few leaves
+  run 100 to 190 ps late; hold repair with the kit's delay cells left
+  -156 ps after the tree in P7 (P5: -217.5 ps at its cap). The scan enable
+  of two cloned dispatcher clock gates is unbuffered (2.87 ns of slew).
+- Top cache system: the placer gathers the all-to-all cache (column
+  registers, spine slices, bank logic) in the middle of the spine. Fences
+  beside the SRAMs shorten the bank paths but double the broadcasts' reach;
+  they lost in P4f and again in P6a.
+- Top routed layout (P5): 4,369 router markers after four iterations, 167
+  shorts in LVS, and DRC markers where they lie. Static IR drop is 10.86%
+  on VDD, worst at the tag SRAMs in the spine, against 2%: the top's grid
+  does not feed the spine's SRAMs well enough.
+- Top sign-off S8: besides the above, gate-level simulation stopped on a
+  tile assertion that fired before any reset had reached the tile (the
+  tile's checks now wait for a reset; not yet run again), and the `rtl`
+  check reports register `req_wdata` as differing in the final netlist,
+  whose cause was not found. Flat timing and the scan shift of the top
+  were not run on P5's final netlists.
 - Top size: 112,445 cells at synthesis against the planned 38,000.
-- Top sign-off: no whole run. DRC, LVS and the timing checks of a final
-  layout wait for a routed top on the current RTL; P3's `--only` run of
-  IR, corners, parasitics and electrical was stopped to free memory for the
-  tile's detailed route. Gate simulation and power of the whole top have
-  not been run.
 - Tile mutants: S7 leaves survivors 1, 4, 17 and 27 of the whole draw and
   97 and 102 of the control draw. A bench case added after S7 catches
   survivor 1 (tile `--only mutants`: 27 of 30). Survivors 4, 17 and 27
