@@ -222,7 +222,45 @@ The items that failed are listed below with the tool's figures.
   fails them only because ``signoff/pending`` still held rows for them.
   The rows are removed.
 
-8. Open
+The run ended ``SIGNOFF FAIL spgemm_slice (not signed off)``, with 14
+groups passed, ``rtl``, ``power``, ``corners``, ``parasitics`` and
+``record`` failed, and ``gatesim``, ``size``, ``routing``, ``ir``, ``drc``,
+``lvs``, ``slack``, ``clocks``, ``electrical``, ``levels`` and ``goals``
+open. ``routing`` lists the router's markers (4 of 37 items passed);
+``levels`` finds no whole run of the tile's own on this GDS in the place
+where it looks (S7 ran in a folder of its own); ``record`` fails only on
+its pending row, and the run wrote its 17 figures to ``runs/signoff.csv``
+(power 192.03 mW at TT on the workload, setup -475.63 ps, hold
+-252.55 ps). It took 3 hours 10 minutes, most of it in ``routing`` and
+``ir``.
+
+8. Flat timing and scan shift
+=============================
+
+With the sign-off run over, the project's own scripts read P5's final
+netlists and parasitics with T5's (commands of ``make top-flat-timing`` and
+``make top-scan-sim``, run by hand on the existing build).
+
+==============================  ============  ============
+Figure                          SS            FF
+==============================  ============  ============
+setup WNS                       -545.0        -91.8
+hold WNS                        -252.6        -209.7
+setup skew (limit 100)          418.8         305.9
+hold skew (limit 100)           406.9         314.3
+tile-port pairs over 30 ps      17,204        15,526
+(of 33,264)
+worst tile-port pair            181.2         170.4
+                                (u_tile_15)   (u_tile_15)
+==============================  ============  ============
+
+The worst setup skew runs from the enable register of dispatcher stage 1's
+clock gate to the tree builder's copy of that gate, and the worst hold skew
+from a column register to bank 0's data SRAM. The scan shift simulation
+passed: all nine chains shifted with no mismatch (25,923 top and
+144,464 tile flip-flops; build 584 s at 10.0 GB, simulation 17 s).
+
+9. Open
 =======
 
 The next steps, taken in runs P6 and P7 (``runs/top_p6.rst``), were

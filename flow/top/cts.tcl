@@ -409,6 +409,15 @@ log_stage $summary clock_tree
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The builder copies clock gates whose registers are many, and the copies
+# join the scan enable's net where they stand, unbuffered: in P5's routed
+# layout the enable reached two of them with 2.87 ns of slew (sign-off run
+# S8). Design rules are repaired again on the signal nets before timing.
+set start [clock seconds]
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
+puts "cts: design repair in [expr {[clock seconds] - $start}] s"
+log_stage $summary design_repair
+
 set start [clock seconds]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT)
 puts "cts: setup repair in [expr {[clock seconds] - $start}] s"

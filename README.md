@@ -17,8 +17,9 @@ RTL and the T5 views, was taken through detailed route and the final stage
 with timing far from met, so that every check has a layout to read: four
 router iterations left 4,369 markers, and the extracted layout reads setup
 -476 ps and hold -253 ps against the flow's constraints
-(`runs/top_p5.rst`, section 6). Its whole sign-off run S8 is recorded in
-`runs/top_p5.rst`, section 7. Runs P6 and P7 (`runs/top_p6.rst`) took the
+(`runs/top_p5.rst`, section 6). Its whole sign-off run S8 ended
+`SIGNOFF FAIL spgemm_slice` with 14 groups passed (`runs/top_p5.rst`,
+section 7). Runs P6 and P7 (`runs/top_p6.rst`) took the
 top's placement to -228 ps with timing-driven placement and its hold after
 the tree to -156 ps, and found that global route stretches a trunk of the
 clock tree round the crowded middle of the spine.
@@ -40,24 +41,24 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes | T5, S7 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS); placement -228 ps (P6), global route -415 ps (P7) | P5, S8; P6, P7 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; placement -228 ps (P6), global route -415 ps (P7) | P5, S8; P6, P7 |
 | Hold at the fast corner | met | tile +9.5 ps; top -209.7 ps routed (-252.6 ps at SS); -182 ps at global route of P7 | S7; S8; P7 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
-| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P3: setup skew 394.2 ps (SS), 287.7 ps (FF); hold skew 355.3 and 280.8 ps; 15,946 of 33,520 tile-port pairs over 30 ps (SS), worst 156.1 ps. P4 and P5 have no final netlist | P3 (`make top-flat-timing`) |
+| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P5 routed: setup skew 418.8 ps (SS), 305.9 ps (FF); hold skew 406.9 and 314.3 ps; 17,204 of 33,264 tile-port pairs over 30 ps (SS), worst 181.2 ps | P5 (`make top-flat-timing`) |
 | SLVT share | <= 25% of cells | tile 1.1% routed; top 5.8% routed | T5, P5 |
 | Tile utilization, routed | 58% | 56.6% | S7 |
 | Channels between tiles | <= 12 um | 10.3 um | P5 floorplan |
 | Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1) | P5 |
 | Static IR drop | 1% tile, 2% top | tile 0.25%; top 10.86% VDD, 6.59% VSS | S7, S8 |
-| Power, workload, TT | -- | tile 11.12 mW | S7 |
+| Power, workload, TT | -- | tile 11.12 mW; top 192.03 mW (tiles by their Liberty) | S7, S8 |
 | Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
 | Planned size, top | 38,000 cells | 112,445 at synthesis; 104,160 without buffers and ties routed (limit 57,000) | P5, S8 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top routed on M2-M7 | T5, P5 |
 | DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers | S7; S8 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
 | Mutants | 85%, control 70% | tile 26 of 30 in S7, 27 of 30 with the bench case added after it; control 18 of 20; top 29 of 30, control 18 of 20 | S7, tile and top `--only mutants` |
-| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P3 and T4e, 0 mismatches; not run on P4 or P5 | T3 (`tests/scan`), P3 (`tests/scan_top`) |
+| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P5 and T5, 0 mismatches | T3 (`tests/scan`), P5 (`tests/scan_top`) |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
 
 ## Running it
@@ -124,8 +125,9 @@ link to a cache folder.
   tile assertion that fired before any reset had reached the tile (the
   tile's checks now wait for a reset; not yet run again), and the `rtl`
   check reports register `req_wdata` as differing in the final netlist,
-  whose cause was not found. Flat timing and the scan shift of the top
-  were not run on P5's final netlists.
+  whose cause was not found. Flat timing of P5 reads setup -545.0 ps and
+  skew of 418.8 ps across the hierarchy; the scan shift of all nine chains
+  passed on P5's final netlists.
 - Top size: 112,445 cells at synthesis against the planned 38,000.
 - Tile mutants: S7 leaves survivors 1, 4, 17 and 27 of the whole draw and
   97 and 102 of the control draw. A bench case added after S7 catches
