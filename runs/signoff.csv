@@ -10,7 +10,7 @@ merge_tile,excepted_endpoints,0
 merge_tile,exceptions,4
 merge_tile,hold_slack_ns,0.009472
 merge_tile,period_ns,1
-merge_tile,power_mw,11.122
+merge_tile,power_mw,11.1012
 merge_tile,setup_slack_ns,0.021934
 merge_tile,synth_cells,49632
 merge_tile,timed_endpoints,36760

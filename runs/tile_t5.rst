@@ -85,3 +85,13 @@ as in S6 (1, 4, 17 and 27; ``runs/tile_t3.rst``, section 6) and two of the
 control draw: 97 (``append`` stuck at 1 in the slot selection of
 ``tile_select``) and 102 (``present_end`` stuck at 1 in ``stop_fetch`` of
 way 2). No test catches 1, 97 or 102 yet; they are listed as open.
+
+Run S9 repeated the whole sign-off run on the same layout after the tile's
+assertions were changed to wait until a reset has reached the tile (code
+under ``ifndef SYNTHESIS``, so the netlist is the same; reason: the top's
+gate-level simulation in run S8, ``runs/top_p5.rst``, section 7). It ended
+``SIGNOFF PASS merge_tile`` with 26 groups passed, in the default output
+folder, where the top's ``levels`` check looks for it. Its figures equal
+S7's except power, 11.10 mW against 11.12 mW. Mutants: 27 of 30 of the whole
+draw (survivors 4, 17 and 27, which cannot change an output) and 18 of 20 of
+the control draw (97 and 102), with the bench case added after S7.

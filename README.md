@@ -12,7 +12,8 @@ a block of its own and placed sixteen times in the top.
 
 The slice is **not signed off**. The merge tile is: its whole sign-off run S7
 on the routed tile of run T5 ended `SIGNOFF PASS merge_tile`
-(`runs/tile_t5.rst`). The top's run P5, the committed flow on the current
+(`runs/tile_t5.rst`), and so did run S9 on the same layout after the tile's
+checks were changed to wait for a reset (simulation only). The top's run P5, the committed flow on the current
 RTL and the T5 views, was taken through detailed route and the final stage
 with timing far from met, so that every check has a layout to read: four
 router iterations left 4,369 markers, and the extracted layout reads setup
@@ -40,7 +41,7 @@ the run that gave it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes | T5, S7 |
+| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes | T5, S7, S9 |
 | Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; placement -228 ps (P6), global route -415 ps (P7) | P5, S8; P6, P7 |
 | Hold at the fast corner | met | tile +9.5 ps; top -209.7 ps routed (-252.6 ps at SS); -182 ps at global route of P7 | S7; S8; P7 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
