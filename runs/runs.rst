@@ -61,6 +61,8 @@ P6    spgemm_slice  4 placement   -228      -4,335      -13.1     --        --  
 P6    spgemm_slice  5 clock tree  -240      -25,587     -252.9    --        --     23,098      top_p6
 P7    spgemm_slice  5 clock tree  -262      -56,343     -162.8    --        --     23,401      top_p6
 P7    spgemm_slice  6 global rt   -415      -225,263    -189.8    0         --     23,401      top_p6
+P8    spgemm_slice  5 clock tree  -229      -35,357     -162.8    --        --     23,422      top_p6
+P8    spgemm_slice  6 global rt   -352      -166,900    -190.7    0         --     23,422      top_p6
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

@@ -107,8 +107,8 @@ P5 (bank answer to ``u_tile_15/rsp_ok``, merger queue counters into the
 lane entries) and end the worst hold paths of P6 (merger 3's queue 3 read
 pointer, -203 ps at FF). Run P7 gives each SRAM a clock buffer of its own.
 
-4. Run P7: a clock buffer for each SRAM, delay cells for hold
-=============================================================
+4. Runs P7 and P8: SRAM clock buffers, delay cells, design repair
+=================================================================
 
 P7 takes P6's placement (``build/p7``) and the committed tree of its time:
 each SRAM gets a clock buffer of its own, the size of a leaf buffer, beside
@@ -163,6 +163,30 @@ layers near their sinks; what remains to try is a route of the clock trunk
 alone before the signals (or blockages that keep signal wires off a trunk
 corridor), so that the trunk keeps the length that the tree step assumed.
 
+P8 repeats P7's tree with one change: design rules are repaired on the
+signal nets after the tree, before timing repair, because in P5's routed
+layout the scan enable reached the tree builder's copies of two dispatcher
+clock gates unbuffered (2.87 ns of slew, ``runs/top_p5.rst``, section 7).
+The repair also buffered long nets that the tree step had left, and it
+pays at every later stage. The figures are given in the following table.
+
+==================  ========  ==========  ========  ========
+Stage               WNS       TNS         Hold SS   Hold FF
+==================  ========  ==========  ========  ========
+P8, design repair   -358.6    -104,719    -236.8    -192.4
+P8, setup repair    -229.1    -23,887     -236.8    -192.4
+P8, hold repair     -229.1    -35,357     -162.8    -156.4
+P8, global route    -351.7    -166,900    -190.7    -183.7
+==================  ========  ==========  ========  ========
+
+Global route took 999 s with no overflow. The worst endpoints at global
+route are now bank control registers (``held_q``, ``fill_taken``,
+``answer_ok``, -352 to -322 ps), the dispatcher's row credits and group
+keys (-287 ps) and the answer paths into ``u_tile_15`` and ``u_tile_1``
+(-287 ps); the registers reach their clock between 891.6 and 1,033.5 ps
+(10% to 90%, median 931.8 ps), where the tree step had them between about
+852 and 886 ps.
+
 5. Open
 =======
 
@@ -173,7 +197,3 @@ corridor), so that the trunk keeps the length that the tree step assumed.
 * A few leaves still reach their clock 100 to 190 ps after the median
   (``u_regs``, the group mergers' and partial buffers' queues), which ends
   the worst hold paths after repair.
-* The scan enable reaches the tree builder's copies of two dispatcher clock
-  gates with no buffering (2.9 ns of slew in the sign-off run of P5,
-  ``runs/top_p5.rst``, section 7); the tree step repairs timing but not
-  slew on the nets that it adds.

@@ -13,17 +13,17 @@ a block of its own and placed sixteen times in the top.
 The slice is **not signed off**. The merge tile is: its whole sign-off run S7
 on the routed tile of run T5 ended `SIGNOFF PASS merge_tile`
 (`runs/tile_t5.rst`), and so did run S9 on the same layout after the tile's
-checks were changed to wait for a reset (simulation only). The top's run P5, the committed flow on the current
-RTL and the T5 views, was taken through detailed route and the final stage
-with timing far from met, so that every check has a layout to read: four
-router iterations left 4,369 markers, and the extracted layout reads setup
--476 ps and hold -253 ps against the flow's constraints
-(`runs/top_p5.rst`, section 6). Its whole sign-off run S8 ended
-`SIGNOFF FAIL spgemm_slice` with 14 groups passed (`runs/top_p5.rst`,
-section 7). Runs P6 and P7 (`runs/top_p6.rst`) took the
-top's placement to -228 ps with timing-driven placement and its hold after
-the tree to -156 ps, and found that global route stretches a trunk of the
-clock tree round the crowded middle of the spine.
+checks were changed to wait for a reset (simulation only). The top's run P5,
+the committed flow on the current RTL and the T5 views, was taken through
+detailed route and the final stage with timing far from met, so that every
+check has a layout to read: four router iterations left 4,369 markers, and the
+extracted layout reads setup -476 ps and hold -253 ps against the flow's
+constraints (`runs/top_p5.rst`, section 6). Its whole sign-off run S8 ended
+`SIGNOFF FAIL spgemm_slice` with 14 groups passed (`runs/top_p5.rst`, section
+7). Runs P6 to P8 (`runs/top_p6.rst`) took the top's placement to -228 ps
+with timing-driven placement, its hold after the tree to -156 ps and its setup
+at global route to -352 ps (P8), and found that global route stretches a trunk
+of the clock tree round the crowded middle of the spine.
 
 ![Routed slice top (run P5)](runs/pictures/spgemm_slice_p5_routed.png)
 
@@ -42,8 +42,8 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes | T5, S7, S9 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; placement -228 ps (P6), global route -415 ps (P7) | P5, S8; P6, P7 |
-| Hold at the fast corner | met | tile +9.5 ps; top -209.7 ps routed (-252.6 ps at SS); -182 ps at global route of P7 | S7; S8; P7 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; placement -228 ps (P6), global route -352 ps (P8) | P5, S8; P6, P8 |
+| Hold at the fast corner | met | tile +9.5 ps; top -209.7 ps routed (-252.6 ps at SS); -184 ps at global route of P8 | S7; S8; P8 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P5 routed: setup skew 418.8 ps (SS), 305.9 ps (FF); hold skew 406.9 and 314.3 ps; 17,204 of 33,264 tile-port pairs over 30 ps (SS), worst 181.2 ps | P5 (`make top-flat-timing`) |
@@ -103,7 +103,8 @@ link to a cache folder.
 - Throughput: 2.819 against 8 B elements a cycle. Regions and column-window
   re-runs bound it; the column register costs one cycle of hit latency.
 - Top timing: placement is at -228 ps with timing-driven placement (P6),
-  but global route loses most of it (P7: -415 ps). Global route stretches a
+  but global route loses most of it (P7: -415 ps; P8, with design rules
+  repaired after the tree: -352 ps). Global route stretches a
   trunk of the clock tree round the crowded middle of the spine, so that
   registers on that branch reach their clock about 110 ps later than the
   tree step saw (`runs/top_p6.rst`, section 4). Holding the clock to M6 and
@@ -112,8 +113,9 @@ link to a cache folder.
 - Top clock tree: the register tree sits about 860 ps deep, so 5% derate
   alone costs about 85 ps on paths that part near the root. A few leaves
   run 100 to 190 ps late; hold repair with the kit's delay cells left
-  -156 ps after the tree in P7 (P5: -217.5 ps at its cap). The scan enable
-  of two cloned dispatcher clock gates is unbuffered (2.87 ns of slew).
+  -156 ps after the tree in P7 and P8 (P5: -217.5 ps at its cap). In P5
+  the scan enable of two cloned dispatcher clock gates was unbuffered
+  (2.87 ns of slew); the tree step now repairs design rules (P8).
 - Top cache system: the placer gathers the all-to-all cache (column
   registers, spine slices, bank logic) in the middle of the spine. Fences
   beside the SRAMs shorten the bank paths but double the broadcasts' reach;
