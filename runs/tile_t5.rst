@@ -95,3 +95,11 @@ folder, where the top's ``levels`` check looks for it. Its figures equal
 S7's except power, 11.10 mW against 11.12 mW. Mutants: 27 of 30 of the whole
 draw (survivors 4, 17 and 27, which cannot change an output) and 18 of 20 of
 the control draw (97 and 102), with the bench case added after S7.
+
+The top's gate-level runs then still failed from two random starts: the
+top's reset pipeline can give the tile one low cycle and then a high one
+before the real reset arrives. The tile's checks now wait for 16 cycles of
+reset in a row (the specification's minimum is 40), again under
+``ifndef SYNTHESIS``. Run S10 repeated the whole sign-off run on this RTL
+and ended ``SIGNOFF PASS merge_tile`` with the same figures as S9, and the
+top's ``--only gatesim`` run on P5 then passed all 24 of its runs.

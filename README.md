@@ -12,18 +12,18 @@ a block of its own and placed sixteen times in the top.
 
 The slice is **not signed off**. The merge tile is: its whole sign-off run S7
 on the routed tile of run T5 ended `SIGNOFF PASS merge_tile`
-(`runs/tile_t5.rst`), and so did run S9 on the same layout after the tile's
-checks were changed to wait for a reset (simulation only). The top's run P5,
-the committed flow on the current RTL and the T5 views, was taken through
-detailed route and the final stage with timing far from met, so that every
-check has a layout to read: four router iterations left 4,369 markers, and the
-extracted layout reads setup -476 ps and hold -253 ps against the flow's
-constraints (`runs/top_p5.rst`, section 6). Its whole sign-off run S8 ended
-`SIGNOFF FAIL spgemm_slice` with 14 groups passed (`runs/top_p5.rst`, section
-7). Runs P6 to P8 (`runs/top_p6.rst`) took the top's placement to -228 ps
-with timing-driven placement, its hold after the tree to -156 ps and its setup
-at global route to -352 ps (P8), and found that global route stretches a trunk
-of the clock tree round the crowded middle of the spine.
+(`runs/tile_t5.rst`), and so did runs S9 and S10 on the same layout after the
+tile's checks were changed to wait for a reset (simulation only). The top's
+run P5, the committed flow on the current RTL and the T5 views, was taken
+through detailed route and the final stage with timing far from met, so that
+every check has a layout to read: four router iterations left 4,369 markers,
+and the extracted layout reads setup -476 ps and hold -253 ps against the
+flow's constraints (`runs/top_p5.rst`, section 6). Its whole sign-off run S8
+ended `SIGNOFF FAIL spgemm_slice` with 14 groups passed (`runs/top_p5.rst`,
+section 7). Runs P6 to P8 (`runs/top_p6.rst`) took the top's placement to -228
+ps with timing-driven placement, its hold after the tree to -156 ps and its
+setup at global route to -352 ps (P8), and found that global route stretches a
+trunk of the clock tree round the crowded middle of the spine.
 
 ![Routed slice top (run P5)](runs/pictures/spgemm_slice_p5_routed.png)
 
@@ -41,7 +41,7 @@ the run that gave it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes | T5, S7, S9 |
+| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes | T5, S7, S10 |
 | Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; placement -228 ps (P6), global route -352 ps (P8) | P5, S8; P6, P8 |
 | Hold at the fast corner | met | tile +9.5 ps; top -209.7 ps routed (-252.6 ps at SS); -184 ps at global route of P8 | S7; S8; P8 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
@@ -125,9 +125,9 @@ link to a cache folder.
   on VDD, worst at the tag SRAMs in the spine, against 2%: the top's grid
   does not feed the spine's SRAMs well enough.
 - Top sign-off S8: besides the above, gate-level simulation stopped on a
-  tile assertion that fired before any reset had reached the tile (the
-  tile's checks now wait for a reset; not yet run again), and the `rtl`
-  check reports register `req_wdata` as differing in the final netlist,
+  tile assertion that fired before any reset had reached the tile; with
+  the tile's checks waiting for 16 cycles of reset, all 24 runs passed
+  (`--only gatesim` on P5). The `rtl` check reports register `req_wdata` as differing in the final netlist,
   whose cause was not found. Flat timing of P5 reads setup -545.0 ps and
   skew of 418.8 ps across the hierarchy; the scan shift of all nine chains
   passed on P5's final netlists.
