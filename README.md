@@ -102,42 +102,46 @@ link to a cache folder.
 
 - Throughput: 2.819 against 8 B elements a cycle. Regions and column-window
   re-runs bound it; the column register costs one cycle of hit latency.
-- Top timing: placement is at -228 ps with timing-driven placement (P6),
-  but global route loses most of it (P7: -415 ps; P8, with design rules
-  repaired after the tree: -352 ps). Global route stretches a
-  trunk of the clock tree round the crowded middle of the spine, so that
-  registers on that branch reach their clock about 110 ps later than the
-  tree step saw (`runs/top_p6.rst`, section 4). Holding the clock to M6 and
-  M7 did not route (P7m). The overflow selection of the core registers
-  spans the strip in one cycle (-228 ps at placement).
-- Top clock tree: the register tree sits about 860 ps deep, so 5% derate
-  alone costs about 85 ps on paths that part near the root. A few leaves
-  run 100 to 190 ps late; hold repair with the kit's delay cells left
-  -156 ps after the tree in P7 and P8 (P5: -217.5 ps at its cap). In P5
-  the scan enable of two cloned dispatcher clock gates was unbuffered
-  (2.87 ns of slew); the tree step now repairs design rules (P8).
-- Top cache system: the placer gathers the all-to-all cache (column
-  registers, spine slices, bank logic) in the middle of the spine. Fences
-  beside the SRAMs shorten the bank paths but double the broadcasts' reach;
-  they lost in P4f and again in P6a.
+- Top timing: placement is at -228 ps with timing-driven placement (P6), but
+  global route loses most of it (P7: -415 ps; P8, with design rules repaired
+  after the tree: -352 ps). Global route stretches a trunk of the clock tree
+  round the crowded middle of the spine, so that registers on that branch
+  reach their clock about 110 ps later than the tree step saw
+  (`runs/top_p6.rst`, section 4). With the clock held to M6 and M7, global
+  route did not converge in 90 minutes (P7m). The overflow selection of the core registers spans the strip in one
+  cycle (-228 ps at placement).
+- Top clock tree: the register tree sits about 860 ps deep, so 5% derate alone
+  costs about 85 ps on paths that part near the root. A few leaves run 100 to
+  190 ps late; hold repair with the kit's delay cells left -156 ps after the
+  tree in P7 and P8 (P5: -217.5 ps at its cap). In P5 the scan enable of two
+  cloned dispatcher clock gates was unbuffered (2.87 ns of slew); the tree
+  step now repairs design rules (P8).
+- Top cache system: the placer gathers the all-to-all cache (column registers,
+  spine slices, bank logic) in the middle of the spine. Fences beside the
+  SRAMs shorten the bank paths but double the broadcasts' reach; they lost in
+  P4f and again in P6a.
 - Top routed layout (P5): 4,369 router markers after four iterations, 167
-  shorts in LVS, and DRC markers where they lie. Static IR drop is 10.86%
-  on VDD, worst at the tag SRAMs in the spine, against 2%: the top's grid
-  does not feed the spine's SRAMs well enough.
-- Top sign-off S8: besides the above, gate-level simulation stopped on a
-  tile assertion that fired before any reset had reached the tile; with
-  the tile's checks waiting for 16 cycles of reset, all 24 runs passed
-  (`--only gatesim` on P5). The `rtl` check reports register `req_wdata` as differing in the final netlist,
-  whose cause was not found. Flat timing of P5 reads setup -545.0 ps and
-  skew of 418.8 ps across the hierarchy; the scan shift of all nine chains
-  passed on P5's final netlists.
+  shorts in LVS, and DRC markers where they lie. Static IR drop is 10.86% on
+  VDD, worst at the tag SRAMs in the spine, against 2%; the grid around the
+  SRAMs has not been analysed yet.
+- Top sign-off S8: besides the above, gate-level simulation stopped on a tile
+  assertion that fired before any reset had reached the tile; with the tile's
+  checks waiting for 16 cycles of reset, all 24 runs passed (`--only gatesim`
+  on P5). The `rtl` check reports register `req_wdata` as differing in the
+  final netlist, whose cause was not found. Flat timing of P5 reads setup
+  -545.0 ps and skew of 418.8 ps across the hierarchy; the scan shift of all
+  nine chains passed on P5's final netlists.
 - Top size: 112,445 cells at synthesis against the planned 38,000.
-- Tile mutants: S7 leaves survivors 1, 4, 17 and 27 of the whole draw and
-  97 and 102 of the control draw. A bench case added after S7 catches
-  survivor 1 (tile `--only mutants`: 27 of 30). Survivors 4, 17 and 27
-  cannot change an output (`runs/tile_t3.rst`, section 6). Small k-induction
-  proofs run outside the repository showed that 97 and 102 cannot change an
-  output either; the proofs are not part of the repository.
+- The committed top flow is P8's through global route. P5's routed layout,
+  which S8 read, came from the flow before timing-driven placement, the SRAM
+  clock buffers, the delay cells for hold and the design repair after the
+  tree; no layout has been detail-routed with the committed flow.
+- Tile mutants: S7 left survivors 1, 4, 17 and 27 of the whole draw and 97 and
+  102 of the control draw. A bench case added after S7 catches survivor 1 (S9
+  and S10: 27 of 30). Survivors 4, 17 and 27 cannot change an output
+  (`runs/tile_t3.rst`, section 6). Small k-induction proofs run outside the
+  repository showed that 97 and 102 cannot change an output either; the proofs
+  are not part of the repository.
 - The bench takes about 150 s against the 40 s aimed at; the 65,535-element B
   row of the `random` run takes most of it.
 - Round robin in a bank can keep one tile waiting while another repeats
