@@ -108,8 +108,8 @@ link to a cache folder.
   round the crowded middle of the spine, so that registers on that branch
   reach their clock about 110 ps later than the tree step saw
   (`runs/top_p6.rst`, section 4). With the clock held to M6 and M7, global
-  route did not converge in 90 minutes (P7m). The overflow selection of the core registers spans the strip in one
-  cycle (-228 ps at placement).
+  route did not converge in 90 minutes (P7m). The overflow selection of the
+  core registers spans the strip in one cycle (-228 ps at placement).
 - Top clock tree: the register tree sits about 860 ps deep, so 5% derate alone
   costs about 85 ps on paths that part near the root. A few leaves run 100 to
   190 ps late; hold repair with the kit's delay cells left -156 ps after the
