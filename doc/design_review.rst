@@ -52,6 +52,9 @@ R10  Upright SRAMs block M1 to M4 over the macro  high      A spine of about 130
                                                                                                         columns carry the densest routing, and
                                                                                                         P3's first detailed-route iteration left
                                                                                                         66,758 markers
+                                                                                                        and P5's four iterations 4,369; P5 at
+                                                                                                        global route: no overflow, but the clock
+                                                                                                        trunk detoured round the centre (P7)
 R11  The tile reached 58% at synthesis, so the    high      Routed tile held at 58%, sized from the     floorplan check on the routed tile
      routed tile would be 70 to 81%.                        scan netlist plus about 15%.
 R12  Rows dealt to groups at random overload one  high      Rows longer than W go to the group with     workload run (throughput figure)
@@ -60,11 +63,16 @@ R13  With 100 ps of skew, the few-um paths        high      30 ps between each t
      between tile and spine registers need                  its spine neighbour.                        15,946 of 33,520 pairs over 30 ps. Run
      about 13,000 hold cells.                                                                           P4 tree estimate: every tile within 11 ps
                                                                                                         of its spine neighbours' mean
+                                                                                                        Run P5 routed, flat at SS: 17,204 of
+                                                                                                        33,264 pairs over 30 ps, worst 181.2 ps
 R14  The top's size left out repeaters and hold   medium    About 33,000 placed cells planned at the    top placement and routed cell counts. Run
      buffers.                                               top, with room for hold cells by each       P3: 102,386 cells at synthesis, 115,249
                                                             bank.                                       placed, 130,417 after hold repair. Run
                                                                                                         P4: 111,949 at synthesis, 144,869 after
                                                                                                         hold repair
+                                                                                                        Run P5: 112,445 at synthesis, 145,953
+                                                                                                        after hold repair (104,160 routed, buffers
+                                                                                                        and ties aside)
 ===  ===========================================  ========  ==========================================  ===========================================
 
 2. Second review

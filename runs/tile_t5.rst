@@ -66,18 +66,18 @@ macros, antenna, rebuilt, levels, goals, faults, record`` (build folder
 Its figures replace those of S6 in ``runs/signoff.csv``. They are compared
 in the following table.
 
-=========================  ==============  ==============
-Figure                     S6 (T4e)        S7 (T5)
-=========================  ==============  ==============
-Setup slack, SS            +27.3 ps        +21.9 ps
-Hold slack, FF             +9.7 ps         +9.5 ps
-Power, workload, TT        11.06 mW        11.12 mW
-Workload, B elements/cycle 2.912           2.819
-Mutants, all               26 of 30        26 of 30
-Mutants, control           18 of 20        18 of 20
-Synthesis cells            49,669          49,632
-Cell area                  7,826 um2       7,788 um2
-=========================  ==============  ==============
+===========================  ==============  ==============
+Figure                       S6 (T4e)        S7 (T5)
+===========================  ==============  ==============
+Setup slack, SS              +27.3 ps        +21.9 ps
+Hold slack, FF               +9.7 ps         +9.5 ps
+Power, workload, TT          11.06 mW        11.12 mW
+Workload, B elements/cycle   2.912           2.819
+Mutants, all                 26 of 30        26 of 30
+Mutants, control             18 of 20        18 of 20
+Synthesis cells              49,669          49,632
+Cell area                    7,826 um2       7,788 um2
+===========================  ==============  ==============
 
 The workload figure is lower because every cache hit now takes six cycles
 instead of five. The surviving mutants are the same four of the whole draw
