@@ -122,8 +122,10 @@ link to a cache folder.
   P4f and again in P6a.
 - Top routed layout (P5): 4,369 router markers after four iterations, 167
   shorts in LVS, and DRC markers where they lie. Static IR drop is 10.86% on
-  VDD, worst at the tag SRAMs in the spine, against 2%; the grid around the
-  SRAMs has not been analysed yet.
+  VDD, worst at the tag SRAMs in the spine, against 2%. A reading of the
+  tool's voltage map (own script, not committed) puts 5 to 11% all along the
+  spine band and 1 to 2% over the tile rows: the spine's straps are too
+  sparse for the logic under them.
 - Top sign-off S8: besides the above, gate-level simulation stopped on a tile
   assertion that fired before any reset had reached the tile; with the tile's
   checks waiting for 16 cycles of reset, all 24 runs passed (`--only gatesim`
