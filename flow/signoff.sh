@@ -39,7 +39,7 @@ step tile-checks    make tile-checks
 step tile-floorplan make tile-check CHECK_STAGE=6_final
 
 # Top
-step top-flow       make top-final
+step top-flow       make top-final top-sram-views
 step top-signoff    signoff run signoff/spgemm_slice.toml -j "$jobs"
 step top-floorplan  make top-check
 step top-scan      make top-scan-sim

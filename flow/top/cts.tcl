@@ -49,9 +49,67 @@ if {[info exists ::env(CTS_SINK_CLUSTER_SIZE)] && $::env(CTS_SINK_CLUSTER_SIZE) 
   lappend cluster_args -sink_clustering_size $::env(CTS_SINK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_SINK_CLUSTER_DIAMETER_UM)
 }
+# Non-default rule: the builder gives the roots of its trees double spacing
+# (about 470 nets in P8). CTS_APPLY_NDR, when set, names the builder's
+# strategy instead.
+set ndr_args {}
+if {[info exists ::env(CTS_APPLY_NDR)] && $::env(CTS_APPLY_NDR) ne ""} {
+  lappend ndr_args -apply_ndr $::env(CTS_APPLY_NDR)
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$cluster_args
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$cluster_args \
+  {*}$ndr_args
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+
+# ----------------------------------------------------------------------------
+# Trunk off the SRAM row
+# ----------------------------------------------------------------------------
+# The builder centres its trunk on the sinks, which puts it along the SRAM row
+# in the middle of the spine. There the SRAMs block M2 and M4, so a trunk wire
+# that runs along the row has M6 alone, which the signals crossing the row
+# share. In P8 global route took the segments of one trunk branch on detours
+# there: 16 to 22 fF against 8 to 9 fF on the estimate, and its registers
+# reached their clock some 280 ps later than the tree step saw. With
+# CTS_TRUNK_CLEARANCE_UM set, every buffer of the register tree that drives
+# another clock buffer and stands inside the SRAM row moves to the nearer edge
+# of the row, that far outside it; leaves stay beside their registers.
+if {[info exists ::env(CTS_TRUNK_CLEARANCE_UM)] && $::env(CTS_TRUNK_CLEARANCE_UM) ne ""} {
+  set clearance [expr {int($::env(CTS_TRUNK_CLEARANCE_UM) * $dbu)}]
+  set row_low ""
+  set row_high ""
+  foreach inst $srams {
+    set box [$inst getBBox]
+    if {$row_low eq "" || [$box yMin] < $row_low} { set row_low [$box yMin] }
+    if {$row_high eq "" || [$box yMax] > $row_high} { set row_high [$box yMax] }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set drives_buffer 0
+    foreach load [$net getITerms] {
+      if {[string match clkbuf* [[$load getInst] getName]] && [$load isInputSignal]} {
+        set drives_buffer 1
+        break
+      }
+    }
+    if {!$drives_buffer} continue
+    set box [$inst getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$centre < $row_low - $clearance || $centre > $row_high + $clearance} continue
+    lassign [$inst getLocation] x y
+    if {$centre - $row_low < $row_high - $centre} {
+      set y [expr {$row_low - $clearance - [$box dy]}]
+    } else {
+      set y [expr {$row_high + $clearance}]
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "cts: $moved trunk buffers moved off the SRAM row"
+  puts $summary [format "%-18s %d trunk buffers moved off the SRAM row" trunk $moved]
+}
 
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree

@@ -10,9 +10,14 @@ log_stage $summary synthesis
 # Synthesis buffers
 # They are removed, so that repair buffers the placed nets. The scan output
 # buffers stay, because a removed one would join its port to a flop's net.
+# Their input nets are held too: the timing-driven mode's virtual repair
+# stops with RSZ-3006 when it buffers a net whose load is held (run P9a, with
+# a taller spine).
 set scan_buffers [get_cells scan_out*_buffer]
 set_dont_touch $scan_buffers
 remove_buffers
+set scan_nets [get_nets -of_objects [get_pins -of_objects $scan_buffers -filter "direction == input"]]
+set_dont_touch $scan_nets
 
 # Placement
 # Placement is routability driven, and timing driven when
@@ -46,6 +51,7 @@ if {$timing_driven} {
   remove_buffers
 }
 unset_dont_touch $scan_buffers
+unset_dont_touch $scan_nets
 if {$fenced} {
   foreach region [[ord::get_db_block] getRegions] {
     foreach group [$region getGroups] {

@@ -101,6 +101,7 @@ TOP_FLOORPLAN_ENV = TILE_CHANNEL_UM=10 EDGE_MARGIN_UM=10 SPINE_HEIGHT_UM=$(TOP_S
 # The M7 straps over the spine and over every tile share one pattern, which
 # joins the tiles' M6 straps. The bumps set the M9 pitch.
 TOP_GRID_ENV = M7_STRAP_WIDTH=0.544 M7_STRAP_PITCH=21.6 M7_STRAP_OFFSET=5.4 \
+               M8_STRAP_WIDTH=1.6 M8_STRAP_PITCH=21.6 SRAM_M6_PITCH=0 TAG_M6_PITCH=0 SRAM_M7_PITCH=0 SPINE_M5_PITCH=10.8 \
                BUMP_PITCH_UM=50 BUMP_PAD_UM=16
 
 # The scan helpers are the tile flow's. Columns of 20 um keep each chain's
@@ -348,3 +349,18 @@ top-flat-timing: $(TOP_BUILD)/6_final.odb
 	$(call top_flat,fast,$(TOP_FAST_CELLS),$(TOP_TILE_SPEF_FAST)) > $(TOP_BUILD)/logs/8_flat_fast.log 2>&1 || status=1; \
 	tail -n 3 $(TOP_BUILD)/logs/8_flat_fast.log; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# 9 SRAM views for sign-off
+# ----------------------------------------------------------------------------
+# Copies of the kit's SRAM views without their placeholder power, so that
+# sign-off counts each SRAM at the specification's estimate (see
+# sram_views.py). The flow itself reads the kit's views.
+TOP_SRAM_VIEW_DIR := build/sram_views
+TOP_SRAM_VIEWS    := $(foreach ram,$(TOP_SRAMS),$(TOP_SRAM_VIEW_DIR)/$(ram).lib)
+
+$(TOP_SRAM_VIEW_DIR)/%.lib: $(TOP_LIB_DIR)/%.lib $(TOP_FLOW_DIR)/sram_views.py
+	python3 $(TOP_FLOW_DIR)/sram_views.py $(TOP_SRAM_VIEW_DIR) $<
+
+.PHONY: top-sram-views
+top-sram-views: $(TOP_SRAM_VIEWS)
