@@ -60,12 +60,16 @@ flip-flops. Shift runs at 100 MHz on both clocks with ``scan_en`` high, and
 
 The slice is fed from flip-chip bumps over its M9 straps. Each rail's straps
 stand 50 um apart, with the two rails 25 um apart, and each rail has a bump on
-each of its straps every 50 um along it, from 25 um above the south edge. The
-bump sites are the feed points that sign-off uses for the static drop; they
-are generated from the final database by ``flow/top/power_sources.py``. The
-drop limit is split: 1% of the supply inside a tile, fed from the top's
-M7 straps over its M6 pins, and 2% in the top. The SRAMs are counted at
-1.2 mW (256 x 32), 0.5 mW (64 x 21) and 2.0 mW (256 x 64) each.
+each of its straps every 50 um along it, from 25 um above the south edge. A
+bump is a 16 um square pad, and the supply enters the strap under it at four
+points 4 um apart. These points are the feed points that sign-off uses for
+the static drop; they are generated from the final database by
+``flow/top/power_sources.py``. The drop limit is split: 1% of the supply
+inside a tile, fed from the top's M7 straps over its M6 pins, and 2% in the
+top. The SRAMs are counted at 1.2 mW (256 x 32), 0.5 mW (64 x 21) and
+2.0 mW (256 x 64) each at 1 GHz. The kit's SRAM views carry placeholder power
+(about 2.8 mW at 1 GHz for every size), so sign-off reads copies of them
+without their power tables (``make top-sram-views``) and adds these figures.
 
 5. Views
 ========

@@ -100,7 +100,7 @@ if {[info exists ::env(CTS_TRUNK_CLEARANCE_UM)] && $::env(CTS_TRUNK_CLEARANCE_UM
     if {$centre < $row_low - $clearance || $centre > $row_high + $clearance} continue
     lassign [$inst getLocation] x y
     if {$centre - $row_low < $row_high - $centre} {
-      set y [expr {$row_low - $clearance - [$box dy]}]
+      set y [expr {$row_low - $clearance - [$box getDY]}]
     } else {
       set y [expr {$row_high + $clearance}]
     }

@@ -39,13 +39,37 @@ log_stage $summary global_route
 # In P2, repair_design on the 144,710 nets of the routed top made no
 # visible progress in 20 minutes, so repair here runs only when GRT_REPAIR
 # is 1 and the run otherwise goes to detailed routing with the slack it has.
+# GRT_REPAIR_STEPS, when set, names the steps to run instead of all three
+# ("hold", or "setup hold"): the tree step repairs hold on the placement
+# estimate, and in P8 global route moved the registers' clock arrivals by up
+# to 280 ps, which left hold at -190.7 ps against -162.8 ps after the tree.
+set repair_steps {design setup hold}
+if {[info exists ::env(GRT_REPAIR_STEPS)] && $::env(GRT_REPAIR_STEPS) ne ""} {
+  set repair_steps $::env(GRT_REPAIR_STEPS)
+}
 if {$::env(GRT_REPAIR)} {
   set start [clock seconds]
-  repair_design -max_wire_length $::env(MAX_WIRE_UM)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-  puts "grt: repair in [expr {[clock seconds] - $start}] s"
+  if {"design" in $repair_steps} {
+    repair_design -max_wire_length $::env(MAX_WIRE_UM)
+  }
+  if {"setup" in $repair_steps} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT)
+  }
+  if {"hold" in $repair_steps} {
+    if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+      unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    }
+    # As after the tree, the repair stops with RSZ-0060 at its cap and keeps
+    # what it has inserted.
+    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+           -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+      if {![string match *RSZ-0060* $message]} {
+        error $message
+      }
+      puts "grt: hold repair reached its cap of $::env(HOLD_BUFFER_PERCENT)% ($message)"
+    }
+  }
+  puts "grt: repair ($repair_steps) in [expr {[clock seconds] - $start}] s"
 
   # Reroute what repair moved
   global_route -start_incremental
