@@ -160,9 +160,21 @@ module core_regs
   // registered on arrival, like the counter pulses, so the wire from the far
   // tiles has a cycle to itself (run P4 placement: u_tile_15 into
   // overflow_first through the selection, -543 ps).
+  //
+  // The selection is made in two steps of the same total depth: each group
+  // of four tiles picks its lowest tile into a register of its own, and the
+  // sticky status picks the lowest group. A single sixteen-way priority
+  // selection across the strip was the worst endpoint of placement in runs
+  // P8 (-228.1 ps) and P9a (-186.9 ps). The status changes in the same cycle
+  // as before.
+
+  localparam int OVERFLOW_GROUP  = 4;
+  localparam int OVERFLOW_GROUPS = TILES / OVERFLOW_GROUP;
 
   logic [TILES-1:0]       overflow_pulse;
   logic [TILES-1:0][15:0] overflow_row_q;
+  logic [OVERFLOW_GROUPS-1:0]       group_any;
+  logic [OVERFLOW_GROUPS-1:0][15:0] group_first;
   logic        overflow_any;
   logic [15:0] overflow_first;
   logic        overflow_sticky;
@@ -183,14 +195,26 @@ module core_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      overflow_any <= 1'b0;
-      overflow_first <= '0;
+      group_any <= '0;
+      group_first <= '0;
     end else begin
-      overflow_any <= |overflow_pulse;
-      for (int t = TILES - 1; t >= 0; t--) begin
-        if (overflow_pulse[t]) begin
-          overflow_first <= overflow_row_q[t];
+      for (int g = 0; g < OVERFLOW_GROUPS; g++) begin
+        group_any[g] <= |overflow_pulse[g*OVERFLOW_GROUP +: OVERFLOW_GROUP];
+        for (int t = OVERFLOW_GROUP - 1; t >= 0; t--) begin
+          if (overflow_pulse[g*OVERFLOW_GROUP + t]) begin
+            group_first[g] <= overflow_row_q[g*OVERFLOW_GROUP + t];
+          end
         end
+      end
+    end
+  end
+
+  always_comb begin
+    overflow_any = |group_any;
+    overflow_first = '0;
+    for (int g = OVERFLOW_GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        overflow_first = group_first[g];
       end
     end
   end

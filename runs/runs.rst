@@ -64,6 +64,11 @@ P7    spgemm_slice  5 clock tree  -262      -56,343     -162.8    --        --  
 P7    spgemm_slice  6 global rt   -415      -225,263    -189.8    0         --     23,401      top_p6
 P8    spgemm_slice  5 clock tree  -229      -35,357     -162.8    --        --     23,422      top_p6
 P8    spgemm_slice  6 global rt   -352      -166,900    -190.7    0         --     23,422      top_p6
+P9a   spgemm_slice  4 placement   -187      -27,803     --        --        --     21,346      top_p9
+P9a   spgemm_slice  5 clock tree  -221      -60,388     -160.1    --        --     --          top_p9
+P9a   spgemm_slice  6 global rt   -521      -198,738    -188.1    0         --     --          top_p9
+P9b   spgemm_slice  6 global rt   -516      -212,438    -169.9    0         --     --          top_p9
+P9c   spgemm_slice  6 global rt   -434      -210,782    -182.9    0         --     --          top_p9
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

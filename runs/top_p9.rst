@@ -34,17 +34,19 @@ activity of 0.1, and uses the sheet and cut resistances that the sign-off
 command applied in S8. Each grid was rebuilt on P8's placement
 (``PDN_INPUT``) and estimated; worst drop on VDD in % of 0.7 V:
 
+Pitches are those of one VDD and one VSS strap, P8's in brackets.
+
 =========================================  =====  =====  =====  ======  =======
 Grid (change against P8's)                 cells  tiles  tag    data    partial
 =========================================  =====  =====  =====  ======  =======
 P8's grid                                  4.64   1.94   8.38   4.08    2.92
-M8 every 5.4 um a rail (21.6)              2.91   1.27   6.68   2.38    1.93
-and M7 every 10.8 um (21.6), M7 over the   2.37   0.84   2.57   1.13    0.65
-SRAMs every 2.16 um
-and M6 over the SRAMs every 4.32 um        2.31   0.84   1.79   0.93    0.46
-and M6 over the SRAMs every 2.16 um,       1.45   0.84   1.34   0.87    0.40
-spine M5 every 5.4 um (10.8)
-and M6 every 4.32 um over the 256 x 32     1.47   0.84   1.35   0.91    0.45
+M8 pitch 5.4 um (21.6)                     2.91   1.27   6.68   2.38    1.93
+and M7 pitch 10.8 um (21.6), M7 over the   2.37   0.84   2.57   1.13    0.65
+SRAMs at 2.16 um
+and M6 over the SRAMs at 4.32 um           2.31   0.84   1.79   0.93    0.46
+and M6 over the SRAMs at 2.16 um,          1.45   0.84   1.34   0.87    0.40
+spine M5 pitch 5.4 um (10.8)
+and M6 at 4.32 um over the 256 x 32        1.47   0.84   1.35   0.91    0.45
 and 256 x 64 SRAMs, 2.16 um over the tags
 =========================================  =====  =====  =====  ======  =======
 
@@ -102,3 +104,41 @@ The overflow selection of the core registers stays the worst endpoint
 (-186.9 ps). The SRAMs' address and data inputs now fail by up to 138 ps:
 the SRAM row keeps its place in the spine's middle while the logic spreads
 over a spine 40 um higher.
+
+4. Clock tree and global route
+==============================
+
+Setup at SS and hold (worse of SS and FF) after each stage's repair; the
+register tree's arrivals are the 10th and 90th percentiles of the top's
+registers at global route.
+
+======  ============  ========  ==========  ========  ==============
+Run     Stage         WNS       TNS         Hold WNS  Arrivals (ps)
+======  ============  ========  ==========  ========  ==============
+P8      global route  -352      -166,900    -190.7    892 to 1,034
+P9a     clock tree    -221.0    -60,388     -160.1    --
+P9a     global route  -521.4    -198,738    -188.1    903 to 961
+P9b     global route  -515.6    -212,438    -169.9    933 to 994
+P9c     global route  -433.5    -210,782    -182.9    --
+======  ============  ========  ==========  ========  ==============
+
+None of the three routes overflowed (P9a: 536 s). The taller spine did what
+it was for: the two middle columns of the spine used 119% and 101% of their
+horizontal tracks (P8: 158% and 141%), and the register tree's arrivals
+spread over 58 ps (P8: 142 ps). Setup at global route got worse all the
+same: the worst paths of P9a run from the column match registers to the
+address pins of the data SRAMs, driven by x1 cells over wires that global
+route made long, with the SRAM clocked 81 ps before the launching register.
+The taller spine lengthens every path between the tile rows and the SRAM row.
+
+With the trunk buffers moved off the SRAM row (P9b), hold before the tree's
+repair improved from -250.5 to -215.4 ps at SS. Without the non-default
+rule on the clock nets (P9c) setup improved by 82 ps and hold at FF lost
+16 ps. The rule doubles the spacing of about 470 tree nets in the crowded
+spine; that this is the cause was not checked further.
+
+Runs P9d (global route repairing hold), P9e (global route repairing setup
+and hold) and P9f (P8's 130 um spine with the grid of section 1 and the
+trunk clearance) were stopped by a restart of the machine before they ended
+and have no figures. P10 (``runs/top_p10.rst``) takes P9f's settings as the
+committed flow.

@@ -99,9 +99,12 @@ TOP_FLOORPLAN_ENV = TILE_CHANNEL_UM=10 EDGE_MARGIN_UM=10 SPINE_HEIGHT_UM=$(TOP_S
                     TAP_CELL=TAPCELL_ASAP7_75t_L SITE=asap7sc7p5t
 
 # The M7 straps over the spine and over every tile share one pattern, which
-# joins the tiles' M6 straps. The bumps set the M9 pitch.
-TOP_GRID_ENV = M7_STRAP_WIDTH=0.544 M7_STRAP_PITCH=21.6 M7_STRAP_OFFSET=5.4 \
-               M8_STRAP_WIDTH=1.6 M8_STRAP_PITCH=21.6 SRAM_M6_PITCH=0 TAG_M6_PITCH=0 SRAM_M7_PITCH=0 SPINE_M5_PITCH=10.8 \
+# joins the tiles' M6 straps. The bumps set the M9 pitch. The pitches are
+# those of run P9b (runs/top_p9.rst, section 1): with P8's grid the
+# project's IR estimate read 8.4% at the tag SRAMs and 4.6% in the spine's
+# cells; with these, 1.4% and 1.5%.
+TOP_GRID_ENV = M7_STRAP_WIDTH=0.544 M7_STRAP_PITCH=10.8 M7_STRAP_OFFSET=5.4 \
+               M8_STRAP_WIDTH=1.6 M8_STRAP_PITCH=5.4 SRAM_M6_PITCH=4.32 TAG_M6_PITCH=2.16 SRAM_M7_PITCH=2.16 SPINE_M5_PITCH=5.4 \
                BUMP_PITCH_UM=50 BUMP_PAD_UM=16
 
 # The scan helpers are the tile flow's. Columns of 20 um keep each chain's
@@ -233,14 +236,16 @@ top-place: $(TOP_BUILD)/logs/3_grid_check.log $(TOP_BUILD)/4_place.odb $(TOP_BUI
 # in P2, full repair made no visible progress in 20 minutes.
 # The tree is built of SLVT buffers: in P2 the LVT tree reached the top's
 # registers 1.1 ns after the clock port. Hold repair is capped at 10% of the
-# cells; P2 spent its whole 20% cap (21,544 buffers).
+# cells; P2 spent its whole 20% cap (21,544 buffers). The trunk buffers
+# stand 3 um off the SRAM row (P9b), where global route in P8 had sent a
+# trunk branch on detours.
 TOP_CTS_ENV = $(TOP_PLACE_ENV) CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
               CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' \
               CLOCK_NET=clk SRAM_CLOCK_PIN=clk SRAM_CLOCK_BUFFER_OFFSET_UM=3 SETUP_MARGIN_PS=0 HOLD_MARGIN_PS=10 \
               REPAIR_TNS_PERCENT=0 HOLD_BUFFER_PERCENT=10 TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) \
               TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_STEP_PS=12 TILE_DELAY_ROUNDS=6 \
               GATE_DELAY_BUFFER=BUFx2_ASAP7_75t_L GATE_DELAY_STEP_PS=15 GATE_DELAY_ROUNDS=5 \
-              GATE_DELAY_CHAIN=6 CTS_SINK_CLUSTER_SIZE=8 CTS_SINK_CLUSTER_DIAMETER_UM=30 \
+              GATE_DELAY_CHAIN=6 CTS_SINK_CLUSTER_SIZE=8 CTS_SINK_CLUSTER_DIAMETER_UM=30 CTS_TRUNK_CLEARANCE_UM=3 \
               HOLD_DELAY_CELLS='HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L'
 
 $(TOP_BUILD)/stamps/5_cts: TOP_FORCE
