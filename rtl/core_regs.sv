@@ -78,8 +78,11 @@ module core_regs
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
-  // Tile pulses cross the spine, so they are registered on arrival and
-  // counted in the next cycle by an adder tree.
+  // Tile pulses cross the spine, so they pass two registers on their way
+  // and are counted in the next cycle by an adder tree. With one register
+  // the pulses of the east tiles reached the adder tree at the west end,
+  // about 1,000 um away, in one cycle (run P11 placement: hit_pulse[11]
+  // into hit_sum, -139.0 ps).
 
   function automatic logic [4:0] ones(input logic [TILES-1:0] pulses);
     logic [7:0][1:0] pairs;
@@ -97,6 +100,9 @@ module core_regs
     return {1'b0, octets[0]} + {1'b0, octets[1]};
   endfunction
 
+  logic [TILES-1:0] b_arrive;
+  logic [TILES-1:0] hit_arrive;
+  logic [TILES-1:0] retry_arrive;
   logic [TILES-1:0] b_pulse;
   logic [TILES-1:0] hit_pulse;
   logic [TILES-1:0] retry_pulse;
@@ -114,6 +120,9 @@ module core_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      b_arrive <= '0;
+      hit_arrive <= '0;
+      retry_arrive <= '0;
       b_pulse <= '0;
       hit_pulse <= '0;
       retry_pulse <= '0;
@@ -123,9 +132,12 @@ module core_regs
       hit_sum <= '0;
       retry_sum <= '0;
     end else begin
-      b_pulse <= b_elem;
-      hit_pulse <= hit;
-      retry_pulse <= retry;
+      b_arrive <= b_elem;
+      hit_arrive <= hit;
+      retry_arrive <= retry;
+      b_pulse <= b_arrive;
+      hit_pulse <= hit_arrive;
+      retry_pulse <= retry_arrive;
       a_event <= a_accept;
       fill_event <= fill_sent;
       b_sum <= ones(b_pulse);
@@ -161,16 +173,19 @@ module core_regs
   // tiles has a cycle to itself (run P4 placement: u_tile_15 into
   // overflow_first through the selection, -543 ps).
   //
-  // The selection is made in two steps of the same total depth: each group
-  // of four tiles picks its lowest tile into a register of its own, and the
-  // sticky status picks the lowest group. A single sixteen-way priority
-  // selection across the strip was the worst endpoint of placement in runs
-  // P8 (-228.1 ps) and P9a (-186.9 ps). The status changes in the same cycle
-  // as before.
+  // The selection is made in two steps: each group of four tiles picks its
+  // lowest tile into a register of its own, and the sticky status picks the
+  // lowest group. A single sixteen-way priority selection across the strip
+  // was the worst endpoint of placement in runs P8 (-228.1 ps) and P9a
+  // (-186.9 ps). Like the counter pulses, the tiles' pulses pass two
+  // registers before the selection (run P11 placement: overflow_pulse of
+  // the east tiles into the group registers at the west end, -86.9 ps).
 
   localparam int OVERFLOW_GROUP  = 4;
   localparam int OVERFLOW_GROUPS = TILES / OVERFLOW_GROUP;
 
+  logic [TILES-1:0]       overflow_arrive;
+  logic [TILES-1:0][15:0] overflow_row_arrive;
   logic [TILES-1:0]       overflow_pulse;
   logic [TILES-1:0][15:0] overflow_row_q;
   logic [OVERFLOW_GROUPS-1:0]       group_any;
@@ -183,14 +198,17 @@ module core_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      overflow_arrive <= '0;
       overflow_pulse <= '0;
     end else begin
-      overflow_pulse <= overflow;
+      overflow_arrive <= overflow;
+      overflow_pulse <= overflow_arrive;
     end
   end
 
   always_ff @(posedge clk) begin
-    overflow_row_q <= overflow_row;
+    overflow_row_arrive <= overflow_row;
+    overflow_row_q <= overflow_row_arrive;
   end
 
   always_ff @(posedge clk) begin

@@ -104,19 +104,45 @@ module spgemm_slice
     core_root_n <= core_sync_n;
   end
 
+  // Every copy passes two registers after the root, so that the wire from
+  // the root at the west end to a copy at the east end has two cycles: in
+  // run P11's placement core_root_n reached tile_rst_n[15], 1,030 um east,
+  // 79 ps late in one cycle. All copies still leave reset in the same cycle.
+  logic [TILES-1:0]  tile_rst_pre;
+  logic              dispatch_rst_pre;
+  logic              cache_rst_pre;
+  logic              collect_rst_pre;
+  logic [TILES-1:0]  slice_rst_pre;
+  logic [BANKS-1:0]  bank_rst_pre;
+  logic [GROUPS-1:0] merger_rst_pre;
+  logic              regs_rst_pre;
+  logic [GROUPS-1:0] group_rst_pre;
+
   always_ff @(posedge clk) begin
-    tile_rst_n <= {TILES{core_root_n}};
-    dispatch_rst_n <= core_root_n;
-    cache_rst_n <= core_root_n;
-    collect_rst_n <= core_root_n;
+    tile_rst_pre <= {TILES{core_root_n}};
+    dispatch_rst_pre <= core_root_n;
+    cache_rst_pre <= core_root_n;
+    collect_rst_pre <= core_root_n;
+    slice_rst_pre <= {TILES{core_root_n}};
+    bank_rst_pre <= {BANKS{core_root_n}};
+    merger_rst_pre <= {GROUPS{core_root_n}};
+    regs_rst_pre <= core_root_n;
+    group_rst_pre <= {GROUPS{core_root_n}};
+  end
+
+  always_ff @(posedge clk) begin
+    tile_rst_n <= tile_rst_pre;
+    dispatch_rst_n <= dispatch_rst_pre;
+    cache_rst_n <= cache_rst_pre;
+    collect_rst_n <= collect_rst_pre;
     // One copy for each spine slice, bank and group merger: in run P4's
     // placement the single cache and collector reset registers reached
     // their far loads through some 30 buffers (-357 ps at out_credit).
-    slice_rst_n <= {TILES{core_root_n}};
-    bank_rst_n <= {BANKS{core_root_n}};
-    merger_rst_n <= {GROUPS{core_root_n}};
-    regs_rst_n <= core_root_n;
-    group_rst_n <= {GROUPS{core_root_n}};
+    slice_rst_n <= slice_rst_pre;
+    bank_rst_n <= bank_rst_pre;
+    merger_rst_n <= merger_rst_pre;
+    regs_rst_n <= regs_rst_pre;
+    group_rst_n <= group_rst_pre;
   end
 
   // --------------------------------------------------------------------------

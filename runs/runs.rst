@@ -56,6 +56,9 @@ P5    spgemm_slice  final         -476      -189,836    -252.6    --        4369
 S8    spgemm_slice  sign-off      -476      -187,000    -252.6    --        --     23,600      top_p5
 S9    merge_tile    sign-off      +21.9     0           +9.5      --        0      7,788       tile_t5
 S10   merge_tile    sign-off      +21.9     0           +9.5      --        0      7,788       tile_t5
+T6    merge_tile    8 global rt   +7.6      0           +15.0     0         --     7,862       tile_t5
+T6    merge_tile    final         +30.7     0           +10.8     0         0      7,862       tile_t5
+S11   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 P6a   spgemm_slice  4 placement   -478      -118,767    -8.7      --        --     22,290      top_p6
 P6b   spgemm_slice  4 placement   -1,070    -3,911      -13.6     --        --     19,899      top_p6
 P6    spgemm_slice  4 placement   -228      -4,335      -13.1     --        --     21,093      top_p6

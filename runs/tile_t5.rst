@@ -103,3 +103,31 @@ reset in a row (the specification's minimum is 40), again under
 ``ifndef SYNTHESIS``. Run S10 repeated the whole sign-off run on this RTL
 and ended ``SIGNOFF PASS merge_tile`` with the same figures as S9, and the
 top's ``--only gatesim`` run on P5 then passed all 24 of its runs.
+
+4. Rebuild T6 and sign-off run S11
+==================================
+
+The build folder was lost with the machine between sessions, so the tile
+was built again from the committed files (``make tile-views tile-final``,
+62 minutes on 8 threads) as run T6. Synthesis gave 49,676 cells against
+T5's 49,632 (the tile's RTL is unchanged since S10 apart from code under
+``ifndef SYNTHESIS``; the cause of the 44 cells was not looked into), so the
+outline sized from it grew by 18 um2. Stage figures (``make tile-summary``):
+
+============  ========  ========  ========  ========  =======  ========
+Stage         Setup     TNS       Hold      Overflow  Markers  Area um2
+============  ========  ========  ========  ========  =======  ========
+6 placement   +11.9     0         +4.0      --        --       7,066
+7 clock tree  +10.0     0         +13.5     --        --       7,840
+8 global rt   +7.6      0         +15.0     0         --       7,862
+final         +30.7     0         +10.8     0         0        7,862
+============  ========  ========  ========  ========  =======  ========
+
+The whole sign-off run S11 on T6 ended with the tool's line
+``SIGNOFF PASS merge_tile: 27 passed; not applicable: frozen, macros,
+antenna, rebuilt, levels, goals, faults``. Its figures: setup +30.6 ps,
+hold +10.8 ps, cell area 7,811.5 um2, power 11.10 mW (workload, TT), static
+drop 0.32% on VDD and 0.31% on VSS, line and branch coverage 97.3% and
+95.1%, mutants 27 of 30 (survivors 4, 17 and 27) and 18 of 20 of the
+control draw (97 and 102), as in S10. ``runs/signoff.csv`` keeps S10's
+figures, which S11's match within the tool's tolerances (``record`` passed).

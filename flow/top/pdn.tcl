@@ -68,10 +68,16 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Each tile brings VDD and VSS up to M6 straps. Its own M7 and M8 straps join
 # them and reach the M9 straps that cross the tile.
+# The edge pins go up on M7 over the tiles between these straps, 2.4 um
+# clear of each (pins.py), so the tiles keep a pitch of their own
+# (M7_TILE_PITCH): at 10.8 um the straps left so few free columns that the
+# C port's pins spread over 450 um of the south edge in P10, and c_ready
+# reached the far port registers 155 ps late.
+set m7_tile_pitch $::env(M7_TILE_PITCH)
 define_pdn_grid -macro -name tiles -cells merge_tile -grid_over_boundary \
   -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid tiles -layer M7 -width $m7_width -pitch $m7_pitch \
-  -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -offset $m7_offset
+add_pdn_stripe -grid tiles -layer M7 -width $m7_width -pitch $m7_tile_pitch \
+  -spacing [expr {$m7_tile_pitch / 2.0 - $m7_width}] -offset $m7_offset
 add_pdn_stripe -grid tiles -layer M8 -width $m8_width -pitch $m8_pitch \
   -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -offset 2.7
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078

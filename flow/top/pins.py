@@ -179,10 +179,20 @@ clock_x = centred(1, channel_x[3], "south")[0]
 vertical_pin(groups["clock"][0], clock_x, north=False)
 for bterm, x in zip(groups["south_a"], centred(len(groups["south_a"]), channel_x[2], "south")):
     vertical_pin(bterm, x, north=False)
+# The C port's data runs over three channels. Its control pins (keep,
+# last, ready, valid) stand in the middle of the middle run, because
+# c_ready reaches every port register: at the end of the third run (P10,
+# P11 first try) c_ready had 320 to 450 um to cover before its port
+# registers.
 c_ports = groups["south_c"]
+c_data = [bterm for bterm in c_ports if bterm.getName().startswith("c_data")]
+c_control = [bterm for bterm in c_ports if not bterm.getName().startswith("c_data")]
 run = -(-len(c_ports) // 3)
-for index, channel in enumerate((3, 4, 5)):
-    part = c_ports[index * run:(index + 1) * run]
+middle = run - len(c_control)
+c_parts = [c_data[:run], c_data[run:run + middle], c_data[run + middle:]]
+half = len(c_parts[1]) // 2
+c_parts[1] = c_parts[1][:half] + c_control + c_parts[1][half:]
+for part, channel in zip(c_parts, (3, 4, 5)):
     for bterm, x in zip(part, centred(len(part), channel_x[channel], "south")):
         vertical_pin(bterm, x, north=False)
 

@@ -12,8 +12,15 @@ log_stage $summary scan_stitch
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
-# Every port that switches gets a buffer of its own beside the pin.
-buffer_ports -inputs -outputs
+# Every port that switches gets a buffer of its own beside the pin. The A
+# and C pins sit on the south edge beyond the tile row, 105 um from the
+# spine, and in P11 the default BUFx2 drove that wire to c_data[39] in 95 ps
+# (24.5 fF); PORT_BUFFER, when set, names a stronger buffer.
+set port_buffer_args {}
+if {[info exists ::env(PORT_BUFFER)] && $::env(PORT_BUFFER) ne ""} {
+  set port_buffer_args [list -buffer_cell $::env(PORT_BUFFER)]
+}
+buffer_ports -inputs -outputs {*}$port_buffer_args
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 # Repeaters every 250 um at most: left to itself, repair ended broadcasts to

@@ -193,13 +193,20 @@ for index, chain in chains.items():
         end -= 1
     chain.append(chain.pop(end))
 
+# Before placement each flop's scan input takes its own output, so that
+# global placement sees no link between flops. In P10 the chains of the
+# insertion step, in name order, tied each flop to its neighbour by name,
+# and alphabetical order interleaves the buses of all sixteen tiles
+# (dsp_data[90] beside dsp_data[900]): placement pulled tile 1's dispatch
+# registers up to 1,000 um east of tile 1 (-105 ps at placement).
 for flop in flops:
     flop.findITerm("SI").disconnect()
 for index, chain in chains.items():
     _, previous = port_net(block, f"scan_in[{index}]", "INPUT")
     for flop in chain:
-        flop.findITerm("SI").connect(previous)
-        previous = output_net(block, flop)
+        own = output_net(block, flop)
+        flop.findITerm("SI").connect(previous if step == "stitch" else own)
+        previous = own
     # Each scan output keeps a buffer of its own, whose input the stitch
     # moves, so that the port never shares a flop's output net.
     port = block.findBTerm(f"scan_out[{index}]")

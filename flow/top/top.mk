@@ -102,8 +102,9 @@ TOP_FLOORPLAN_ENV = TILE_CHANNEL_UM=10 EDGE_MARGIN_UM=10 SPINE_HEIGHT_UM=$(TOP_S
 # joins the tiles' M6 straps. The bumps set the M9 pitch. The pitches are
 # those of run P9b (runs/top_p9.rst, section 1): with P8's grid the
 # project's IR estimate read 8.4% at the tag SRAMs and 4.6% in the spine's
-# cells; with these, 1.4% and 1.5%.
-TOP_GRID_ENV = M7_STRAP_WIDTH=0.544 M7_STRAP_PITCH=10.8 M7_STRAP_OFFSET=5.4 \
+# cells; with these, 1.4% and 1.5%. Over the tiles M7 keeps P8's pitch,
+# which leaves the edge pins their M7 columns (P10).
+TOP_GRID_ENV = M7_STRAP_WIDTH=0.544 M7_STRAP_PITCH=10.8 M7_TILE_PITCH=21.6 M7_STRAP_OFFSET=5.4 \
                M8_STRAP_WIDTH=1.6 M8_STRAP_PITCH=5.4 SRAM_M6_PITCH=4.32 TAG_M6_PITCH=2.16 SRAM_M7_PITCH=2.16 SPINE_M5_PITCH=5.4 \
                BUMP_PITCH_UM=50 BUMP_PAD_UM=16
 
@@ -113,7 +114,7 @@ TOP_GRID_ENV = M7_STRAP_WIDTH=0.544 M7_STRAP_PITCH=10.8 M7_STRAP_OFFSET=5.4 \
 TOP_SCAN_ENV = COMMON_FLOW_DIR=$(TOP_FLOW_DIR)/.. SCAN_COLUMN_WIDTH=20 \
                SCAN_TREE_BUFFER=BUFx4f_ASAP7_75t_L SCAN_TREE_FANOUT=24 SCAN_TREE_BRANCHING=8
 
-TOP_PLACE_ENV = PLACE_DENSITY=0.35 SETUP_MARGIN_PS=0 MAX_WIRE_UM=250 GPL_TIMING_OVERFLOWS='60 30' \
+TOP_PLACE_ENV = PLACE_DENSITY=0.35 SETUP_MARGIN_PS=0 MAX_WIRE_UM=250 GPL_TIMING_OVERFLOWS='60 30' PORT_BUFFER=BUFx6f_ASAP7_75t_L \
                 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 # ----------------------------------------------------------------------------
@@ -369,3 +370,22 @@ $(TOP_SRAM_VIEW_DIR)/%.lib: $(TOP_LIB_DIR)/%.lib $(TOP_FLOW_DIR)/sram_views.py
 
 .PHONY: top-sram-views
 top-sram-views: $(TOP_SRAM_VIEWS)
+
+# ----------------------------------------------------------------------------
+# 10 IR estimate at placement (not a sign-off figure)
+# ----------------------------------------------------------------------------
+# The project's own estimate of static drop on the placed top, for judging a
+# grid before routing (ir_estimate.tcl). Tiles count at 11.1 mW each (the
+# tile's sign-off power), SRAMs at the integration notes' estimates, cells at
+# their typical Liberty power with an input activity of 0.1.
+TOP_TYPICAL_CELLS := $(call top_cell_libs,LVT,TT) $(call top_cell_libs,SLVT,TT) \
+                     $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+TOP_IR_ENV = IR_DB=$(TOP_BUILD)/4_place.odb IR_SOURCES=$(TOP_BUILD)/reports/3_power_sources.toml \
+             IR_REPORT=$(TOP_BUILD)/reports/4_ir_estimate.rpt IR_NETS='VDD VSS' IR_ACTIVITY=0.1 \
+             IR_SRAM_POWER=spec IR_TILE_MW=11.1 SDC_FILE=$(TOP_FLOW_DIR)/spgemm_slice.sdc \
+             TYPICAL_LIBS='$(TOP_TYPICAL_CELLS) $(TOP_SRAM_LIBS) build/merge_tile/merge_tile_typical.lib'
+
+.PHONY: top-ir-estimate
+top-ir-estimate: $(TOP_BUILD)/4_place.odb
+	$(call top_run,$(TOP_BUILD)/logs/4_ir_estimate.log,env $(TOP_KIT_ENV) $(TOP_IR_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/ir_estimate.tcl)
+	@cat $(TOP_BUILD)/reports/4_ir_estimate.rpt
