@@ -72,6 +72,11 @@ P9a   spgemm_slice  5 clock tree  -221      -60,388     -160.1    --        --  
 P9a   spgemm_slice  6 global rt   -521      -198,738    -188.1    0         --     --          top_p9
 P9b   spgemm_slice  6 global rt   -516      -212,438    -169.9    0         --     --          top_p9
 P9c   spgemm_slice  6 global rt   -434      -210,782    -182.9    0         --     --          top_p9
+P10   spgemm_slice  4 placement   -155      -15,968     --        --        --     21,206      top_p10
+P10   spgemm_slice  5 clock tree  -233      -68,995     -161.3    --        --     23,592      top_p10
+P11   spgemm_slice  4 placement   -139      -8,544      --        --        --     21,026      top_p10
+P11   spgemm_slice  5 clock tree  -162      -39,626     -186.6    --        --     23,400      top_p10
+P12   spgemm_slice  4 placement   -55.5     -209        --        --        --     21,224      top_p10
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

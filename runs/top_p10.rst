@@ -81,3 +81,106 @@ P11 takes P10's synthesis and changes:
 * before placement each flop's scan input takes its own output, so that
   global placement sees no link between flops; the stitch after global
   placement makes the chains as before.
+
+Placement, setup at SS after repair: WNS -139.0 ps, TNS -8,544 ps, 267
+endpoints failing after repair (1,184 before); global placement ended with
+11% less wire length than P10's at the same iteration. The worst
+endpoints, by class:
+
+=================================================  ========  =========
+Endpoints                                          Worst     Count
+=================================================  ========  =========
+event pulses into the counters (``hit_sum``)       -139.0    2
+overflow pulses into the group registers           -86.9     4
+tag SRAM address pins                              -81.5     35
+C port data outputs                                -81.0     42
+data SRAM address pins                             -79.8     49
+reset copies of the tiles (``tile_rst_n``)         -79.1     2
+=================================================  ========  =========
+
+Every class but the SRAM address pins and the C port outputs is a wire
+across the strip in one cycle: the core registers stand at the west end,
+and a tile's event pulse, registered beside the tile, reached the adder
+tree there over up to 1,000 um; ``core_root_n`` reached ``tile_rst_n[15]``
+over 1,030 um through eleven repeaters (870 ps on the placement estimate).
+The C port's data registers stand up to 400 um from their pins, and the
+port buffer (BUFx2) drove the 105 um of wire over the tile row to the pin in
+95 ps.
+
+The tree: setup -161.8 ps, TNS -39,626 ps, hold -186.6 ps at SS and -173.9
+ps at FF after repair. The registers reach their clock between 822.9 and
+862.9 ps (10% to 90%, median 837.8 ps); the latest 1% between 957.6 and
+1,073.5 ps, among them ``core_root_n`` (1,073.5 ps), which launches the
+worst path.
+
+4. Run P12: two cycles across the strip
+=======================================
+
+P12 takes P11's flow with new synthesis of this RTL change (reason: P11's
+placement report, section 3): every reset copy passes a second register
+after ``core_root_n``, and every tile event pulse (counter pulses and the
+overflow pulse with its row) a second register before the core registers'
+adder trees and selection. All copies still leave reset in the same cycle;
+the counters and the overflow status change one cycle later than before.
+``make test`` passed (model 100 tests, bench 12 of 12 runs, workload
+2.819, four-state check), and ``make hit-latency`` measured 6 cycles on all
+256 pairs. The port buffers became BUFx6f (``PORT_BUFFER``).
+
+Placement, setup at SS after repair: **WNS -55.5 ps, TNS -209 ps, 14
+endpoints failing** (935 before repair), against P11's -139.0 ps and
+-8,544 ps. The worst endpoints are the first reset stage of the east tiles
+(``core_root_n`` to ``tile_rst_pre[14]``, -55.5 ps, a single buffered net
+from the west end) and of a group merger (-54.9 ps); the SRAM address pins,
+the C port outputs and the fill request address miss by 2 ps at most.
+
+5. Clock tree and global route of P11 and P12
+=============================================
+
+P11n took P11's placement through the tree again with no non-default rule
+on the clock nets (``CTS_APPLY_NDR=none``); the tree step's figures equal
+P11's, since the rule acts only on routing. Setup at SS and hold (worse of
+SS and FF) after each stage; arrivals are the 10th to 90th percentile of the
+registers (global route samples every 5th flip-flop):
+
+======  ============  ========  ==========  ========  ==============
+Run     Stage         WNS       TNS         Hold WNS  Arrivals (ps)
+======  ============  ========  ==========  ========  ==============
+P11     clock tree    -161.8    -39,626     -186.6    823 to 863
+P11     global route  -1,046.7  -217,510    -213.3    --
+P11n    global route  -363.1    -203,585    -194.5    853 to 983
+P12     clock tree    -172.5    -63,874     -187.3    824 to 879
+======  ============  ========  ==========  ========  ==============
+
+Neither route of P11 left overflow; each took about 34 minutes, with all 30
+extra iterations of the congestion loop. P11's worst paths end at
+``u_tile_4``'s answer pins: an OR5x1 in the spine slice drives the tile pin
+over a wire that global route made 1.3 ns long, and such unbuffered nets of
+that slice reach -1,000 ps. Without the rule (P11n) they do not appear, as
+in P9c against P9b; the flow now builds the tree without the rule.
+
+At P11n's global route 2,043 endpoints fail in 105 classes; the largest
+are the collector's lane entries (675 endpoints, -344 ps), the banks'
+round-robin masks (109, -363 ps) and the data SRAM inputs (107, -331 ps).
+The registers' arrivals spread over 130 ps from the 10th to the 90th
+percentile, against 40 ps after the tree, and the spine's middle column
+uses 158% of its horizontal tracks on average (``6_grt_congestion.rpt``;
+P8: 158%). The global route's parasitics cost about 200 ps against the
+placement estimate on every class; P12's own route estimate after
+placement (``4_route_summary.rpt``) reads -371.3 ps against the
+placement's -55.5 ps.
+
+IR estimate on P12's placement (``make top-ir-estimate``; the project's
+estimate, not a sign-off figure; SRAMs at the integration notes' power,
+tiles at 11.1 mW, cells at typical Liberty power with input activity 0.1),
+worst drop in % of 0.7 V:
+
+=====  =====  =====  =====  ======  =======
+Net    cells  tiles  tag    data    partial
+=====  =====  =====  =====  ======  =======
+VDD    1.02   1.26   1.24   0.83    0.49
+VSS    1.08   0.64   1.03   0.57    0.71
+=====  =====  =====  =====  ======  =======
+
+With P8's M7 pitch over the tiles (21.6 um) the tiles' pins read 1.26%
+against 0.84% on P8's placement with 10.8 um (``runs/top_p9.rst``,
+section 1); every figure stays under the top's 2%.

@@ -239,14 +239,18 @@ top-place: $(TOP_BUILD)/logs/3_grid_check.log $(TOP_BUILD)/4_place.odb $(TOP_BUI
 # registers 1.1 ns after the clock port. Hold repair is capped at 10% of the
 # cells; P2 spent its whole 20% cap (21,544 buffers). The trunk buffers
 # stand 3 um off the SRAM row (P9b), where global route in P8 had sent a
-# trunk branch on detours.
+# trunk branch on detours. The clock nets get no non-default rule: with the
+# builder's default (double spacing on about 470 tree nets) global route
+# ended 82 ps worse in P9b than P9c, and in P11 it routed the answer nets
+# of u_tile_4 on detours of up to 1.3 ns (-1,046.7 ps, against -363.1 ps
+# in P11n without the rule).
 TOP_CTS_ENV = $(TOP_PLACE_ENV) CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
               CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' \
               CLOCK_NET=clk SRAM_CLOCK_PIN=clk SRAM_CLOCK_BUFFER_OFFSET_UM=3 SETUP_MARGIN_PS=0 HOLD_MARGIN_PS=10 \
               REPAIR_TNS_PERCENT=0 HOLD_BUFFER_PERCENT=10 TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) \
               TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_STEP_PS=12 TILE_DELAY_ROUNDS=6 \
               GATE_DELAY_BUFFER=BUFx2_ASAP7_75t_L GATE_DELAY_STEP_PS=15 GATE_DELAY_ROUNDS=5 \
-              GATE_DELAY_CHAIN=6 CTS_SINK_CLUSTER_SIZE=8 CTS_SINK_CLUSTER_DIAMETER_UM=30 CTS_TRUNK_CLEARANCE_UM=3 \
+              GATE_DELAY_CHAIN=6 CTS_SINK_CLUSTER_SIZE=8 CTS_SINK_CLUSTER_DIAMETER_UM=30 CTS_TRUNK_CLEARANCE_UM=3 CTS_APPLY_NDR=none \
               HOLD_DELAY_CELLS='HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L'
 
 $(TOP_BUILD)/stamps/5_cts: TOP_FORCE

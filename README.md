@@ -13,17 +13,23 @@ a block of its own and placed sixteen times in the top.
 The slice is **not signed off**. The merge tile is: its whole sign-off run S7
 on the routed tile of run T5 ended `SIGNOFF PASS merge_tile`
 (`runs/tile_t5.rst`), and so did runs S9 and S10 on the same layout after the
-tile's checks were changed to wait for a reset (simulation only). The top's
-run P5, the committed flow on the current RTL and the T5 views, was taken
+tile's checks were changed to wait for a reset (simulation only). The build
+folder was lost with the machine before the eighth session; the tile was
+built again from the committed files (run T6) and its whole sign-off run S11
+ended `SIGNOFF PASS merge_tile` as well (`runs/tile_t5.rst`, section 4). The
+top's run P5, the committed flow of its time on the T5 views, was taken
 through detailed route and the final stage with timing far from met, so that
 every check has a layout to read: four router iterations left 4,369 markers,
 and the extracted layout reads setup -476 ps and hold -253 ps against the
 flow's constraints (`runs/top_p5.rst`, section 6). Its whole sign-off run S8
 ended `SIGNOFF FAIL spgemm_slice` with 14 groups passed (`runs/top_p5.rst`,
-section 7). Runs P6 to P8 (`runs/top_p6.rst`) took the top's placement to -228
-ps with timing-driven placement, its hold after the tree to -156 ps and its
-setup at global route to -352 ps (P8), and found that global route stretches a
-trunk of the clock tree round the crowded middle of the spine.
+section 7). Runs P6 to P9 (`runs/top_p6.rst`, `runs/top_p9.rst`) took the
+top's placement to -187 ps, found that global route stretches a trunk of the
+clock tree round the crowded middle of the spine, and traced S8's IR drop to
+the spine's grid. Runs P10 to P12 (`runs/top_p10.rst`) rebuilt the top with
+a denser grid over the spine and the SRAMs, unlinked the scan chains during
+global placement (their provisional name order had pulled flops across the
+strip), and gave the cross-strip resets and event pulses a second cycle.
 
 ![Routed slice top (run P5)](runs/pictures/spgemm_slice_p5_routed.png)
 
@@ -41,17 +47,17 @@ the run that gave it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes | T5, S7, S10 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; placement -228 ps (P6), global route -352 ps (P8) | P5, S8; P6, P8 |
-| Hold at the fast corner | met | tile +9.5 ps; top -209.7 ps routed (-252.6 ps at SS); -184 ps at global route of P8 | S7; S8; P8 |
+| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; placement -55.5 ps (P12), clock tree -172.5 ps (P12), global route -363.1 ps (P11n) | P5, S8; P12, P11n |
+| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); -187.3 ps after the tree (P12), -180.3 ps at global route (P11n) | S11; S8; P12, P11n |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P5 routed: setup skew 418.8 ps (SS), 305.9 ps (FF); hold skew 406.9 and 314.3 ps; 17,204 of 33,264 tile-port pairs over 30 ps (SS), worst 181.2 ps | P5 (`make top-flat-timing`) |
 | SLVT share | <= 25% of cells | tile 1.1% routed; top 5.8% routed | T5, P5 |
 | Tile utilization, routed | 58% | 56.6% | S7 |
 | Channels between tiles | <= 12 um | 10.3 um | P5 floorplan |
-| Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1) | P5 |
-| Static IR drop | 1% tile, 2% top | tile 0.25%; top 10.86% VDD, 6.59% VSS | S7, S8 |
+| Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1); 1,192.3 x 362.9 um (3.3:1) with the T6 tile | P5; P10 to P12 |
+| Static IR drop | 1% tile, 2% top | tile 0.32% VDD (S11); top 10.86% VDD, 6.59% VSS with P5's grid; own estimate on P12's placement with the committed grid 1.26% VDD (not a sign-off figure) | S11, S8; P12 |
 | Power, workload, TT | -- | tile 11.12 mW; top 192.03 mW (tiles by their Liberty) | S7, S8 |
 | Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
 | Planned size, top | 38,000 cells | 112,445 at synthesis; 104,160 without buffers and ties routed (limit 57,000) | P5, S8 |
@@ -102,14 +108,17 @@ link to a cache folder.
 
 - Throughput: 2.819 against 8 B elements a cycle. Regions and column-window
   re-runs bound it; the column register costs one cycle of hit latency.
-- Top timing: placement is at -228 ps with timing-driven placement (P6), but
-  global route loses most of it (P7: -415 ps; P8, with design rules repaired
-  after the tree: -352 ps). Global route stretches a trunk of the clock tree
-  round the crowded middle of the spine, so that registers on that branch
-  reach their clock about 110 ps later than the tree step saw
-  (`runs/top_p6.rst`, section 4). With the clock held to M6 and M7, global
-  route did not converge in 90 minutes (P7m). The overflow selection of the
-  core registers spans the strip in one cycle (-228 ps at placement).
+- Top timing: placement now reaches -55.5 ps with 14 failing endpoints
+  (P12, `runs/top_p10.rst`, section 4), after the scan chains were unlinked
+  during global placement and the cross-strip resets and event pulses got a
+  second cycle. The clock tree takes it to -172.5 ps, and global route loses
+  about 200 ps more on every class of path (P11n: -363.1 ps, 2,043 failing
+  endpoints): the middle of the spine uses 158% of its horizontal tracks in
+  global route, and the registers' clock arrivals spread from 40 ps after
+  the tree to 130 ps at global route (10th to 90th percentile). With the
+  builder's non-default rule on the clock nets, global route of P11 routed a
+  spine slice's answer nets on detours of 1.3 ns (-1,046.7 ps); the tree is
+  now built without it.
 - Top clock tree: the register tree sits about 860 ps deep, so 5% derate alone
   costs about 85 ps on paths that part near the root. A few leaves run 100 to
   190 ps late; hold repair with the kit's delay cells left -156 ps after the
@@ -122,10 +131,14 @@ link to a cache folder.
   P4f and again in P6a.
 - Top routed layout (P5): 4,369 router markers after four iterations, 167
   shorts in LVS, and DRC markers where they lie. Static IR drop is 10.86% on
-  VDD, worst at the tag SRAMs in the spine, against 2%. A reading of the
-  tool's voltage map (own script, not committed) puts 5 to 11% all along the
-  spine band and 1 to 2% over the tile rows: the spine's straps are too
-  sparse for the logic under them.
+  VDD, worst at the tag SRAMs in the spine, against 2%: 137.4 of the 192 mW
+  that S8 counted were the kit's placeholder SRAM power, and the tag SRAMs
+  drew their current through one thin M6 strap (`runs/top_p9.rst`,
+  section 1). The committed grid adds M5, M7 and M8 straps in the spine and
+  M6 and M7 straps over the SRAMs, and sign-off now counts the SRAMs at the
+  integration notes' estimates. The project's own estimate on P12's
+  placement (`make top-ir-estimate`, not a sign-off figure) reads 1.26% on
+  VDD at worst (a tile's supply pins); no sign-off run has read the new grid.
 - Top sign-off S8: besides the above, gate-level simulation stopped on a tile
   assertion that fired before any reset had reached the tile; with the tile's
   checks waiting for 16 cycles of reset, all 24 runs passed (`--only gatesim`
@@ -134,10 +147,13 @@ link to a cache folder.
   -545.0 ps and skew of 418.8 ps across the hierarchy; the scan shift of all
   nine chains passed on P5's final netlists.
 - Top size: 112,445 cells at synthesis against the planned 38,000.
-- The committed top flow is P8's through global route. P5's routed layout,
-  which S8 read, came from the flow before timing-driven placement, the SRAM
-  clock buffers, the delay cells for hold and the design repair after the
-  tree; no layout has been detail-routed with the committed flow.
+- The committed top flow is P12's through placement and P11n's for the tree
+  and global route. P5's routed layout, which S8 read, came from the flow
+  before timing-driven placement, the SRAM clock buffers, the delay cells
+  for hold, the design repair after the tree and the new grid; no layout has
+  been detail-routed with the committed flow.
+- The tile's scan insertion also links its flops in name order until the
+  stitch; the tile closes timing (S11), so it was left as it is.
 - Tile mutants: S7 left survivors 1, 4, 17 and 27 of the whole draw and 97 and
   102 of the control draw. A bench case added after S7 catches survivor 1 (S9
   and S10: 27 of 30). Survivors 4, 17 and 27 cannot change an output
