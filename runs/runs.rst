@@ -77,6 +77,10 @@ P10   spgemm_slice  5 clock tree  -233      -68,995     -161.3    --        --  
 P11   spgemm_slice  4 placement   -139      -8,544      --        --        --     21,026      top_p10
 P11   spgemm_slice  5 clock tree  -162      -39,626     -186.6    --        --     23,400      top_p10
 P12   spgemm_slice  4 placement   -55.5     -209        --        --        --     21,224      top_p10
+P11   spgemm_slice  6 global rt   -1,047    -217,510    -213.3    0         --     23,400      top_p10
+P11n  spgemm_slice  6 global rt   -363      -203,585    -194.5    0         --     23,400      top_p10
+P12   spgemm_slice  5 clock tree  -173      -63,874     -187.3    --        --     23,702      top_p10
+P12n  spgemm_slice  6 global rt   -506      -185,540    -241.5    0         --     23,702      top_p10
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

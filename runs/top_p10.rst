@@ -67,7 +67,9 @@ paths and the cells' places showed two faults of the flow:
 The tree (``5_cts_summary.rpt``): setup -232.8 ps, TNS -68,995 ps, hold
 -161.3 ps at SS and -160.7 ps at FF after repair (P8: -229, -35,357 and
 -162.8). Tile clock pins reached 482 to 553 ps, spine registers 803 to 850
-ps.
+ps. P10's global route was stopped in the 21st of its 30 extra congestion
+iterations, once P11 had replaced its pins and scan links; it has no
+figures.
 
 3. Run P11: grid pitch over the tiles, C pins, scan links
 =========================================================
@@ -149,6 +151,7 @@ P11     clock tree    -161.8    -39,626     -186.6    823 to 863
 P11     global route  -1,046.7  -217,510    -213.3    --
 P11n    global route  -363.1    -203,585    -194.5    853 to 983
 P12     clock tree    -172.5    -63,874     -187.3    824 to 879
+P12n    global route  -506.3    -185,540    -241.5    857 to 957
 ======  ============  ========  ==========  ========  ==============
 
 Neither route of P11 left overflow; each took about 34 minutes, with all 30
@@ -184,3 +187,31 @@ VSS    1.08   0.64   1.03   0.57    0.71
 With P8's M7 pitch over the tiles (21.6 um) the tiles' pins read 1.26%
 against 0.84% on P8's placement with 10.8 um (``runs/top_p9.rst``,
 section 1); every figure stays under the top's 2%.
+
+P12n is the committed flow: P12's placement through the tree without the
+non-default rule (its tree figures equal P12's) and global route (841 s, no
+overflow). Against P11n, 1,852 endpoints fail instead of 2,043 and TNS is
+-185,540 ps instead of -203,585 ps, but the worst path is worse: the
+overflow status's group register ``group_first[49]`` reaches its clock at
+1,159.8 ps, 268 ps after the median and 343 ps after the capturing
+``overflow_index`` register, and a repeater segment of its path came out
+of global route at 566 ps. The classes that fail most are the collector's
+lane entries (680 endpoints, -240 ps), the partial buffers' write data
+(120, -183 ps) and the data SRAM inputs (114, -328 ps). Hold after the
+tree's repair (-187.3 ps) falls to -241.5 ps at global route, as the
+arrivals spread from 55 ps to 100 ps (10th to 90th percentile).
+
+6. What the runs leave
+======================
+
+* Placement now meets the trial target of about -50 ps (P12: -55.5 ps).
+* The loss from placement to global route (about 450 ps on the worst path
+  in P12n) has two parts: the global route's parasitics, about 200 ps on
+  every class of path over the placement estimate (P12's route estimate
+  after placement: -371.3 ps), and the clock tree's arrivals, which spread
+  at global route to 100 to 130 ps and leave late leaves up to 270 ps
+  after the median. The spine's middle columns use 134 to 158% of their
+  horizontal tracks on average in global route, where the placer gathers
+  the cache system (``runs/pictures/spgemm_slice_p12_placed.png``).
+* Hold after the tree stays near -187 ps with the repair at its cap of 10%
+  of the cells.

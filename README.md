@@ -48,8 +48,8 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; placement -55.5 ps (P12), clock tree -172.5 ps (P12), global route -363.1 ps (P11n) | P5, S8; P12, P11n |
-| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); -187.3 ps after the tree (P12), -180.3 ps at global route (P11n) | S11; S8; P12, P11n |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; placement -55.5 ps (P12), clock tree -172.5 ps (P12), global route -506.3 ps (P12n, the committed flow; P11n: -363.1 ps) | P5, S8; P12, P12n, P11n |
+| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); -187.3 ps after the tree (P12), -236.5 ps at global route (P12n) | S11; S8; P12, P12n |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P5 routed: setup skew 418.8 ps (SS), 305.9 ps (FF); hold skew 406.9 and 314.3 ps; 17,204 of 33,264 tile-port pairs over 30 ps (SS), worst 181.2 ps | P5 (`make top-flat-timing`) |
@@ -111,18 +111,21 @@ link to a cache folder.
 - Top timing: placement now reaches -55.5 ps with 14 failing endpoints
   (P12, `runs/top_p10.rst`, section 4), after the scan chains were unlinked
   during global placement and the cross-strip resets and event pulses got a
-  second cycle. The clock tree takes it to -172.5 ps, and global route loses
-  about 200 ps more on every class of path (P11n: -363.1 ps, 2,043 failing
-  endpoints): the middle of the spine uses 158% of its horizontal tracks in
-  global route, and the registers' clock arrivals spread from 40 ps after
-  the tree to 130 ps at global route (10th to 90th percentile). With the
+  second cycle. The clock tree takes it to -172.5 ps, and global route to
+  -506.3 ps with 1,852 failing endpoints (P12n): its parasitics cost about
+  200 ps on every class of path over the placement estimate, the middle of
+  the spine uses 153% of its horizontal tracks in global route, and the
+  registers' clock arrivals spread from 55 ps after the tree to 100 ps at
+  global route (10th to 90th percentile), with late leaves up to 270 ps
+  after the median. With the
   builder's non-default rule on the clock nets, global route of P11 routed a
   spine slice's answer nets on detours of 1.3 ns (-1,046.7 ps); the tree is
   now built without it.
 - Top clock tree: the register tree sits about 860 ps deep, so 5% derate alone
   costs about 85 ps on paths that part near the root. A few leaves run 100 to
   190 ps late; hold repair with the kit's delay cells left -156 ps after the
-  tree in P7 and P8 (P5: -217.5 ps at its cap). In P5 the scan enable of two
+  tree in P7 and P8 and -187 ps in P11 and P12, at its cap of 10% of the
+  cells (P5: -217.5 ps). In P5 the scan enable of two
   cloned dispatcher clock gates was unbuffered (2.87 ns of slew); the tree
   step now repairs design rules (P8).
 - Top cache system: the placer gathers the all-to-all cache (column registers,
@@ -147,8 +150,7 @@ link to a cache folder.
   -545.0 ps and skew of 418.8 ps across the hierarchy; the scan shift of all
   nine chains passed on P5's final netlists.
 - Top size: 112,445 cells at synthesis against the planned 38,000.
-- The committed top flow is P12's through placement and P11n's for the tree
-  and global route. P5's routed layout, which S8 read, came from the flow
+- The committed top flow is P12n's through global route. P5's routed layout, which S8 read, came from the flow
   before timing-driven placement, the SRAM clock buffers, the delay cells
   for hold, the design repair after the tree and the new grid; no layout has
   been detail-routed with the committed flow.
