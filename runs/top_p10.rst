@@ -215,3 +215,8 @@ arrivals spread from 55 ps to 100 ps (10th to 90th percentile).
   the cache system (``runs/pictures/spgemm_slice_p12_placed.png``).
 * Hold after the tree stays near -187 ps with the repair at its cap of 10%
   of the cells.
+* The latest registers at P12n's global route (100 ps or more after the
+  median) are mostly behind clock gates: the banks' fill words (96 of the
+  sampled flip-flops), the cache system's column and answer registers (34),
+  the partial buffers (18) and the core registers (16); the worst path's
+  ``group_first[49]`` is one of the last.

@@ -14,7 +14,7 @@ The slice is **not signed off**. The merge tile is: its whole sign-off run S7
 on the routed tile of run T5 ended `SIGNOFF PASS merge_tile`
 (`runs/tile_t5.rst`), and so did runs S9 and S10 on the same layout after the
 tile's checks were changed to wait for a reset (simulation only). The build
-folder was lost with the machine before the eighth session; the tile was
+folder was lost with the machine between two sessions; the tile was
 built again from the committed files (run T6) and its whole sign-off run S11
 ended `SIGNOFF PASS merge_tile` as well (`runs/tile_t5.rst`, section 4). The
 top's run P5, the committed flow of its time on the T5 views, was taken
@@ -33,11 +33,15 @@ strip), and gave the cross-strip resets and event pulses a second cycle.
 
 ![Routed slice top (run P5)](runs/pictures/spgemm_slice_p5_routed.png)
 
-![Placed slice top (run P6)](runs/pictures/spgemm_slice_p6_placed.png)
+![Placed slice top (run P12)](runs/pictures/spgemm_slice_p12_placed.png)
 
 RTL freeze is declared at commit `cab77f7` (the tile as signed off in S7
 and the top as routed globally in P5). Every later change to `rtl/` needs a
 reason from a report, a review or a failing test, written in its commit.
+Since the freeze the top's RTL changed in two commits for placement reports:
+the overflow selection in two steps (`4c0ce77`), and a second register
+for the reset copies and the tiles' event pulses (`5fd1293`), each with the
+bench's twelve runs passing.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -117,10 +121,9 @@ link to a cache folder.
   the spine uses 153% of its horizontal tracks in global route, and the
   registers' clock arrivals spread from 55 ps after the tree to 100 ps at
   global route (10th to 90th percentile), with late leaves up to 270 ps
-  after the median. With the
-  builder's non-default rule on the clock nets, global route of P11 routed a
-  spine slice's answer nets on detours of 1.3 ns (-1,046.7 ps); the tree is
-  now built without it.
+  after the median. With the builder's non-default rule on the clock nets,
+  global route of P11 routed a spine slice's answer nets on detours of
+  1.3 ns (-1,046.7 ps); the tree is now built without it.
 - Top clock tree: the register tree sits about 860 ps deep, so 5% derate alone
   costs about 85 ps on paths that part near the root. A few leaves run 100 to
   190 ps late; hold repair with the kit's delay cells left -156 ps after the
