@@ -81,6 +81,7 @@ P11   spgemm_slice  6 global rt   -1,047    -217,510    -213.3    0         --  
 P11n  spgemm_slice  6 global rt   -363      -203,585    -194.5    0         --     23,400      top_p10
 P12   spgemm_slice  5 clock tree  -173      -63,874     -187.3    --        --     23,702      top_p10
 P12n  spgemm_slice  6 global rt   -506      -185,540    -241.5    0         --     23,702      top_p10
+P12r  spgemm_slice  6 design rep  -291      -143,355    --        --        --     --          top_p10
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

@@ -201,6 +201,18 @@ lane entries (680 endpoints, -240 ps), the partial buffers' write data
 tree's repair (-187.3 ps) falls to -241.5 ps at global route, as the
 arrivals spread from 55 ps to 100 ps (10th to 90th percentile).
 
+P12r repeated P12n's global route with the repair after it
+(``GRT_REPAIR=1``, ``GRT_REPAIR_STEPS="design setup"``,
+``REPAIR_TNS_PERCENT=100``). Design repair on the routed parasitics took
+about 25 minutes: it found 591 slew and 13 capacitance violations and 176
+long wires, inserted 1,184 buffers on 711 nets, and left setup at -291.4 ps
+with TNS -143,355 ps and 1,668 failing endpoints (against -506.3 ps and
+-185,540 ps before it; figures from the first line of the setup repair's
+log). Setup repair then printed no progress line in 30 minutes and the run
+was stopped, so P12r has no figure after setup repair. Design repair on the
+routed parasitics alone recovers 215 ps of the worst path; the committed
+flow does not run it (``GRT_REPAIR=0``), which P2's run time had decided.
+
 6. What the runs leave
 ======================
 

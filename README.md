@@ -124,6 +124,9 @@ link to a cache folder.
   after the median. With the builder's non-default rule on the clock nets,
   global route of P11 routed a spine slice's answer nets on detours of
   1.3 ns (-1,046.7 ps); the tree is now built without it.
+  Design repair on the global route's parasitics takes P12n to -291.4 ps
+  (P12r, 1,184 buffers in 25 minutes); the setup repair after it was stopped
+  after 30 minutes without progress, and the committed flow runs neither.
 - Top clock tree: the register tree sits about 860 ps deep, so 5% derate alone
   costs about 85 ps on paths that part near the root. A few leaves run 100 to
   190 ps late; hold repair with the kit's delay cells left -156 ps after the
