@@ -364,7 +364,10 @@ edge beside ``u_tile_0`` and end at the east edge beside ``u_tile_15``; the
 scan inputs and the outputs of chains 4 to 8 are on the west edge. Each of
 chains 4 to 7 takes a band of the spine, south to north, and runs east along
 the band's lower half and back west along its upper half, so that it starts
-and ends beside its pins.
+and ends beside its pins. Once the clock tree is built, the inner flops of
+chains 4 to 8 are regrouped so that flops on one clock net follow each other,
+with the groups in the order in which the band's path meets them; each
+chain keeps its flops, its first flop and its last flop.
 
 7. Verification
 ===============

@@ -82,6 +82,8 @@ P11n  spgemm_slice  6 global rt   -363      -203,585    -194.5    0         --  
 P12   spgemm_slice  5 clock tree  -173      -63,874     -187.3    --        --     23,702      top_p10
 P12n  spgemm_slice  6 global rt   -506      -185,540    -241.5    0         --     23,702      top_p10
 P12r  spgemm_slice  6 design rep  -291      -143,355    --        --        --     --          top_p10
+P12a  spgemm_slice  6 global rt   -150      -21,476     -138.2    0         --     23,702      top_p13
+P13   spgemm_slice  5 clock tree  -173      -67,132     +8.3      --        --     22,891      top_p13
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

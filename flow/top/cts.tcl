@@ -426,6 +426,17 @@ for {set round 0} {$round <= $::env(TILE_DELAY_ROUNDS)} {incr round} {
 }
 close $file
 
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# With SCAN_RESTITCH set to 1, the top's chains (4 to 8) are regrouped so
+# that neighbours on a chain share a clock net (restitch.tcl).
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source $::env(FLOW_DIR)/restitch.tcl
+  restitch_chains $block {4 5 6 7 8} $reports/5_cts_restitch.rpt
+  estimate_parasitics -placement
+}
+
 # Spread of the register tree: the free registers by clock arrival, with the
 # earliest and latest named, and the clock gates' registers beside them.
 set arrivals {}

@@ -20,7 +20,9 @@ file delete $reports/6_grt_overflow.rpt $reports/6_grt_overflow_repair.rpt
 set start [clock seconds]
 # Resistance-aware layer assignment, when set, moves long nets off the thin
 # lower layers: in P5 the broadcasts and clock leaves came out far slower at
-# global route than the placement estimate had them.
+# global route than the placement estimate had them, and in P12n the route
+# left M7 at 3% of its tracks. On P12n's tree it took the route from
+# -506.3 ps to -150.2 ps (P12a).
 set grt_args {}
 if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
   lappend grt_args -resistance_aware
@@ -36,9 +38,10 @@ log_stage $summary global_route
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
-# In P2, repair_design on the 144,710 nets of the routed top made no
-# visible progress in 20 minutes, so repair here runs only when GRT_REPAIR
-# is 1 and the run otherwise goes to detailed routing with the slack it has.
+# Repair here runs only when GRT_REPAIR is 1; the run otherwise goes to
+# detailed routing with the slack it has. In P2, repair_design on the 144,710
+# nets of the routed top made no visible progress in 20 minutes; in P12r it
+# ended in 25 minutes and took the worst path from -506.3 to -291.4 ps.
 # GRT_REPAIR_STEPS, when set, names the steps to run instead of all three
 # ("hold", or "setup hold"): the tree step repairs hold on the placement
 # estimate, and in P8 global route moved the registers' clock arrivals by up

@@ -251,10 +251,11 @@ TOP_CTS_ENV = $(TOP_PLACE_ENV) CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
               TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_STEP_PS=12 TILE_DELAY_ROUNDS=6 \
               GATE_DELAY_BUFFER=BUFx2_ASAP7_75t_L GATE_DELAY_STEP_PS=15 GATE_DELAY_ROUNDS=5 \
               GATE_DELAY_CHAIN=6 CTS_SINK_CLUSTER_SIZE=8 CTS_SINK_CLUSTER_DIAMETER_UM=30 CTS_TRUNK_CLEARANCE_UM=3 CTS_APPLY_NDR=none \
-              HOLD_DELAY_CELLS='HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L'
+              HOLD_DELAY_CELLS='HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L' \
+              SCAN_RESTITCH=1
 
 $(TOP_BUILD)/stamps/5_cts: TOP_FORCE
-	$(call top_stamp,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST),$(TOP_CTS_ENV))
+	$(call top_stamp,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/restitch.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST),$(TOP_CTS_ENV))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/5_cts
 	$(call top_run,$(TOP_BUILD)/logs/5_cts.log,env $(TOP_KIT_ENV) $(TOP_CTS_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/cts.tcl)
@@ -265,8 +266,17 @@ top-cts: $(TOP_BUILD)/5_cts.odb
 # ----------------------------------------------------------------------------
 # 6 Global route, detailed route
 # ----------------------------------------------------------------------------
+# Design rules and hold are repaired on the routed parasitics: in P12r design
+# repair there took 25 minutes and P12n's worst path from -506.3 to -291.4 ps,
+# and hold had fallen from -187.3 ps after the tree to -241.5 ps as global
+# route spread the registers' clock arrivals. Setup repair there printed no
+# progress in 30 minutes (P12r) and is left out. Layers are assigned with
+# the wires' resistance in view: on P12n's tree the route then ended at
+# -150.2 ps and hold -138.2 ps, against -506.3 ps and -241.5 ps without it
+# (run P12a; 32 minutes against 14), with M6 and M7 taking 26% and 6% of
+# their tracks against 19% and 3%.
 TOP_ROUTE_ENV = $(TOP_CTS_ENV) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25 \
-                CONGESTION_ITERATIONS=30 GRT_REPAIR=0
+                CONGESTION_ITERATIONS=30 GRT_RESISTANCE_AWARE=1 GRT_REPAIR=1 GRT_REPAIR_STEPS='design hold'
 
 # The iterations are capped so that the route ends in bounded time, with
 # whatever markers are left reported. In P3 the first iteration took 37

@@ -1,0 +1,103 @@
+.. ----------------------------------------------------------------------------
+.. top_p13.rst  Top runs P12a and P13: resistance-aware route, chains by clock net
+.. ----------------------------------------------------------------------------
+
+=======================
+Top runs P12a and P13
+=======================
+
+1. Where the runs start
+=======================
+
+P12n (``runs/top_p10.rst``, section 5) left the committed flow at global
+route with setup -506.3 ps, TNS -185,540 ps and hold -241.5 ps. Two reports
+of P12n's databases were read before these runs:
+
+* Hold after the tree's repair. An own report of all hold misses on P12n's
+  tree database (``report_checks -format end`` at both corners) found 1,911
+  endpoints at FF, of which 1,608 are scan inputs (worst -187.3 ps), 111
+  functional data pins (worst -142.0 ps) and 192 pins of the partial
+  buffers' SRAMs (worst -116.0 ps); at SS 461, of which 325 scan inputs.
+  The worst scan link joins ``g_group[3].u_partial.g_queue[2].u_queue.entry[271]_reg``,
+  clocked at 515.5 ps at FF, to a collector queue's count register clocked
+  at 758.3 ps: the stitch after global placement orders each chain by
+  location alone, and of the 26,354 links of chains 4 to 8, 23,338 join
+  flops on different clock nets. Hold repair had spent its cap of 10% of the
+  cells (about 15,200 buffers) on them.
+* Layers at global route. P12n's route used 22.5%, 19.6% and 24.4% of the
+  tracks on M2, M3 and M4, and 2.8% on M7: long nets stay on the thin lower
+  layers, which the placement estimate does not see (P12's route estimate
+  after placement: -371.3 ps against -55.5 ps on the placement estimate).
+
+2. Run P12a: resistance-aware global route
+==========================================
+
+P12a routed P12n's tree database (``build/p12a``) with the committed route
+stage of its time and one change, ``GRT_RESISTANCE_AWARE=1``
+(``global_route -resistance_aware``). Figures after the route, before any
+repair, against P12n on the same database:
+
+=============================  ==========  ==========
+Figure                         P12n        P12a
+=============================  ==========  ==========
+Setup WNS at SS (ps)           -506.3      -150.2
+Setup TNS at SS (ps)           -185,540    -21,476
+Setup WNS at FF (ps)           -249.2      +164.6
+Hold WNS, SS / FF (ps)         -241.5 /    -138.2 /
+                               -236.5      -134.8
+Wire length (um)               3,423,081   3,356,886
+M6 / M7 track use              19.5% /     26.2% /
+                               2.8%        6.1%
+Route time (s)                 841         1,913
+=============================  ==========  ==========
+
+Neither route left overflow. The run stopped after these figures, when the
+stage script was edited while it ran (``invalid command name "}"`` at the
+repair section); the route database ``6_1_grt_route.odb`` was written, the
+reports of the stage were not. The committed route stage now assigns layers
+so (``GRT_RESISTANCE_AWARE=1``) and repairs design rules and hold on the
+routed parasitics (``GRT_REPAIR=1``, ``GRT_REPAIR_STEPS='design hold'``).
+
+3. Run P13: scan chains by clock net
+====================================
+
+P13 takes P12's placement (``build/p13``; its stamps equal P12's, so the
+placement is the committed flow's) through the committed tree with one
+change: once the tree is built, the inner flops of chains 4 to 8 are
+regrouped so that flops on one clock net follow each other
+(``flow/top/restitch.tcl``, ``SCAN_RESTITCH=1``). Each chain keeps its
+flops, its first flop and its last flop, and the groups keep the order in
+which the chain met them. A first try placed each group at the mean of its
+members' places and lengthened the chains from 119.7 to 292.2 mm, since a
+leaf that straddles the middle of a band has members on the way out and on
+the way back; it was stopped, and the median is used
+(``5_cts_restitch.rpt``):
+
+=====  ======  ======  ============  ============  =========  ========
+Chain  Flops   Clock   Links across  Links across  Length     Length
+               nets    nets before   nets after    before um  after um
+=====  ======  ======  ============  ============  =========  ========
+4      6,553   874     5,729         874           21,018     31,060
+5      6,552   940     5,915         940           34,776     33,617
+6      6,552   911     5,799         912           39,171     32,495
+7      6,552   834     5,774         835           23,942     30,691
+8      145     16      121           16            799        386
+=====  ======  ======  ============  ============  =========  ========
+
+68 buffers that had fed only a moved scan input were removed. The tree
+step's figures (``5_cts_summary.rpt``), against P12:
+
+=====================  ==========  ==========
+Figure                 P12         P13
+=====================  ==========  ==========
+Setup WNS at SS (ps)   -172.5      -172.5
+Setup TNS at SS (ps)   -63,874     -67,132
+Hold WNS at SS (ps)    -186.4      +10.3
+Hold WNS at FF (ps)    -187.3      +8.3
+Hold buffers           15,200      7,217
+Cells                  145,068     137,085
+Hold repair time (s)   528         234
+=====================  ==========  ==========
+
+Hold is met after the tree for the first time at the top, with fewer than
+half the buffers.
