@@ -101,3 +101,30 @@ Hold repair time (s)   528         234
 
 Hold is met after the tree for the first time at the top, with fewer than
 half the buffers.
+
+4. The tree's far ends
+======================
+
+The worst path after P13's tree (-172.5 ps, as in P12) runs from
+``u_regs.group_first[51]_reg`` at x = 1,003 um to ``overflow_index[3]`` at
+x = 133 um, launched at 1,092.1 ps against a capture at 793.5 ps. Its clock
+passes the last branch buffer ``clkbuf_7_95_0_clk_regs`` at x = 847 um and
+then two buffers of the builder's own wire repair (``wire57652`` with 12
+loads, ``wire57651`` with 9 loads, 79.5 ps) before its leaf (99.8 ps). An
+own listing of the register tree on ``5_cts_tree.odb`` (each leaf buffer
+traced to the buffer above it that is not a wire buffer) finds that the
+tree's 128 last-level branch buffers all stand between x = 152 and 849 um
+of the 1,192 um strip. The leaves beyond hang on long nets from the
+outermost ones, which the builder's wire repair buffered: 82 leaves under
+six branch buffers and one of its length buffers, 65 of them behind one or
+more wire buffers, reaching x = 1,151 um in the east and x = 6 um in the
+west.
+
+A probe on the same database moved each leaf behind a wire buffer to the
+net of the nearest leaf that is not (at most two to a net); it moved 42
+leaves. The nearest such leaves lie 117 to 286 um away, and the probe made
+things worse: the latest arrival of every seventh register rose from
+1,030.3 to 1,057.3 ps, ``group_first[51]`` from 1,028.8 to 1,055.8 ps, and
+hold before repair from -197.8 to -241.9 ps. It was not taken into the flow. What the ends need is branch
+buffers of the tree's own level near them, which the builder's options used
+so far do not give.

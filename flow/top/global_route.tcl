@@ -1,7 +1,11 @@
 # ----------------------------------------------------------------------------
 # global_route.tcl  Global route, congestion and repair of the top
 # ----------------------------------------------------------------------------
-set ::env(STAGE_INPUT) 5_cts.odb
+# GRT_REUSE_ROUTE=1 starts from the route that an earlier run of this stage
+# wrote (6_1_grt_route.odb) and repeats only what follows it; the make flow
+# leaves it unset.
+set reuse [expr {[info exists ::env(GRT_REUSE_ROUTE)] && $::env(GRT_REUSE_ROUTE)}]
+set ::env(STAGE_INPUT) [expr {$reuse ? "6_1_grt_route.odb" : "5_cts.odb"}]
 set ::env(CLOCK_TREE_BUILT) 1
 source $::env(FLOW_DIR)/common.tcl
 
@@ -16,22 +20,30 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTM
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-file delete $reports/6_grt_overflow.rpt $reports/6_grt_overflow_repair.rpt
-set start [clock seconds]
-# Resistance-aware layer assignment, when set, moves long nets off the thin
-# lower layers: in P5 the broadcasts and clock leaves came out far slower at
-# global route than the placement estimate had them, and in P12n the route
-# left M7 at 3% of its tracks. On P12n's tree it took the route from
-# -506.3 ps to -150.2 ps (P12a).
-set grt_args {}
-if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
-  lappend grt_args -resistance_aware
+file delete $reports/6_grt_overflow_repair.rpt
+if {$reuse} {
+  if {![grt::have_routes]} {
+    error "grt: 6_1_grt_route.odb holds no global route"
+  }
+  puts "grt: route of an earlier run reused"
+} else {
+  file delete $reports/6_grt_overflow.rpt
+  set start [clock seconds]
+  # Resistance-aware layer assignment, when set, moves long nets off the thin
+  # lower layers: in P5 the broadcasts and clock leaves came out far slower at
+  # global route than the placement estimate had them, and in P12n the route
+  # left M7 at 3% of its tracks. On P12n's tree it took the route from
+  # -506.3 ps to -150.2 ps (P12a).
+  set grt_args {}
+  if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
+    lappend grt_args -resistance_aware
+  }
+  global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -verbose \
+    -congestion_report_file $reports/6_grt_overflow.rpt {*}$grt_args
+  puts "grt: routed in [expr {[clock seconds] - $start}] s"
+  write_guides $::env(STAGE_DIR)/6_grt.guide
+  write_db $::env(STAGE_DIR)/6_1_grt_route.odb
 }
-global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -verbose \
-  -congestion_report_file $reports/6_grt_overflow.rpt {*}$grt_args
-puts "grt: routed in [expr {[clock seconds] - $start}] s"
-write_guides $::env(STAGE_DIR)/6_grt.guide
-write_db $::env(STAGE_DIR)/6_1_grt_route.odb
 estimate_parasitics -global_routing
 log_stage $summary global_route
 
@@ -62,6 +74,12 @@ if {$::env(GRT_REPAIR)} {
     if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
     }
+    # The nets of the ports are held: in P13, hold repair put a buffer on
+    # the input net fill_rsp_data[10], and the incremental route of that net
+    # stopped the run (GRT-0183, heap underflow in 3D maze routing). Each
+    # input has its port buffer, after which repair may add delay.
+    set port_nets [get_nets -quiet -of_objects [get_ports *]]
+    set_dont_touch $port_nets
     # As after the tree, the repair stops with RSZ-0060 at its cap and keeps
     # what it has inserted.
     if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
@@ -71,6 +89,7 @@ if {$::env(GRT_REPAIR)} {
       }
       puts "grt: hold repair reached its cap of $::env(HOLD_BUFFER_PERCENT)% ($message)"
     }
+    unset_dont_touch $port_nets
   }
   puts "grt: repair ($repair_steps) in [expr {[clock seconds] - $start}] s"
 
