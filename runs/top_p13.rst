@@ -102,7 +102,51 @@ Hold repair time (s)   528         234
 Hold is met after the tree for the first time at the top, with fewer than
 half the buffers.
 
-4. The tree's far ends
+4. Global route of P13
+======================
+
+P13's tree went through the committed route stage: resistance-aware global
+route (1,982 s, no overflow), then design repair and hold repair on the
+routed parasitics. The first run stopped in hold repair: it put a buffer on
+the input net ``fill_rsp_data[10]``, and the incremental route of that net
+ended the run with ``GRT-0183`` (heap underflow in 3D maze routing). The
+stage now holds the ports' nets during hold repair (each input has its port
+buffer, after which repair may add delay), and the repair was repeated on
+the saved route (``GRT_REUSE_ROUTE=1``; the reread route gave the same
+figures to 0.1 ps). A first repeat stopped on a script error
+(``get_nets -of_objects`` takes no ports), fixed before the second.
+
+==========================  ==========  ==========  ==========
+Figure                      P12n route  P13 route   P13 repair
+==========================  ==========  ==========  ==========
+Setup WNS at SS (ps)        -506.3      -144.4      -118.5
+Setup TNS at SS (ps)        -185,540    -21,613     -22,160
+Hold WNS at SS (ps)         -241.5      -40.3       +10.4
+Hold WNS at FF (ps)         -236.5      -34.7       +5.8
+Failing endpoints (SS)      1,852       --          935
+Cells                       145,068     137,085     138,508
+==========================  ==========  ==========  ==========
+
+Design repair found 344 slew, 5 capacitance and 161 long-wire violations
+and inserted 730 buffers on 462 nets; hold repair found 1,942 endpoints and
+inserted 562 delay cells; both took 511 s. The registers' clock arrivals at
+SS span 802 to 868 ps from the 10th to the 90th percentile, and 959 ps at
+most (P12n: 857 to 957 ps, and 1,159.8 ps). Of every fifth flip-flop, 15
+reach their clock more than 100 ps after the median: 12 of ``u_regs`` and 3
+in the banks.
+
+The 935 failing endpoints fall in 48 classes (``6_grt_endpoint_classes.rpt``).
+The worst are the dispatcher's send data (49 endpoints, -118.5 ps), the
+clock gates of its lookahead entries (16, -115.5 ps), the data SRAM inputs
+(85, -65.0 ps), the partial buffers' write data (33, -64.4 ps), the fill
+unit's order registers (52, -62.8 ps) and the collector's lane entries
+(402, -55.9 ps). The worst path leaves ``u_dispatcher.read_ptr[0]``, whose
+output drives the lookahead's read multiplexer (116 ps from the flop into
+its first buffer), and is launched 92 ps after its capture. The second,
+``a_valid`` into a lookahead entry's clock gate, passes a delay cell of
+hold repair (``hold65947``, 109.6 ps).
+
+5. The tree's far ends
 ======================
 
 The worst path after P13's tree (-172.5 ps, as in P12) runs from

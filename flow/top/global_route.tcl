@@ -78,8 +78,15 @@ if {$::env(GRT_REPAIR)} {
     # the input net fill_rsp_data[10], and the incremental route of that net
     # stopped the run (GRT-0183, heap underflow in 3D maze routing). Each
     # input has its port buffer, after which repair may add delay.
-    set port_nets [get_nets -quiet -of_objects [get_ports *]]
-    set_dont_touch $port_nets
+    set port_nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set net [$bterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend port_nets $net
+      }
+    }
+    puts "grt: [llength $port_nets] port nets held during hold repair"
     # As after the tree, the repair stops with RSZ-0060 at its cap and keeps
     # what it has inserted.
     if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
@@ -89,7 +96,9 @@ if {$::env(GRT_REPAIR)} {
       }
       puts "grt: hold repair reached its cap of $::env(HOLD_BUFFER_PERCENT)% ($message)"
     }
-    unset_dont_touch $port_nets
+    foreach net $port_nets {
+      $net setDoNotTouch 0
+    }
   }
   puts "grt: repair ($repair_steps) in [expr {[clock seconds] - $start}] s"
 

@@ -30,6 +30,10 @@ the spine's grid. Runs P10 to P12 (`runs/top_p10.rst`) rebuilt the top with
 a denser grid over the spine and the SRAMs, unlinked the scan chains during
 global placement (their provisional name order had pulled flops across the
 strip), and gave the cross-strip resets and event pulses a second cycle.
+Runs P12a and P13 (`runs/top_p13.rst`) route with layers assigned by wire
+resistance and regroup the scan chains by clock net after the tree: global
+route after repair reads -118.5 ps with hold met, against -506.3 ps and
+hold -241.5 ps in P12n.
 
 ![Routed slice top (run P5)](runs/pictures/spgemm_slice_p5_routed.png)
 
@@ -52,8 +56,8 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; placement -55.5 ps (P12), clock tree -172.5 ps (P12), global route -506.3 ps (P12n, the committed flow; P11n: -363.1 ps) | P5, S8; P12, P12n, P11n |
-| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); -187.3 ps after the tree (P12), -236.5 ps at global route (P12n) | S11; S8; P12, P12n |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps (P13), global route after repair -118.5 ps (P13) | P5, S8; P12, P13 |
+| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair (P13) | S11; S8; P13 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P5 routed: setup skew 418.8 ps (SS), 305.9 ps (FF); hold skew 406.9 and 314.3 ps; 17,204 of 33,264 tile-port pairs over 30 ps (SS), worst 181.2 ps | P5 (`make top-flat-timing`) |
@@ -112,28 +116,29 @@ link to a cache folder.
 
 - Throughput: 2.819 against 8 B elements a cycle. Regions and column-window
   re-runs bound it; the column register costs one cycle of hit latency.
-- Top timing: placement now reaches -55.5 ps with 14 failing endpoints
-  (P12, `runs/top_p10.rst`, section 4), after the scan chains were unlinked
-  during global placement and the cross-strip resets and event pulses got a
-  second cycle. The clock tree takes it to -172.5 ps, and global route to
-  -506.3 ps with 1,852 failing endpoints (P12n): its parasitics cost about
-  200 ps on every class of path over the placement estimate, the middle of
-  the spine uses 153% of its horizontal tracks in global route, and the
-  registers' clock arrivals spread from 55 ps after the tree to 100 ps at
-  global route (10th to 90th percentile), with late leaves up to 270 ps
-  after the median. With the builder's non-default rule on the clock nets,
-  global route of P11 routed a spine slice's answer nets on detours of
-  1.3 ns (-1,046.7 ps); the tree is now built without it.
-  Design repair on the global route's parasitics takes P12n to -291.4 ps
-  (P12r, 1,184 buffers in 25 minutes); the setup repair after it was stopped
-  after 30 minutes without progress, and the committed flow runs neither.
-- Top clock tree: the register tree sits about 860 ps deep, so 5% derate alone
-  costs about 85 ps on paths that part near the root. A few leaves run 100 to
-  190 ps late; hold repair with the kit's delay cells left -156 ps after the
-  tree in P7 and P8 and -187 ps in P11 and P12, at its cap of 10% of the
-  cells (P5: -217.5 ps). In P5 the scan enable of two
-  cloned dispatcher clock gates was unbuffered (2.87 ns of slew); the tree
-  step now repairs design rules (P8).
+- Top timing: placement reaches -55.5 ps with 14 failing endpoints (P12,
+  `runs/top_p10.rst`, section 4), and the tree takes it to -172.5 ps (P12,
+  P13). Global route with layers assigned by wire resistance reads -144.4 ps
+  with TNS -21,613 ps and hold -40.3 ps on P13's tree (`runs/top_p13.rst`);
+  without it, P12n's route had left M7 at 3% of its tracks and read
+  -506.3 ps. Design and hold repair on the routed parasitics take P13 to
+  -118.5 ps with 935 failing endpoints, hold +10.4 ps (SS) and +5.8 ps (FF)
+  (section 4). The worst classes are the dispatcher's send data and
+  lookahead clock gates, the SRAM inputs and the collector's lane entries.
+  P13 is in detailed route (six iterations) as this is written; no layout
+  of the committed flow has been detail-routed or signed off yet.
+- Top clock tree: the register tree sits about 840 ps deep, so 5% derate
+  alone costs about 85 ps on paths that part near the root. The builder's
+  128 last-level branch buffers all stand between x = 152 and 849 um of the
+  1,192 um strip; 65 leaves at the strip's ends hang behind its wire-repair
+  buffers and take their clock up to 250 ps after the median, and they
+  launch the worst path after the tree (`runs/top_p13.rst`, section 4). A
+  probe that moved them to the nearest other leaf nets made it worse; no
+  fix is in the flow. Since P13 the chains are regrouped by clock net after
+  the tree, and hold after the tree's repair is met (+8.3 ps at FF with
+  7,217 delay cells, against -187.3 ps at the cap of 10% of the cells in
+  P12). In P5 the scan enable of two cloned dispatcher clock gates was
+  unbuffered (2.87 ns of slew); the tree step now repairs design rules (P8).
 - Top cache system: the placer gathers the all-to-all cache (column registers,
   spine slices, bank logic) in the middle of the spine. Fences beside the
   SRAMs shorten the bank paths but double the broadcasts' reach; they lost in
@@ -156,10 +161,11 @@ link to a cache folder.
   -545.0 ps and skew of 418.8 ps across the hierarchy; the scan shift of all
   nine chains passed on P5's final netlists.
 - Top size: 112,445 cells at synthesis against the planned 38,000.
-- The committed top flow is P12n's through global route. P5's routed layout, which S8 read, came from the flow
-  before timing-driven placement, the SRAM clock buffers, the delay cells
-  for hold, the design repair after the tree and the new grid; no layout has
-  been detail-routed with the committed flow.
+- The committed top flow is P13's through global route. P5's routed layout,
+  which S8 read, came from the flow before timing-driven placement, the SRAM
+  clock buffers, the delay cells for hold, the design repair after the tree,
+  the new grid, the chains regrouped by clock net and the resistance-aware
+  route.
 - The tile's scan insertion also links its flops in name order until the
   stitch; the tile closes timing (S11), so it was left as it is.
 - Tile mutants: S7 left survivors 1, 4, 17 and 27 of the whole draw and 97 and
