@@ -169,6 +169,16 @@ net of the nearest leaf that is not (at most two to a net); it moved 42
 leaves. The nearest such leaves lie 117 to 286 um away, and the probe made
 things worse: the latest arrival of every seventh register rose from
 1,030.3 to 1,057.3 ps, ``group_first[51]`` from 1,028.8 to 1,055.8 ps, and
-hold before repair from -197.8 to -241.9 ps. It was not taken into the flow. What the ends need is branch
-buffers of the tree's own level near them, which the builder's options used
+hold before repair from -197.8 to -241.9 ps. It was not taken into the
+flow.
+
+A second probe gave the leaves behind each wire buffer (51 leaves in nine
+groups) a tree buffer of their own (BUFx12) at their centre, fed from the
+branch buffer two levels above the one they hung on, and then four levels
+above it. ``group_first[51]`` then took its clock at 1,037.5 ps and
+1,045.7 ps (from 1,028.8 ps), and hold before repair fell to -217.3 and
+-232.0 ps: one buffer with an unbuffered net of 170 to 300 um in front of
+it is slower than the builder's wire buffers. Neither was taken into the
+flow. What the ends need is branch buffers of the tree's own levels near
+them, with buffered trunks to reach them, which the builder's options used
 so far do not give.
