@@ -146,7 +146,57 @@ its first buffer), and is launched 92 ps after its capture. The second,
 ``a_valid`` into a lookahead entry's clock gate, passes a delay cell of
 hold repair (``hold65947``, 109.6 ps).
 
-5. The tree's far ends
+5. Detailed route and final layout of P13
+=========================================
+
+P13's global route went through the committed detailed route: six
+iterations on 12 threads (``ROUTE_ITERATIONS=5``) in 52.5 minutes at a
+peak of 16.6 GB (P5: four iterations in 127.7 minutes at 31.3 GB). Markers
+after each iteration (``DRT-0199`` and ``DRT-0267`` lines of the route log):
+
+=========  ========  ========
+Iteration  Markers   Minutes
+=========  ========  ========
+0          66,429    15.4
+1          16,716    15.1
+2          13,878    7.9
+3          3,737     5.2
+4          2,802     2.9
+5          2,321     2.5
+=========  ========  ========
+
+The 2,321 markers left (``6_route_drc.rpt``) are end-of-line keep-outs
+(1,029), shorts (588, 119 of them on nets of the scan enable tree), cut
+spacing (237), end-of-line spacing (227), metal spacing (197), cut shorts
+(34) and 9 to be checked again; 1,732 lie on M2 to M4. Signal wire is
+3.03 m, of which 0.54 m on M6 and 0.10 m on M7 (P5: 3.27 m and 67 mm on
+M7). The last iterations still removed markers, each in under three
+minutes; the cap of six iterations was set before this was known.
+
+The final stage (6 minutes) filled the rows, extracted both corners and
+wrote the GDS (51 s). On the extracted layout the flow reads
+(``6_final_summary.rpt``):
+
+=====================  ==========  ==========
+Figure                 SS          FF
+=====================  ==========  ==========
+Setup WNS (ps)         -214.0      +137.2
+Setup TNS (ps)         -53,004     0
+Hold WNS (ps)          -15.5       -22.1
+=====================  ==========  ==========
+
+Setup is 95.5 ps worse than at global route after repair. The worst path
+leaves ``u_cache.answer_data[486]_reg`` (174.5 ps from clock to output into
+an inverter that takes 144.4 ps) and ends at ``u_tile_0/rsp_data[6]`` after
+a last wire of 132.0 ps; no repair runs on the extracted parasitics yet.
+The stage's reports of the global route (``6_grt_summary.rpt`` and the
+stage log) were overwritten by a make command that restarted the stage by
+mistake and was stopped within a minute; the summary was written again from
+the figures that the run had printed, and the database was not touched.
+
+.. image:: pictures/spgemm_slice_p13_routed.png
+
+6. The tree's far ends
 ======================
 
 The worst path after P13's tree (-172.5 ps, as in P12) runs from

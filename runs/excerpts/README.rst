@@ -1,15 +1,21 @@
 .. ----------------------------------------------------------------------------
-.. README.rst  Report excerpts of runs P12 and P12n
+.. README.rst  Report excerpts of runs P12, P12n and P13
 .. ----------------------------------------------------------------------------
 
 Report excerpts
 ===============
 
 Copies of reports that the flow wrote in runs P12 and P12n
-(``runs/top_p10.rst``, sections 4 and 5), unchanged except that the
+(``runs/top_p10.rst``, sections 4 and 5) and P13 (``runs/top_p13.rst``),
+unchanged except that the
 arrival, congestion and endpoint-class reports are cut to their first lines.
 The file name gives the run, then the report's own name:
 ``*_summary.rpt`` are the stage summaries, ``4_ir_estimate.rpt`` the
 project's IR estimate (``make top-ir-estimate``, not a sign-off figure),
 ``6_grt_endpoint_classes.rpt`` the output of ``flow/top/endpoint_classes.py``
 on the global route's endpoint report.
+``5_cts_restitch.rpt`` lists the scan chains regrouped by clock net after
+the tree, ``6_route.rpt`` the detailed route's markers. P13's
+``6_grt_summary.rpt`` was written again from the figures that the run had
+printed, after a stopped make command had emptied it (``runs/top_p13.rst``,
+section 5).

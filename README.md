@@ -33,11 +33,11 @@ strip), and gave the cross-strip resets and event pulses a second cycle.
 Runs P12a and P13 (`runs/top_p13.rst`) route with layers assigned by wire
 resistance and regroup the scan chains by clock net after the tree: global
 route after repair reads -118.5 ps with hold met, against -506.3 ps and
-hold -241.5 ps in P12n.
+hold -241.5 ps in P12n. P13 is the first top routed with the committed
+flow: 2,321 router markers after six iterations, and setup -214.0 ps and
+hold -22.1 ps on the extracted layout.
 
-![Routed slice top (run P5)](runs/pictures/spgemm_slice_p5_routed.png)
-
-![Placed slice top (run P12)](runs/pictures/spgemm_slice_p12_placed.png)
+![Routed slice top, M6 and M7 (run P13)](runs/pictures/spgemm_slice_p13_routed.png)
 
 RTL freeze is declared at commit `cab77f7` (the tile as signed off in S7
 and the top as routed globally in P5). Every later change to `rtl/` needs a
@@ -56,8 +56,8 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps (P13), global route after repair -118.5 ps (P13) | P5, S8; P12, P13 |
-| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair (P13) | S11; S8; P13 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers and extracted by the flow -214.0 ps (P13) | P5, S8; P12, P13 |
+| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed and extracted by the flow (P13) | S11; S8; P13 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P5 routed: setup skew 418.8 ps (SS), 305.9 ps (FF); hold skew 406.9 and 314.3 ps; 17,204 of 33,264 tile-port pairs over 30 ps (SS), worst 181.2 ps | P5 (`make top-flat-timing`) |
@@ -70,7 +70,7 @@ the run that gave it. Runs are described in `runs/`.
 | Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
 | Planned size, top | 38,000 cells | 112,445 at synthesis; 104,160 without buffers and ties routed (limit 57,000) | P5, S8 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top routed on M2-M7 | T5, P5 |
-| DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers | S7; S8 |
+| DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13) | S7; S8; P13 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
 | Mutants | 85%, control 70% | tile 26 of 30 in S7, 27 of 30 with the bench case added after it; control 18 of 20; top 29 of 30, control 18 of 20 | S7, tile and top `--only mutants` |
 | Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P5 and T5, 0 mismatches | T3 (`tests/scan`), P5 (`tests/scan_top`) |
@@ -125,16 +125,17 @@ link to a cache folder.
   -118.5 ps with 935 failing endpoints, hold +10.4 ps (SS) and +5.8 ps (FF)
   (section 4). The worst classes are the dispatcher's send data and
   lookahead clock gates, the SRAM inputs and the collector's lane entries.
-  P13 is in detailed route (six iterations) as this is written; no layout
-  of the committed flow has been detail-routed or signed off yet.
+  Detailed route (six iterations, 52.5 minutes) left 2,321 router markers,
+  and the extracted layout reads setup -214.0 ps and hold -22.1 ps (FF)
+  (section 5); no repair runs on the extracted parasitics yet.
 - Top clock tree: the register tree sits about 840 ps deep, so 5% derate
   alone costs about 85 ps on paths that part near the root. The builder's
   128 last-level branch buffers all stand between x = 152 and 849 um of the
   1,192 um strip; 65 leaves at the strip's ends hang behind its wire-repair
   buffers and take their clock up to 250 ps after the median, and they
-  launch the worst path after the tree (`runs/top_p13.rst`, section 4). A
-  probe that moved them to the nearest other leaf nets made it worse; no
-  fix is in the flow. Since P13 the chains are regrouped by clock net after
+  launch the worst path after the tree (`runs/top_p13.rst`, section 6). Two
+  probes (the nearest other leaf nets; own buffers from higher branch
+  levels) made them later; no fix is in the flow. Since P13 the chains are regrouped by clock net after
   the tree, and hold after the tree's repair is met (+8.3 ps at FF with
   7,217 delay cells, against -187.3 ps at the cap of 10% of the cells in
   P12). In P5 the scan enable of two cloned dispatcher clock gates was
