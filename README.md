@@ -60,8 +60,8 @@ the run that gave it. Runs are described in `runs/`.
 | Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed and extracted by the flow (P13) | S11; S8; P13 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
-| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P5 routed: setup skew 418.8 ps (SS), 305.9 ps (FF); hold skew 406.9 and 314.3 ps; 17,204 of 33,264 tile-port pairs over 30 ps (SS), worst 181.2 ps | P5 (`make top-flat-timing`) |
-| SLVT share | <= 25% of cells | tile 1.1% routed; top 5.8% routed | T5, P5 |
+| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P13 routed with T6: setup skew 336.0 ps (SS), 241.8 ps (FF); hold skew 339.4 and 243.8 ps; 11,245 of 33,264 tile-port pairs over 30 ps (SS), worst 168.7 ps at u_tile_15 (P5: 418.8 ps and 17,204 pairs) | P13 (`make top-flat-timing`) |
+| SLVT share | <= 25% of cells | tile 1.1% routed; top 4.7% routed (P5: 5.8%) | T5, P13 (`make top-check`) |
 | Tile utilization, routed | 58% | 56.6% | S7 |
 | Channels between tiles | <= 12 um | 10.3 um | P5 floorplan |
 | Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1); 1,192.3 x 362.9 um (3.3:1) with the T6 tile | P5; P10 to P12 |
@@ -73,7 +73,7 @@ the run that gave it. Runs are described in `runs/`.
 | DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13) | S7; S8; P13 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
 | Mutants | 85%, control 70% | tile 26 of 30 in S7, 27 of 30 with the bench case added after it; control 18 of 20; top 29 of 30, control 18 of 20 | S7, tile and top `--only mutants` |
-| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P5 and T5, 0 mismatches | T3 (`tests/scan`), P5 (`tests/scan_top`) |
+| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P13 and T6 (chains 4 to 8 regrouped by clock net), 0 mismatches | T3 (`tests/scan`), P13 (`tests/scan_top`) |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
 
 ## Running it
@@ -160,7 +160,9 @@ link to a cache folder.
   on P5). The `rtl` check reports register `req_wdata` as differing in the
   final netlist, whose cause was not found. Flat timing of P5 reads setup
   -545.0 ps and skew of 418.8 ps across the hierarchy; the scan shift of all
-  nine chains passed on P5's final netlists.
+  nine chains passed on P5's final netlists. Flat timing of P13 with T6
+  reads setup -277.6 ps (SS) and hold -25.5 ps (FF) across the hierarchy
+  (`runs/excerpts/p13_7_flat_*.rpt`).
 - Top size: 112,445 cells at synthesis against the planned 38,000.
 - The committed top flow is P13's through global route. P5's routed layout,
   which S8 read, came from the flow before timing-driven placement, the SRAM
