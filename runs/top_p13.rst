@@ -196,7 +196,35 @@ the figures that the run had printed, and the database was not touched.
 
 .. image:: pictures/spgemm_slice_p13_routed.png
 
-6. The tree's far ends
+6. Sign-off timing of P13 (run S12)
+===================================
+
+``signoff run signoff/spgemm_slice.toml --only timing`` read P13's final
+layout (``--out`` of its own; a partial run, so no verdict). Figures from
+its lines, against S8 on P5:
+
+================================  ==============  ==============
+Item                              S8 (P5)         S12 (P13)
+================================  ==============  ==============
+setup, func, SS (ps)              -475.6          -214.0
+endpoints missing setup, func SS  --              1,126 of 57,095
+output setup, func, SS (ps)       --              -34.1 (8 ports)
+hold, func, SS (ps)               -252.6          -3.3 (1 endpoint)
+hold, func, FF (ps)               -209.7          -22.1 (114)
+slew, SS (pins over)              3,518           3,262
+capacitance, SS (pins over)       66              20
+================================  ==============  ==============
+
+Sign-off's setup and hold equal the flow's own final report to 0.1 ps. The
+worst setup path is the flow's (``u_cache.answer_data[486]`` to
+``u_tile_0/rsp_data[6]``); the worst hold at FF is ``u_tile_1``'s
+``par_region_release`` into the first partial buffer's region register,
+and at SS a scan input. The slew misses are led by the cache's answer data
+registers (472 ps against 320 ps at their D pins). The groups
+``parasitics`` and ``corners`` passed; ``slack`` (28 of 36 items) and
+``electrical`` (1 of 13) are open.
+
+7. The tree's far ends
 ======================
 
 The worst path after P13's tree (-172.5 ps, as in P12) runs from

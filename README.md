@@ -34,8 +34,10 @@ Runs P12a and P13 (`runs/top_p13.rst`) route with layers assigned by wire
 resistance and regroup the scan chains by clock net after the tree: global
 route after repair reads -118.5 ps with hold met, against -506.3 ps and
 hold -241.5 ps in P12n. P13 is the first top routed with the committed
-flow: 2,321 router markers after six iterations, and setup -214.0 ps and
-hold -22.1 ps on the extracted layout.
+flow: 2,321 router markers after six iterations. Sign-off's timing group on
+it (run S12, `--only timing`) reads setup -214.0 ps and hold -22.1 ps (FF)
+against S8's -475.6 ps and -209.7 ps on P5; a whole sign-off run of P13
+(S13) was started and had not ended when this was written.
 
 ![Routed slice top, M6 and M7 (run P13)](runs/pictures/spgemm_slice_p13_routed.png)
 
@@ -56,8 +58,8 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers and extracted by the flow -214.0 ps (P13) | P5, S8; P12, P13 |
-| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed and extracted by the flow (P13) | S11; S8; P13 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12) | P5, S8; P12, P13, S12 |
+| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12) | S11; S8; P13, S12 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P13 routed with T6: setup skew 336.0 ps (SS), 241.8 ps (FF); hold skew 339.4 and 243.8 ps; 11,245 of 33,264 tile-port pairs over 30 ps (SS), worst 168.7 ps at u_tile_15 (P5: 418.8 ps and 17,204 pairs) | P13 (`make top-flat-timing`) |
@@ -133,7 +135,7 @@ link to a cache folder.
   128 last-level branch buffers all stand between x = 152 and 849 um of the
   1,192 um strip; 65 leaves at the strip's ends hang behind its wire-repair
   buffers and take their clock up to 250 ps after the median, and they
-  launch the worst path after the tree (`runs/top_p13.rst`, section 6). Two
+  launch the worst path after the tree (`runs/top_p13.rst`, section 7). Two
   probes (the nearest other leaf nets; own buffers from higher branch
   levels) made them later; no fix is in the flow. Since P13 the chains are regrouped by clock net after
   the tree, and hold after the tree's repair is met (+8.3 ps at FF with
