@@ -129,7 +129,14 @@ link to a cache folder.
   lookahead clock gates, the SRAM inputs and the collector's lane entries.
   Detailed route (six iterations, 52.5 minutes) left 2,321 router markers,
   and the extracted layout reads setup -214.0 ps and hold -22.1 ps (FF)
-  (section 5); no repair runs on the extracted parasitics yet.
+  (section 5); no repair runs on the extracted parasitics yet. Sign-off
+  (S12) finds 3,262 pins over the slew limit at SS, where global route's
+  design repair had left none: the route estimate reads less wire load than
+  the extraction. Not yet tried: design repair at global route with slew
+  and capacitance margins, more router iterations (the last ones each
+  removed 500 to 900 markers in under three minutes), a repair stage on the
+  routed and extracted layout, and a tree whose last branch level reaches
+  the strip's ends.
 - Top clock tree: the register tree sits about 840 ps deep, so 5% derate
   alone costs about 85 ps on paths that part near the root. The builder's
   128 last-level branch buffers all stand between x = 152 and 849 um of the
