@@ -134,7 +134,7 @@ link to a cache folder.
   design repair had left none: the route estimate reads less wire load than
   the extraction. Not yet tried: design repair at global route with slew
   and capacitance margins, more router iterations (the last ones each
-  removed 500 to 900 markers in under three minutes), a repair stage on the
+  removed 935 and 481 markers in under three minutes), a repair stage on the
   routed and extracted layout, and a tree whose last branch level reaches
   the strip's ends.
 - Top clock tree: the register tree sits about 840 ps deep, so 5% derate
