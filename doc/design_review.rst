@@ -55,6 +55,8 @@ R10  Upright SRAMs block M1 to M4 over the macro  high      A spine of about 130
                                                                                                         and P5's four iterations 4,369; P5 at
                                                                                                         global route: no overflow, but the clock
                                                                                                         trunk detoured round the centre (P7)
+                                                                                                        Run P13 (committed flow): no overflow,
+                                                                                                        2,321 markers after six iterations
 R11  The tile reached 58% at synthesis, so the    high      Routed tile held at 58%, sized from the     floorplan check on the routed tile
      routed tile would be 70 to 81%.                        scan netlist plus about 15%.
 R12  Rows dealt to groups at random overload one  high      Rows longer than W go to the group with     workload run (throughput figure)
@@ -65,6 +67,8 @@ R13  With 100 ps of skew, the few-um paths        high      30 ps between each t
                                                                                                         of its spine neighbours' mean
                                                                                                         Run P5 routed, flat at SS: 17,204 of
                                                                                                         33,264 pairs over 30 ps, worst 181.2 ps
+                                                                                                        Run P13 routed, flat at SS: 11,245 of
+                                                                                                        33,264 pairs over 30 ps, worst 168.7 ps
 R14  The top's size left out repeaters and hold   medium    About 33,000 placed cells planned at the    top placement and routed cell counts. Run
      buffers.                                               top, with room for hold cells by each       P3: 102,386 cells at synthesis, 115,249
                                                             bank.                                       placed, 130,417 after hold repair. Run
@@ -73,6 +77,9 @@ R14  The top's size left out repeaters and hold   medium    About 33,000 placed 
                                                                                                         Run P5: 112,445 at synthesis, 145,953
                                                                                                         after hold repair (104,160 routed, buffers
                                                                                                         and ties aside)
+                                                                                                        Run P13: 137,085 after hold repair at
+                                                                                                        the tree, 138,508 after repair at global
+                                                                                                        route
 ===  ===========================================  ========  ==========================================  ===========================================
 
 2. Second review
