@@ -224,6 +224,13 @@ registers (472 ps against 320 ps at their D pins). The groups
 ``parasitics`` and ``corners`` passed; ``slack`` (28 of 36 items) and
 ``electrical`` (1 of 13) are open.
 
+A whole sign-off run started beside S12 was ended by the kernel's
+out-of-memory killer 13 minutes in (its main process at 16.6 GB), while
+S12, the scan shift simulation (9.9 GB) and a second detailed route of
+P13's global route with twenty iterations (P13r, 13 GB) ran beside it.
+P13r was stopped in its first iteration to leave memory, and the whole run
+was started again beside S12 alone (S13).
+
 7. The tree's far ends
 ======================
 
