@@ -213,6 +213,8 @@ hold, func, SS (ps)               -252.6          -3.3 (1 endpoint)
 hold, func, FF (ps)               -209.7          -22.1 (114)
 slew, SS (pins over)              3,518           3,262
 capacitance, SS (pins over)       66              20
+port skew, SS (ps)                141.4           107.0
+clock slew, TT (ps, pins over)    258.7, 138      66.2, 5
 ================================  ==============  ==============
 
 Sign-off's setup and hold equal the flow's own final report to 0.1 ps. The
@@ -220,9 +222,14 @@ worst setup path is the flow's (``u_cache.answer_data[486]`` to
 ``u_tile_0/rsp_data[6]``); the worst hold at FF is ``u_tile_1``'s
 ``par_region_release`` into the first partial buffer's region register,
 and at SS a scan input. The slew misses are led by the cache's answer data
-registers (472 ps against 320 ps at their D pins). The groups
-``parasitics`` and ``corners`` passed; ``slack`` (28 of 36 items) and
-``electrical`` (1 of 13) are open.
+registers (472 ps against 320 ps at their D pins). The run ended
+``SIGNOFF PARTIAL spgemm_slice (not signed off): 5 passed; open: slack,
+clocks, electrical`` after 62 minutes: ``parasitics``, ``corners``,
+``exceptions``, ``constrained`` and ``sdc`` passed; ``slack`` (28 of 36
+items), ``clocks`` (11 of 16) and ``electrical`` (1 of 13) are open. The
+worst port register for skew is the core reset synchronizer's first stage
+(938.3 ps against a mean of 831.3 ps at SS); 768 of 1,622 port registers
+are over the 50 ps limit at SS, 37 at TT and 1 at FF.
 
 A whole sign-off run started beside S12 was ended by the kernel's
 out-of-memory killer 13 minutes in (its main process at 16.6 GB), while

@@ -36,7 +36,9 @@ route after repair reads -118.5 ps with hold met, against -506.3 ps and
 hold -241.5 ps in P12n. P13 is the first top routed with the committed
 flow: 2,321 router markers after six iterations. Sign-off's timing group on
 it (run S12, `--only timing`) reads setup -214.0 ps and hold -22.1 ps (FF)
-against S8's -475.6 ps and -209.7 ps on P5; a whole sign-off run of P13
+against S8's -475.6 ps and -209.7 ps on P5, port skew 107.0 ps against
+141.4 ps and clock slew over its limit on 5 pins against 138; a whole
+sign-off run of P13
 (S13) was started and had not ended when this was written.
 
 ![Routed slice top, M6 and M7 (run P13)](runs/pictures/spgemm_slice_p13_routed.png)
