@@ -165,6 +165,10 @@ link to a cache folder.
   integration notes' estimates. The project's own estimate on P12's
   placement (`make top-ir-estimate`, not a sign-off figure) reads 1.26% on
   VDD at worst (a tile's supply pins); no sign-off run has read the new grid.
+- Top sign-off S13 on P13, still running when this was written: of the
+  groups it had ended, `lvs` finds 121 shorts in the GDS (S8: 167), `rtl`
+  again reports `req_wdata`, and `gatesim` (24 runs), `bench`, `coverage`,
+  `grid`, `equiv`, `crossings` and `placement` passed.
 - Top sign-off S8: besides the above, gate-level simulation stopped on a tile
   assertion that fired before any reset had reached the tile; with the tile's
   checks waiting for 16 cycles of reset, all 24 runs passed (`--only gatesim`
