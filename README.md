@@ -72,7 +72,7 @@ the run that gave it. Runs are described in `runs/`.
 | Static IR drop | 1% tile, 2% top | tile 0.32% VDD (S11); top 10.86% VDD, 6.59% VSS with P5's grid; own estimate on P12's placement with the committed grid 1.26% VDD (not a sign-off figure) | S11, S8; P12 |
 | Power, workload, TT | -- | tile 11.12 mW; top 192.03 mW (tiles by their Liberty) | S7, S8 |
 | Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
-| Planned size, top | 38,000 cells | 112,445 at synthesis; 104,160 without buffers and ties routed (limit 57,000) | P5, S8 |
+| Planned size, top | 38,000 cells | 112,445 at synthesis; about 105,190 without buffers and ties routed (limit 57,000; P5: 104,160) | P13, S13 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top routed on M2-M7 | T5, P5 |
 | DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13) | S7; S8; P13 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
