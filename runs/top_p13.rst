@@ -21,7 +21,7 @@ of P12n's databases were read before these runs:
   The worst scan link joins ``g_group[3].u_partial.g_queue[2].u_queue.entry[271]_reg``,
   clocked at 515.5 ps at FF, to a collector queue's count register clocked
   at 758.3 ps: the stitch after global placement orders each chain by
-  location alone, and of the 26,354 links of chains 4 to 8, 23,338 join
+  location alone, and of the 26,349 links of chains 4 to 8, 23,338 join
   flops on different clock nets. Hold repair had spent its cap of 10% of the
   cells (about 15,200 buffers) on them.
 * Layers at global route. P12n's route used 22.5%, 19.6% and 24.4% of the
