@@ -68,7 +68,7 @@ regrouped so that flops on one clock net follow each other
 (``flow/top/restitch.tcl``, ``SCAN_RESTITCH=1``). Each chain keeps its
 flops, its first flop and its last flop, and the groups keep the order in
 which the chain met them. A first try placed each group at the mean of its
-members' places and lengthened the chains from 119.7 to 292.2 mm, since a
+members' places and lengthened the chains from 119.7 to 292.6 mm, since a
 leaf that straddles the middle of a band has members on the way out and on
 the way back; it was stopped, and the median is used
 (``5_cts_restitch.rpt``):
@@ -94,7 +94,7 @@ Setup WNS at SS (ps)   -172.5      -172.5
 Setup TNS at SS (ps)   -63,874     -67,132
 Hold WNS at SS (ps)    -186.4      +10.3
 Hold WNS at FF (ps)    -187.3      +8.3
-Hold buffers           15,200      7,217
+Hold buffers           15,192      7,217
 Cells                  145,068     137,085
 Hold repair time (s)   528         234
 =====================  ==========  ==========
