@@ -168,7 +168,11 @@ link to a cache folder.
 - Top sign-off S13 on P13, still running when this was written: of the
   groups it had ended, `lvs` finds 121 shorts in the GDS (S8: 167), `rtl`
   again reports `req_wdata`, and `gatesim` (24 runs), `bench`, `coverage`,
-  `grid`, `equiv`, `crossings` and `placement` passed.
+  `grid`, `equiv`, `crossings`, `placement`, `mutants` and `power` passed.
+  Its mutant survivors 24 (a clock gate's test enable stuck at 0), 91 and
+  109 (control draw, tile logic) were not tried for output differences (the
+  tool notes the design as too large); no better test was written for them
+  in this session.
 - Top sign-off S8: besides the above, gate-level simulation stopped on a tile
   assertion that fired before any reset had reached the tile; with the tile's
   checks waiting for 16 cycles of reset, all 24 runs passed (`--only gatesim`
