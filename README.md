@@ -69,7 +69,7 @@ the run that gave it. Runs are described in `runs/`.
 | Tile utilization, routed | 58% | 56.6% | S7 |
 | Channels between tiles | <= 12 um | 10.3 um | P5 floorplan |
 | Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1); 1,192.3 x 362.9 um (3.3:1) with the T6 tile | P5; P10 to P12 |
-| Static IR drop | 1% tile, 2% top | tile 0.32% VDD (S11); top 10.86% VDD, 6.59% VSS with P5's grid; own estimate on P12's placement with the committed grid 1.26% VDD (not a sign-off figure) | S11, S8; P12 |
+| Static IR drop | 1% tile, 2% top | tile 0.32% VDD (S11); top 1.26% VDD (8.84 mV) and 1.04% VSS (7.27 mV) with the committed grid (S13 on P13; S8 on P5's grid: 10.86% and 6.59%) | S11; S13 |
 | Power, workload, TT | -- | tile 11.12 mW; top 192.03 mW (tiles by their Liberty) | S7, S8 |
 | Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
 | Planned size, top | 38,000 cells | 112,445 at synthesis; about 105,190 without buffers and ties routed (limit 57,000; P5: 104,160) | P13, S13 |
@@ -162,9 +162,10 @@ link to a cache folder.
   drew their current through one thin M6 strap (`runs/top_p9.rst`,
   section 1). The committed grid adds M5, M7 and M8 straps in the spine and
   M6 and M7 straps over the SRAMs, and sign-off now counts the SRAMs at the
-  integration notes' estimates. The project's own estimate on P12's
-  placement (`make top-ir-estimate`, not a sign-off figure) reads 1.26% on
-  VDD at worst (a tile's supply pins); no sign-off run has read the new grid.
+  integration notes' estimates. Sign-off run S13 on P13 reads 1.26% on VDD
+  and 1.04% on VSS with the committed grid, under the 2% limit; its `ir`
+  group failed only on the pending row that still stood for it, which is
+  removed.
 - Top sign-off S13 on P13, still running when this was written: of the
   groups it had ended, `lvs` finds 121 shorts in the GDS (S8: 167), `rtl`
   again reports `req_wdata`, and `gatesim` (24 runs), `bench`, `coverage`,
