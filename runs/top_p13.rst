@@ -238,7 +238,35 @@ P13's global route with twenty iterations (P13r, 13 GB) ran beside it.
 P13r was stopped in its first iteration to leave memory, and the whole run
 was started again beside S12 alone (S13).
 
-7. The tree's far ends
+7. Whole sign-off run S13 (not ended)
+=====================================
+
+``signoff run signoff/spgemm_slice.toml`` on P13 (started again at 02:46
+after the first attempt ran out of memory) had not ended when this record
+was last written. Groups it had ended, from its lines:
+
+* passed: ``lock``, ``design``, ``structure``, ``equiv``, ``grid``,
+  ``bench``, ``coverage``, ``placement``, ``crossings``, ``gatesim``
+  (24 runs), ``mutants``, ``power``, ``parasitics``, ``corners``,
+  ``macros``, ``exceptions``, ``constrained``, ``sdc``;
+* ``ir``: failed only on the pending row that still stood for it (``nothing
+  fails under the pending row``). Static drop is 8.84 mV on VDD (1.26%) and
+  7.27 mV on VSS (1.04%) against 2% (``VDD.log`` and ``VSS.log``), with the
+  committed grid and the bumps of the integration notes. The row is removed;
+* open: ``size`` (about 105,190 cells without buffers and ties against
+  57,000), ``lvs`` (121 shorts), ``rtl`` (``req_wdata``, as in S8),
+  ``slack``, ``clocks`` and ``electrical`` (as in S12), ``routing`` (4 of 36
+  items; 2,318 markers);
+* not ended: ``drc``, ``levels``, ``goals``, ``record`` and the verdict.
+
+Of the 2,318 markers that ``routing`` lists, 2,273 lie in one window of
+the spine, x = 400 to 500 um and y = 120 to 140 um; their nets are mostly
+the dispatcher's (571 names) and the clock gates' (485, the dispatcher's
+lookahead gates among them) and the scan enable tree's. The route's
+markers are thus one crowded spot, where the placer packed the dispatcher's
+lookahead and its sixteen gated clocks, rather than spread over the spine.
+
+8. The tree's far ends
 ======================
 
 The worst path after P13's tree (-172.5 ps, as in P12) runs from

@@ -144,7 +144,7 @@ link to a cache folder.
   128 last-level branch buffers all stand between x = 152 and 849 um of the
   1,192 um strip; 65 leaves at the strip's ends hang behind its wire-repair
   buffers and take their clock up to 250 ps after the median, and they
-  launch the worst path after the tree (`runs/top_p13.rst`, section 7). Two
+  launch the worst path after the tree (`runs/top_p13.rst`, section 8). Two
   probes (the nearest other leaf nets; own buffers from higher branch
   levels) made them later; no fix is in the flow. Since P13 the chains are regrouped by clock net after
   the tree, and hold after the tree's repair is met (+8.3 ps at FF with
@@ -166,8 +166,11 @@ link to a cache folder.
   and 1.04% on VSS with the committed grid, under the 2% limit; its `ir`
   group failed only on the pending row that still stood for it, which is
   removed.
-- Top sign-off S13 on P13, still running when this was written: of the
-  groups it had ended, `lvs` finds 121 shorts in the GDS (S8: 167), `rtl`
+- Top sign-off S13 on P13, still running when this was written
+  (`runs/top_p13.rst`, section 7): `routing` lists 2,318 markers, 2,273 of
+  them in one window of the spine (x = 400 to 500 um, y = 120 to 140 um)
+  on the dispatcher's nets and clock gates; `drc`, `levels` and `goals` had
+  not ended. Of the groups it had ended, `lvs` finds 121 shorts in the GDS (S8: 167), `rtl`
   again reports `req_wdata`, and `gatesim` (24 runs), `bench`, `coverage`,
   `grid`, `equiv`, `crossings`, `placement`, `mutants` and `power` passed.
   Its mutant survivors 24 (a clock gate's test enable stuck at 0), 91 and
