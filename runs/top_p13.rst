@@ -238,12 +238,19 @@ P13's global route with twenty iterations (P13r, 13 GB) ran beside it.
 P13r was stopped in its first iteration to leave memory, and the whole run
 was started again beside S12 alone (S13).
 
-7. Whole sign-off run S13 (not ended)
-=====================================
+7. Whole sign-off run S13
+=========================
 
-``signoff run signoff/spgemm_slice.toml`` on P13 (started again at 02:46
-after the first attempt ran out of memory) had not ended when this record
-was last written. Groups it had ended, from its lines:
+``signoff run signoff/spgemm_slice.toml`` on P13 (started again after the
+first attempt ran out of memory) ended after about 3 hours 30 minutes:
+``SIGNOFF FAIL spgemm_slice (not signed off): 18 passed; failed: ir, record;
+open: size, rtl, routing, drc, lvs, slack, clocks, electrical, levels,
+goals; not applicable: frozen, antenna, rebuilt, faults``. ``record`` failed
+on figures that moved from S8's (setup -214.0 ps, hold -22.1 ps, power
+269.44 mW against 192.03 mW), since the run was not made with ``--record``;
+``levels`` found the tile's S11 report older than ``rtl/core_regs.sv`` and
+``rtl/spgemm_slice.sv``, which its inputs list; ``drc`` passed 3 of 14
+items, its markers at the same spot as the router's. Groups, from its lines:
 
 * passed: ``lock``, ``design``, ``structure``, ``equiv``, ``grid``,
   ``bench``, ``coverage``, ``placement``, ``crossings``, ``gatesim``
@@ -257,7 +264,8 @@ was last written. Groups it had ended, from its lines:
   57,000), ``lvs`` (121 shorts), ``rtl`` (``req_wdata``, as in S8),
   ``slack``, ``clocks`` and ``electrical`` (as in S12), ``routing`` (4 of 36
   items; 2,318 markers);
-* not ended: ``drc``, ``levels``, ``goals``, ``record`` and the verdict.
+* open at the end: ``drc`` (3 of 14 items), ``levels``, ``goals``
+  (2.819 B elements a cycle); failed: ``record``.
 
 Of the 2,318 markers that ``routing`` lists, 2,273 lie in one window of
 the spine, x = 400 to 500 um and y = 120 to 140 um; their nets are mostly

@@ -37,9 +37,10 @@ hold -241.5 ps in P12n. P13 is the first top routed with the committed
 flow: 2,321 router markers after six iterations. Sign-off's timing group on
 it (run S12, `--only timing`) reads setup -214.0 ps and hold -22.1 ps (FF)
 against S8's -475.6 ps and -209.7 ps on P5, port skew 107.0 ps against
-141.4 ps and clock slew over its limit on 5 pins against 138; a whole
-sign-off run of P13
-(S13) was started and had not ended when this was written.
+141.4 ps and clock slew over its limit on 5 pins against 138. The whole
+sign-off run S13 of P13 ended `SIGNOFF FAIL` with 18 groups passed (S8: 14),
+IR drop under its limit (1.26%) and the route's markers in one spot of the
+spine.
 
 ![Routed slice top, M6 and M7 (run P13)](runs/pictures/spgemm_slice_p13_routed.png)
 
@@ -166,11 +167,17 @@ link to a cache folder.
   and 1.04% on VSS with the committed grid, under the 2% limit; its `ir`
   group failed only on the pending row that still stood for it, which is
   removed.
-- Top sign-off S13 on P13, still running when this was written
-  (`runs/top_p13.rst`, section 7): `routing` lists 2,318 markers, 2,273 of
-  them in one window of the spine (x = 400 to 500 um, y = 120 to 140 um)
-  on the dispatcher's nets and clock gates; `drc`, `levels` and `goals` had
-  not ended. Of the groups it had ended, `lvs` finds 121 shorts in the GDS (S8: 167), `rtl`
+- Top sign-off S13 on P13 ended `SIGNOFF FAIL spgemm_slice (not signed
+  off): 18 passed; failed: ir, record; open: size, rtl, routing, drc, lvs,
+  slack, clocks, electrical, levels, goals` (`runs/top_p13.rst`, section 7).
+  `record` fails because its figures moved from S8's in `runs/signoff.csv`
+  (setup -214.0 ps, hold -22.1 ps, power 269.44 mW against 192.03 mW);
+  the run was not made with `--record`. `levels` finds the tile's S11
+  report older than two top RTL files that its inputs list
+  (`rtl/core_regs.sv`, `rtl/spgemm_slice.sv`): the tile needs a new whole
+  run. `routing` lists 2,318 markers, 2,273 of them in one window of the
+  spine (x = 400 to 500 um, y = 120 to 140 um) on the dispatcher's nets and
+  clock gates, where `drc`'s markers lie too. `lvs` finds 121 shorts in the GDS (S8: 167), `rtl`
   again reports `req_wdata`, and `gatesim` (24 runs), `bench`, `coverage`,
   `grid`, `equiv`, `crossings`, `placement`, `mutants` and `power` passed.
   Its mutant survivors 24 (a clock gate's test enable stuck at 0), 91 and
