@@ -66,10 +66,16 @@ if {$fenced} {
 # at the spine centre, away from the channels that the links climb. Each
 # register that meets a link pin directly, or through one inverter, moves to
 # the foot of the spine above its pin, and detailed placement legalizes it.
+# An input that reaches more than one register is left alone: the sixteen
+# lookahead entries behind their clock gates each take the A data directly,
+# and in P13 this step stacked about 1,040 of them over the 22 um of the
+# spine's foot above the A pins, where 2,273 of the route's 2,318 markers
+# stood.
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set foot [expr {[[$block getCoreArea] yMin] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set moved 0
+set shared 0
 foreach bterm [$block getBTerms] {
   if {![string match {[ac]_*} [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -88,16 +94,24 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+  set registers {}
   foreach iterm $terms {
     set inst [$iterm getInst]
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     if {[$bterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ne "D"} continue
     if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+    lappend registers $inst
+  }
+  if {[llength $registers] > 1} {
+    incr shared
+    continue
+  }
+  foreach inst $registers {
     $inst setLocation [expr {$pin_x / $site_width * $site_width}] $foot
     incr moved
   }
 }
-puts "place: $moved A and C port registers moved to the foot of the spine"
+puts "place: $moved A and C port registers moved to the foot of the spine, $shared ports with several registers left"
 estimate_parasitics -placement
 log_stage $summary global_placement
 close $summary

@@ -282,12 +282,13 @@ TOP_ROUTE_ENV = $(TOP_CTS_ENV) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTING_AD
 # whatever markers are left reported. In P3 the first iteration took 37
 # minutes on 14 threads and left 66,758 markers, and the second 49 minutes,
 # leaving 18,743. The router counts its iterations from 0 and runs the last
-# one named, so ROUTE_ITERATIONS = 5 runs six; it stops early when no marker
+# one named, so ROUTE_ITERATIONS = 9 runs ten; it stops early when no marker
 # is left. P5's four iterations took 128 minutes and left 4,369 markers, the
-# last two 26 and 29 minutes each. The detailed route has a thread count of
+# last two 26 and 29 minutes each. P13's six took 52 minutes and left 2,321,
+# the last three 5, 3 and 2.5 minutes. The detailed route has a thread count of
 # its own, fixed like the other, because the router's result depends on it.
 TOP_ROUTE_THREADS := 12
-TOP_DETAIL_ENV = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MAX_OVERFLOW=100 ROUTE_ITERATIONS=5 \
+TOP_DETAIL_ENV = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MAX_OVERFLOW=100 ROUTE_ITERATIONS=9 \
                  THREADS=$(TOP_ROUTE_THREADS)
 
 TOP_CONGESTION_ENV = CONGESTION_DB=6_1_grt.odb CONGESTION_GUIDE=6_grt.guide \
