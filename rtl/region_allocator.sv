@@ -162,13 +162,22 @@ module region_allocator #(
     end
   end
 
-  // Checks wait until a reset has reached this block. From a random start,
-  // rst_n comes out of the reset pipeline and can be high before any reset.
+  // Checks wait until a reset has reached this block, taken as rst_n low
+  // for 16 cycles in a row (the specification's minimum is 40). From a
+  // random start rst_n comes out of the reset pipeline and can be high, or
+  // low for a cycle or two, before any reset (the tile's sign-off run S14,
+  // gate-level workload from a random start).
 `ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
+  logic [4:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 5'd16) begin
+      reset_cycles <= reset_cycles + 5'd1;
+    end
+    if (!rst_n && reset_cycles == 5'd15) begin
       reset_seen <= 1'b1;
     end
   end
