@@ -11,11 +11,14 @@ include flow/flow.mk
 # ----------------------------------------------------------------------------
 # Quick tests
 # ----------------------------------------------------------------------------
-.PHONY: test model-test cases bench fourstate
-test: model-test bench fourstate
+.PHONY: test model-test proofs cases bench fourstate
+test: model-test bench fourstate proofs
 
 model-test:
 	python3 -m pytest -q model
+
+proofs:
+	bash tests/proofs/run.sh
 
 cases:
 	python3 model/gen_cases.py

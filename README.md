@@ -84,13 +84,13 @@ the run that gave it. Runs are described in `runs/`.
 ## Running it
 
 The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with
-pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+OpenROAD, Yosys with `read_slang`, SymbiYosys with z3, Verilator, Icarus
+Verilog, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 `rumur` (Debian package) runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make test` | model tests, all twelve testbench runs in Verilator, four-state reset check (the test command; CI runs it) |
+| `make test` | model tests, all twelve testbench runs in Verilator, four-state reset check, proofs that mutant survivors change no output (the test command; CI runs it) |
 | `make hit-latency` | cache-hit latency over all 256 tile-bank pairs |
 | `make model` | Murphi models of the bank protocol (about 12 minutes; outside CI) |
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
@@ -181,9 +181,18 @@ link to a cache folder.
   again reports `req_wdata`, and `gatesim` (24 runs), `bench`, `coverage`,
   `grid`, `equiv`, `crossings`, `placement`, `mutants` and `power` passed.
   Its mutant survivors 24 (a clock gate's test enable stuck at 0), 91 and
-  109 (control draw, tile logic) were not tried for output differences (the
-  tool notes the design as too large); no better test was written for them
-  in this session.
+  109 (control draw, tile logic) were not tried for output differences by
+  the tool (it notes the design as too large). Survivors 91 and 109 cannot
+  change an output once a reset has acted: k-induction proofs in
+  `tests/proofs/` (`make proofs`, part of `make test`) show that the
+  mutated term equals the original in every reachable state, and each
+  proof's fault task, a change that does alter the unit, fails as it must.
+  Survivor 24 changes an output only while `scan_en` is high, where the RTL
+  has no scan chains and the specification gives no functional result, so
+  no testbench case can catch it; it stays open as an RTL mutant. On the
+  tile netlist with that gate's test enable tied low, the scan shift
+  simulation fails (251 bits wrong on chains 0 and 1); that demonstration
+  was run outside the repository.
 - Top sign-off S8: besides the above, gate-level simulation stopped on a tile
   assertion that fired before any reset had reached the tile; with the tile's
   checks waiting for 16 cycles of reset, all 24 runs passed (`--only gatesim`
