@@ -47,6 +47,12 @@ check tests/proofs/way_drain.sby fault  FAIL
 check tests/proofs/control_empty.sby control PASS
 check tests/proofs/control_empty.sby fault   FAIL
 
+# Survivor 102
+check tests/proofs/way_stop.sby narrow PASS
+check tests/proofs/way_stop.sby wide   PASS
+check tests/proofs/way_stop.sby reach  PASS
+check tests/proofs/way_stop.sby fault  FAIL
+
 if [[ $failed -ne 0 ]]; then
   echo "PROOF FAIL"
   exit 1

@@ -213,9 +213,14 @@ link to a cache folder.
 - Tile mutants: S7 left survivors 1, 4, 17 and 27 of the whole draw and 97 and
   102 of the control draw. A bench case added after S7 catches survivor 1 (S9
   and S10: 27 of 30). Survivors 4, 17 and 27 cannot change an output
-  (`runs/tile_t3.rst`, section 6). Small k-induction proofs run outside the
-  repository showed that 97 and 102 cannot change an output either; the proofs
-  are not part of the repository.
+  (`runs/tile_t3.rst`, section 6). Survivor 102 cannot change an output after
+  a reset, by a k-induction proof in `tests/proofs/` with every input of the
+  way free. Survivor 97 does change an output, but only while `scan_en` is
+  high: a directed simulation of an original and a mutated tile selection
+  launched different lengths after two cycles of `scan_en`, and the same
+  with `scan_en` low. As with the top's survivor 24, no testbench case can
+  catch it, and it stays open. An earlier proof, run outside the repository,
+  had found 97 unobservable only because it held `scan_en` low.
 - The bench takes about 150 s against the 40 s aimed at; the 65,535-element B
   row of the `random` run takes most of it.
 - Round robin in a bank can keep one tile waiting while another repeats
