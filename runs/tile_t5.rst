@@ -131,3 +131,30 @@ drop 0.32% on VDD and 0.31% on VSS, line and branch coverage 97.3% and
 95.1%, mutants 27 of 30 (survivors 4, 17 and 27) and 18 of 20 of the
 control draw (97 and 102), as in S10. ``runs/signoff.csv`` keeps S10's
 figures, which S11's match within the tool's tolerances (``record`` passed).
+
+5. Sign-off runs S14 and S15 on T6
+==================================
+
+The top's whole run S13 found S11's report older than two top RTL files
+that the tile's run lists among its inputs, because the tile is tested in
+the top's testbench. Run S14 (whole, ``--record``) on the same T6 layout
+ended ``SIGNOFF FAIL merge_tile (not signed off): 25 passed; failed:
+gatesim``. Both tile netlists stopped in the workload run from random start
+seed 2, three cycles in, on a credit check of the top's dispatcher::
+
+  [3000] %Error: dispatcher.sv:461: Assertion failed in
+  spgemm_slice_tb.dut.u_dispatcher.unnamedblk6: 'assert' failed.
+
+The check waited only for one low cycle of its reset. From a random start
+the reset pipeline's copy registers can hold a zero for a cycle while the
+tiles' copies hold ones, so the dispatcher counted a reset that the tiles
+never received, and a tile netlist's random credit output then broke the
+check. The dispatcher, the gated FIFO and the region allocator now wait for
+16 low cycles in a row, as the tile's own checks have done since S9
+(``a79ee19``, simulation code only). With that, the four workload runs on
+the synthesis netlist passed in a ``--only gatesim`` run, and the whole run
+S15 ended ``SIGNOFF PASS merge_tile: 26 passed; not applicable: frozen,
+macros, antenna, rebuilt, levels, goals, faults, record``. Its figures
+equal S11's: setup +30.6 ps, hold +10.8 ps, cell area 7,811.5 um2, power
+11.10 mW. ``runs/signoff.csv`` now holds T6's figures, which S14 wrote with
+``--record``.

@@ -16,7 +16,11 @@ on the routed tile of run T5 ended `SIGNOFF PASS merge_tile`
 tile's checks were changed to wait for a reset (simulation only). The build
 folder was lost with the machine between two sessions; the tile was
 built again from the committed files (run T6) and its whole sign-off run S11
-ended `SIGNOFF PASS merge_tile` as well (`runs/tile_t5.rst`, section 4). The
+ended `SIGNOFF PASS merge_tile` as well (`runs/tile_t5.rst`, section 4).
+After a simulation-only fix to three of the top's RTL checks, which the
+tile's gate-level runs had tripped from a random start (run S14), the whole
+run S15 on the same layout ended `SIGNOFF PASS merge_tile: 26 passed`
+(`runs/tile_t5.rst`, section 5). The
 top's run P5, the committed flow of its time on the T5 views, was taken
 through detailed route and the final stage with timing far from met, so that
 every check has a layout to read: four router iterations left 4,369 markers,
@@ -50,7 +54,9 @@ reason from a report, a review or a failing test, written in its commit.
 Since the freeze the top's RTL changed in two commits for placement reports:
 the overflow selection in two steps (`4c0ce77`), and a second register
 for the reset copies and the tiles' event pulses (`5fd1293`), each with the
-bench's twelve runs passing.
+bench's twelve runs passing. A third change (`a79ee19`) touches simulation
+code only: three RTL checks of the top wait for 16 low reset cycles, after
+the tile's run S14 failed gate-level simulation on one of them.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -60,7 +66,7 @@ the run that gave it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11 |
+| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11, S15 |
 | Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12) | P5, S8; P12, P13, S12 |
 | Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12) | S11; S8; P13, S12 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
