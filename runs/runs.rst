@@ -87,6 +87,10 @@ P13   spgemm_slice  5 clock tree  -173      -67,132     +8.3      --        --  
 P13   spgemm_slice  6 global rt   -118.5    -22,160     +5.8      0         --     23,177      top_p13
 P13   spgemm_slice  final         -214.0    -53,004     -22.1     --        2,321  --          top_p13
 S12   spgemm_slice  timing only   -214.0    -55,210     -22.1     --        --     --          top_p13
+P14   spgemm_slice  4 placement   -55.5     -208        --        --        --     21,231      top_p14
+P14   spgemm_slice  5 clock tree  -188.6    -56,308     +8.8      --        --     22,842      top_p14
+P14   spgemm_slice  6 global rt   -95.7     -17,958     +0.2      0         --     23,077      top_p14
+P14   spgemm_slice  final         -195.2    -36,132     -9.6      --        0      --          top_p14
 S14   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 S15   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================

@@ -1,0 +1,133 @@
+.. ----------------------------------------------------------------------------
+.. top_p14.rst  Top run P14: lookahead registers left to the placer
+.. ----------------------------------------------------------------------------
+
+==============
+Top run P14
+==============
+
+1. Cause of P13's crowded spot
+==============================
+
+Of the 2,318 markers that sign-off run S13 listed on P13's detailed route,
+2,273 lay in one window of the spine, x = 400 to 500 um and y = 120 to
+140 um. An own count of standard-cell area in 10 um bins of P13's
+databases put the cause in the global placement stage. Right after the
+placer, before any repair, three bins at the spine's foot held 242, 355
+and 435 cells of the dispatcher and were 94%, 135% and 165% full, against
+5 to 30% around them:
+
+====================  ============  ============  ============
+Bin (x, y in um)      430, 116      440, 116      450, 116
+====================  ============  ============  ============
+P13, global placement  0.94          1.35          1.65
+P13, after the tree    0.80          0.92          0.82
+P14, global placement  0.23          0.26          0.26
+====================  ============  ============  ============
+
+The stage moves every register that meets an A or C port pin directly to
+the foot of the spine above its pin, so that the link registers sit at the
+channel that the links climb. The sixteen lookahead entries of the
+dispatcher each sit behind their own clock gate and take the A data
+straight from the port, so every ``a_data`` and ``a_last`` net reaches
+sixteen registers. The step moved 1,306 registers in P13, about 1,040 of
+them lookahead entries, onto the 22 um of the spine's foot above the A
+pins (x = 434.6 to 462.2 um), and legalization packed them there with the
+lookahead's logic and its sixteen gated clocks.
+
+The step now leaves an input that reaches more than one register where the
+placer put it. In P14 it moved 266 registers and left 65 ports alone; the
+bins above the A pins read 0.22 to 0.34 after the placer, like the rest of
+the spine.
+
+2. Run P14 through global route
+===============================
+
+P14 (``build/p14``) reran the committed flow from global placement on P13's
+synthesis, floorplan and grid, with that change and with ten detailed-route
+iterations allowed instead of six. Figures at the slow corner, from the
+stage summaries, against P13:
+
+==========================  ==============  ==============
+Stage and figure            P13             P14
+==========================  ==============  ==============
+Placement, setup WNS (ps)   -55.5           -55.5
+Placement, setup TNS (ps)   -209            -208
+Tree, setup WNS (ps)        -172.5          -188.6
+Tree, setup TNS (ps)        -67,132         -56,308
+Tree, hold SS / FF (ps)     +10.3 / +8.3    +10.1 / +8.8
+Route, before repair (ps)   -144.4          -95.7
+Route, hold SS / FF (ps)    -40.3 / --      +1.1 / -4.3
+Route, after repair (ps)    -118.5          -95.7
+Route TNS after repair      -22,160         -17,958
+Hold after repair (ps)      +10.4 / +5.8    +12.9 / +0.2
+Failing endpoints           935             728
+Cells after repair          138,508         137,801
+Global route time (min)     33              21
+==========================  ==============  ==============
+
+The route left no overflow; M2 to M7 took 21.2%, 16.9%, 22.2%, 9.6%, 26.1%
+and 5.1% of their tracks (3,273,643 um of wire). The worst classes at
+global route are now the fill request address outputs (-95.7 ps), the
+partial buffers' SRAM write data (-88.8 ps) and the fill unit's order and
+mask registers (-83.9 and -85.8 ps); the dispatcher's send data, P13's
+worst class, is no longer among them.
+
+3. Detailed route and final stage
+=================================
+
+The detailed route of P14 ended without a marker after eight of its ten
+allowed iterations, in 58.7 minutes on 12 threads (``6_route.rpt``:
+``router markers 0``). The markers after each iteration, against P13's
+route of the crowded placement (six iterations, 52.5 minutes, 2,321 left):
+
+======  =======  =====  =====  ===  ===  ===  ===  ===
+Run     0        1      2      3    4    5    6    7
+======  =======  =====  =====  ===  ===  ===  ===  ===
+P14     52,154   8,666  5,947  139  5    4    4    0
+======  =======  =====  =====  ===  ===  ===  ===  ===
+
+The final stage (fill, extraction, both corners) reads, against P13:
+
+=======================  ==============  ==============
+Figure                   P13             P14
+=======================  ==============  ==============
+Setup WNS at SS (ps)     -214.0          -195.2
+Setup TNS at SS (ps)     -53,004         -36,132
+Setup WNS at FF (ps)     +137.2          +134.6
+Hold WNS, SS / FF (ps)   -15.5 / -22.1   +2.2 / -9.6
+Router markers           2,321           0
+=======================  ==============  ==============
+
+Setup lost 99.5 ps from global route to the extracted layout (P13: 95.5 ps).
+The worst path leaves ``u_cache.g_spine[15].u_spine_slice.select_d4[4]_reg``,
+whose clock arrives at 867.8 ps, and reaches ``u_tile_15/rsp_data[30]`` at
+the strip's east end through seven wire buffers; the tile's clock pin sees
+its clock at 509.4 ps. The worst hold path at FF (-9.6 ps) joins a
+collector lane entry to a spine slice's request set register.
+
+.. image:: pictures/spgemm_slice_p14_routed.png
+
+4. Own checks on P14
+====================
+
+The floorplan check (``make top-check``) passed on P14's final database
+(16 tiles, 36 SRAMs, 600 ports, 26,354 scan flops in nine chains, chain 8
+on ``pclk`` alone), and SLVT cells are 5.2% of 137,801. Flat timing of P14
+with the tile's T6 netlist and parasitics (``make top-flat-timing``) reads,
+against P13:
+
+=================================  ==============  ==============
+Figure                             P13             P14
+=================================  ==============  ==============
+Setup WNS at SS (ps)               -277.6          -255.9
+Hold WNS, SS / FF (ps)             -3.3 / -25.5    -23.8 / -19.9
+Hold skew, SS / FF (ps)            339.4 / 243.8   331.2 / 241.7
+Tile-port pairs over 30 ps, SS     11,245          10,015
+Tile-port pairs over 30 ps, FF     12,520          6,748
+=================================  ==============  ==============
+
+The skew across the hierarchy is still more than three times its limit. Its
+cause is unchanged from P13 (section 8 of the P13 record): the tree's last
+branch buffers stand between x = 152 and 849 um, so the registers at the
+strip's ends hang behind long, buffered leaf nets.
