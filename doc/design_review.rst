@@ -57,6 +57,9 @@ R10  Upright SRAMs block M1 to M4 over the macro  high      A spine of about 130
                                                                                                         trunk detoured round the centre (P7)
                                                                                                         Run P13 (committed flow): no overflow,
                                                                                                         2,321 markers after six iterations
+                                                                                                        Run P14: no overflow, no marker after
+                                                                                                        eight iterations (P13's came from one
+                                                                                                        spot of lookahead registers)
 R11  The tile reached 58% at synthesis, so the    high      Routed tile held at 58%, sized from the     floorplan check on the routed tile
      routed tile would be 70 to 81%.                        scan netlist plus about 15%.
 R12  Rows dealt to groups at random overload one  high      Rows longer than W go to the group with     workload run (throughput figure)
@@ -69,6 +72,8 @@ R13  With 100 ps of skew, the few-um paths        high      30 ps between each t
                                                                                                         33,264 pairs over 30 ps, worst 181.2 ps
                                                                                                         Run P13 routed, flat at SS: 11,245 of
                                                                                                         33,264 pairs over 30 ps, worst 168.7 ps
+                                                                                                        Run P14 routed, flat at SS: 10,015 of
+                                                                                                        33,264 pairs over 30 ps
 R14  The top's size left out repeaters and hold   medium    About 33,000 placed cells planned at the    top placement and routed cell counts. Run
      buffers.                                               top, with room for hold cells by each       P3: 102,386 cells at synthesis, 115,249
                                                             bank.                                       placed, 130,417 after hold repair. Run

@@ -113,7 +113,10 @@ collector lane entry to a spine slice's request set register.
 
 The floorplan check (``make top-check``) passed on P14's final database
 (16 tiles, 36 SRAMs, 600 ports, 26,354 scan flops in nine chains, chain 8
-on ``pclk`` alone), and SLVT cells are 5.2% of 137,801. Flat timing of P14
+on ``pclk`` alone), and SLVT cells are 5.2% of 137,801. The scan shift
+simulation (``make top-scan-sim``) of P14's final netlist with the tile's
+passed on all nine chains with no mismatch (``SCAN PASS``; build 578 s,
+9.9 GB). Flat timing of P14
 with the tile's T6 netlist and parasitics (``make top-flat-timing``) reads,
 against P13:
 
