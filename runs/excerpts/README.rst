@@ -1,14 +1,16 @@
 .. ----------------------------------------------------------------------------
-.. README.rst  Report excerpts of runs P12, P12n and P13
+.. README.rst  Report excerpts of runs P12 to P14
 .. ----------------------------------------------------------------------------
 
 Report excerpts
 ===============
 
 Copies of reports that the flow wrote in runs P12 and P12n
-(``runs/top_p10.rst``, sections 4 and 5) and P13 (``runs/top_p13.rst``),
+(``runs/top_p10.rst``, sections 4 and 5), P13 (``runs/top_p13.rst``) and
+P14 (``runs/top_p14.rst``),
 unchanged except that the
-arrival, congestion and endpoint-class reports are cut to their first lines.
+arrival, congestion, endpoint-class and flat timing reports are cut to their
+first lines.
 The file name gives the run, then the report's own name:
 ``*_summary.rpt`` are the stage summaries, ``4_ir_estimate.rpt`` the
 project's IR estimate (``make top-ir-estimate``, not a sign-off figure),

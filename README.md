@@ -44,9 +44,14 @@ against S8's -475.6 ps and -209.7 ps on P5, port skew 107.0 ps against
 141.4 ps and clock slew over its limit on 5 pins against 138. The whole
 sign-off run S13 of P13 ended `SIGNOFF FAIL` with 18 groups passed (S8: 14),
 IR drop under its limit (1.26%) and the route's markers in one spot of the
-spine.
+spine. Run P14 (`runs/top_p14.rst`) traced that spot to the placement step
+that moves port registers to the foot of the spine: it had stacked about
+1,040 of the dispatcher's lookahead registers above the A pins. With them
+left to the placer, P14 routes without a single marker (eight iterations)
+and its extracted layout reads setup -195.2 ps (TNS -36,132 ps) and hold
+-9.6 ps (FF), against P13's -214.0 ps, -53,004 ps and -22.1 ps.
 
-![Routed slice top, M6 and M7 (run P13)](runs/pictures/spgemm_slice_p13_routed.png)
+![Routed slice top, M6 and M7 (run P14)](runs/pictures/spgemm_slice_p14_routed.png)
 
 RTL freeze is declared at commit `cab77f7` (the tile as signed off in S7
 and the top as routed globally in P5). Every later change to `rtl/` needs a
@@ -67,12 +72,12 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11, S15 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12) | P5, S8; P12, P13, S12 |
-| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12) | S11; S8; P13, S12 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage -195.2 ps, TNS -36,132 ps | P5, S8; P12, P13, S12; P14 |
+| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage) | S11; S8; P13, S12; P14 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
-| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P13 routed with T6: setup skew 336.0 ps (SS), 241.8 ps (FF); hold skew 339.4 and 243.8 ps; 11,245 of 33,264 tile-port pairs over 30 ps (SS), worst 168.7 ps at u_tile_15 (P5: 418.8 ps and 17,204 pairs) | P13 (`make top-flat-timing`) |
-| SLVT share | <= 25% of cells | tile 1.1% routed; top 4.7% routed (P5: 5.8%) | T5, P13 (`make top-check`) |
+| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P13 routed with T6: setup skew 336.0 ps (SS), 241.8 ps (FF); hold skew 339.4 and 243.8 ps; 11,245 of 33,264 tile-port pairs over 30 ps (SS), worst 168.7 ps at u_tile_15 (P5: 418.8 ps and 17,204 pairs); P14: hold skew 331.2 ps (SS) and 241.7 ps (FF), 10,015 pairs over 30 ps (SS), setup -255.9 ps and hold -23.8 ps flat | P13, P14 (`make top-flat-timing`) |
+| SLVT share | <= 25% of cells | tile 1.1% routed; top 4.7% routed in P13, 5.2% in P14 (P5: 5.8%) | T5, P13, P14 (`make top-check`) |
 | Tile utilization, routed | 58% | 56.6% | S7 |
 | Channels between tiles | <= 12 um | 10.3 um | P5 floorplan |
 | Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1); 1,192.3 x 362.9 um (3.3:1) with the T6 tile | P5; P10 to P12 |
@@ -81,10 +86,10 @@ the run that gave it. Runs are described in `runs/`.
 | Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
 | Planned size, top | 38,000 cells | 112,445 at synthesis; about 105,190 without buffers and ties routed (limit 57,000; P5: 104,160) | P13, S13 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top routed on M2-M7 | T5, P5 |
-| DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13) | S7; S8; P13 |
+| DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13), and none in P14 | S7; S8; P13, P14 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
 | Mutants | 85%, control 70% | tile 26 of 30 in S7, 27 of 30 with the bench case added after it; control 18 of 20; top 29 of 30, control 18 of 20 | S7, tile and top `--only mutants` |
-| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P13 and T6 (chains 4 to 8 regrouped by clock net), 0 mismatches | T3 (`tests/scan`), P13 (`tests/scan_top`) |
+| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P13 and of P14 with T6 (chains 4 to 8 regrouped by clock net), 0 mismatches | T3 (`tests/scan`), P13, P14 (`tests/scan_top`) |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
 
 ## Running it
@@ -209,7 +214,8 @@ link to a cache folder.
   reads setup -277.6 ps (SS) and hold -25.5 ps (FF) across the hierarchy
   (`runs/excerpts/p13_7_flat_*.rpt`).
 - Top size: 112,445 cells at synthesis against the planned 38,000.
-- The committed top flow is P13's through global route. P5's routed layout,
+- The committed top flow is P14's, with ten detailed-route iterations
+  allowed (P14 needed eight). P5's routed layout,
   which S8 read, came from the flow before timing-driven placement, the SRAM
   clock buffers, the delay cells for hold, the design repair after the tree,
   the new grid, the chains regrouped by clock net and the resistance-aware
