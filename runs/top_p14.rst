@@ -134,3 +134,40 @@ The skew across the hierarchy is still more than three times its limit. Its
 cause is unchanged from P13 (section 8 of the P13 record): the tree's last
 branch buffers stand between x = 152 and 849 um, so the registers at the
 strip's ends hang behind long, buffered leaf nets.
+
+5. Whole sign-off run S16 and the runs after it
+===============================================
+
+``signoff run signoff/spgemm_slice.toml -j 6 --record`` on P14's final
+layout was ended by the kernel's out-of-memory killer 58 minutes in, while
+its drawing checks ran: the tool's main process held 32.6 GB (``Out of
+memory: Killed process 16742 (python3) ... anon-rss:32594664kB``), beside an
+ECO trial on P13 in another build folder (14 GB). It wrote no verdict and
+recorded nothing. The groups that had ended, from its lines:
+
+* passed: ``lock``, ``design`` (14 of 14), ``structure``, ``equiv``,
+  ``crossings`` (7 of 7), ``coverage``, ``bench`` (16 of 16, 151 s of
+  runs), ``placement`` (4 of 4), ``gatesim`` (24 of 24), ``mutants``
+  (survivors 24, 91 and 109, as in S13);
+* open: ``size`` (1.0519e+05 cells against 57,000) and ``rtl`` (register
+  ``req_wdata``, as in S8 and S13).
+
+A whole run takes over three hours on this top, more than was left in the
+session, so the timing groups (run S17, ``--only timing``) and the layout
+comparison (run S18, ``--only lvs``) were run on their own.
+
+Run S18 (``--only lvs``) ended ``SIGNOFF PARTIAL spgemm_slice (not signed
+off): 0 passed; open: lvs`` after 16 minutes, with 6 of its 7 items passed
+(no open among 142,526 nets, every port labelled, the GDS equal to the
+database) and one short, against 121 in P13::
+
+  fail shorts: 1 shorts: VSS to scan_in[2]
+
+The pin stage had put ``scan_in[2]`` on M6 at y = 195.072 to 195.104 um on
+the west edge, where a VSS strap of the SRAM grid on M6 ends at
+y = 195.084 um: the two overlap by 12 nm. The router, which reported no
+marker, did not count the pin against the strap. The pin stage now moves a
+west or east pin by up to three tracks until it clears every strap on its
+layer by the layer's spacing; on P14's grid this moves ``scan_in[2]`` to
+y = 195.136 um and no other pin (a run of the stage alone on P14's grid
+database). The change has not been through the rest of the flow.

@@ -208,6 +208,29 @@ for bterm, x in zip(north, tracks_from(centre_x - shift, spacing, len(north), "n
 m4, m6 = db_tech.findLayer("M4"), db_tech.findLayer("M6")
 side_pitch = to_dbu(0.384)
 spine_centre = (core.yMin() + core.yMax()) // 2
+
+# Grid shapes at the edges
+# A pin must clear the grid's straps on its layer: in P14 the M6 pin of
+# scan_in[2] overlapped the west end of a VSS strap by 12 nm, which the
+# router did not flag and the layout comparison found as a short.
+edge_reach = pin_depth + to_dbu(1.0)
+grid_shapes = {m4.getName(): [], m6.getName(): []}
+for net in block.getNets():
+    if not net.isSpecial():
+        continue
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia() or box.getTechLayer().getName() not in grid_shapes:
+                continue
+            if box.xMin() < die.xMin() + edge_reach or box.xMax() > die.xMax() - edge_reach:
+                grid_shapes[box.getTechLayer().getName()].append((box.yMin(), box.yMax()))
+
+
+def clears_grid(layer, low, high):
+    spacing = layer.getSpacing()
+    return all(high + spacing <= bottom or low - spacing >= top for bottom, top in grid_shapes[layer.getName()])
+
+
 for side in ("west", "east"):
     side_pins = groups[side]
     first_y = spine_centre - side_pitch * len(side_pins) // 2
@@ -217,6 +240,12 @@ for side in ("west", "east"):
         y = first_y + position * side_pitch
         y = track_offset + (y - track_offset) // track_pitch * track_pitch
         half = layer.getWidth() // 2
+        for step in (0, 1, -1, 2, -2, 3, -3):
+            if clears_grid(layer, y + step * track_pitch - half, y + step * track_pitch + half):
+                y += step * track_pitch
+                break
+        else:
+            fail(f"{bterm.getName()} finds no {layer.getName()} track clear of the grid")
         if side == "west":
             box = (die.xMin(), y - half, die.xMin() + pin_depth, y + half)
         else:

@@ -215,7 +215,11 @@ link to a cache folder.
   (`runs/excerpts/p13_7_flat_*.rpt`).
 - Top size: 112,445 cells at synthesis against the planned 38,000.
 - The committed top flow is P14's, with ten detailed-route iterations
-  allowed (P14 needed eight). P5's routed layout,
+  allowed (P14 needed eight), and with one change that P14 lacks: the pin
+  stage keeps the west and east pins clear of the grid's straps on their
+  layer, after sign-off's layout comparison of P14 (run S18) found
+  `scan_in[2]`'s M6 pin overlapping a VSS strap by 12 nm, its only short.
+  On P14's grid the change moves that pin one track and no other. P5's routed layout,
   which S8 read, came from the flow before timing-driven placement, the SRAM
   clock buffers, the delay cells for hold, the design repair after the tree,
   the new grid, the chains regrouped by clock net and the resistance-aware
