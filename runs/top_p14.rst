@@ -171,3 +171,44 @@ west or east pin by up to three tracks until it clears every strap on its
 layer by the layer's spacing; on P14's grid this moves ``scan_in[2]`` to
 y = 195.136 um and no other pin (a run of the stage alone on P14's grid
 database). The change has not been through the rest of the flow.
+
+6. ECO stage, trial on P13 (run E1)
+===================================
+
+A scripted repair stage on the routed top (``flow/top/eco.tcl``, make
+target ``top-eco``) was written and run once on P13's routed database with
+its final-stage SPEF (``build/eco_p13``, 6 threads). It runs in three
+sessions, because both corners' SPEF and the router together took 21.3 GB:
+
+* ``repair`` reads the SPEF of both corners, starts an incremental global
+  route, and runs design repair, an upsizing of every driver still over its
+  slew or capacitance limit on the SPEF, three passes of setup repair on the
+  worst endpoint and hold repair at both corners with the port nets held.
+  Unchanged cells are locked during legalization (9.3 minutes, 8.3 GB);
+* ``route`` destroys every signal wire and routes again from the guides,
+  six iterations (98 minutes, 14.9 GB). Two earlier tries that kept the
+  untouched wires stopped with DRT-1231 (no access point) on nets the ECO
+  had not touched, and the router ripped up nearly everything in its first
+  iteration anyway (67,737 markers);
+* ``extract`` extracts the result and reports it (5.5 minutes).
+
+Figures, from the stage's summary and reports:
+
+===========================  ============  ============  ============
+Figure                       P13 final     E1 repaired   E1 routed
+===========================  ============  ============  ============
+Setup WNS at SS (ps)         -214.0        -124.4        -127.1
+Setup TNS at SS (ps)         -53,004       -26,547       -20,968
+Failing setup endpoints      1,126         --            763
+Hold WNS, SS / FF (ps)       -15.5 / -22.1 +11.5 / +6.7  +8.7 / -10.4
+Slew violators (pins)        3,283         80            228
+Capacitance violators        21            0             5
+Router markers               2,321         --            3,196
+===========================  ============  ============  ============
+
+The stage added 1,091 cells (358 by design repair, 732 by hold repair,
+724 of them HB4xp67) and resized or swapped 771. Of the 3,196 markers left,
+3,139 lie in P13's crowded spot, which P14 no longer has. The stage is
+committed as a make target of its own and is not yet in the chain that
+``top-final`` builds: it has not run on P14, and the final stage still
+reads the detailed route.

@@ -350,6 +350,25 @@ $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW_DIR)/picture.py
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
 
 # ----------------------------------------------------------------------------
+# 7a Repair and reroute on extracted parasitics (ECO stage, not yet in the chain)
+# ----------------------------------------------------------------------------
+# Three sessions, because the SPEF of both corners and the router together
+# took 21 GB. On P13 the stage took setup from -214.0 to -127.1 ps and the
+# slew misses from 3,283 to 228; the final stage still reads 6_2_route.odb.
+TOP_ECO_ENV = ECO_SETUP_PASSES=3 ECO_ROUTE_ITERATIONS=5 RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules
+
+$(TOP_BUILD)/stamps/6_eco: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc,$(TOP_ROUTE_ENV) $(TOP_ECO_ENV))
+
+$(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/6_eco
+	$(call top_run,$(TOP_BUILD)/logs/6_3_eco_repair.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) ECO_PHASE=repair $(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/6_3_eco_route.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) ECO_PHASE=route THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/6_3_eco_extract.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) ECO_PHASE=extract $(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
+
+.PHONY: top-eco
+top-eco: $(TOP_BUILD)/6_3_eco.odb
+
+# ----------------------------------------------------------------------------
 # 8 Flat timing across tiles and top
 # ----------------------------------------------------------------------------
 # One corner a session. Both corners run even when the first fails.

@@ -1,0 +1,327 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Repair and reroute of the routed top on extracted parasitics
+# ----------------------------------------------------------------------------
+# The stage runs in three sessions, named by ECO_PHASE: repair (writes
+# 6_3_eco_grt.odb), route (writes 6_3_eco.odb) and extract (parasitics and
+# timing of the result). The SPEF of both corners and the router together
+# took 21 GB in one session.
+set phase $::env(ECO_PHASE)
+set reports $::env(REPORTS_DIR)
+set stage $::env(STAGE_DIR)
+set summary [open $reports/6_3_eco_summary.rpt [expr {$phase eq "repair" ? "w" : "a"}]]
+
+proc log_minutes {summary step start} {
+  set line [format "%-18s minutes %.1f" $step [expr {([clock seconds] - $start) / 60.0}]]
+  puts $line
+  puts $summary $line
+  flush $summary
+}
+
+# Master, location and connections of every standard cell, by name. The
+# master is kept without its Vt suffix beside the full name: the kit's L, SL
+# and R cells share their layout, so a Vt swap moves no pin.
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    set name [$master getName]
+    regsub {_(L|SL|R)$} $name {} footprint
+    dict set states [$inst getName] [list $footprint [$inst getLocation] [$inst getOrient] $pins $name]
+  }
+  return $states
+}
+
+if {$phase eq "repair"} {
+  set ::env(STAGE_INPUT) 6_2_route.odb
+  set ::env(CLOCK_TREE_BUILT) 1
+  source $::env(FLOW_DIR)/common.tcl
+  set_thread_count $::env(THREADS)
+  set block [ord::get_db_block]
+
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+  set grt_args {}
+  if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
+    lappend grt_args -resistance_aware
+  }
+
+  # --------------------------------------------------------------------------
+  # Extracted parasitics
+  # --------------------------------------------------------------------------
+  # The final stage's SPEF, one file a corner. Extraction is not run here,
+  # because it drops the router's patches from the database that this stage
+  # writes.
+  set start [clock seconds]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage/$::env(DESIGN_NAME)_$corner.spef
+  }
+  log_minutes $summary read_spef $start
+  log_stage $summary extracted
+  report_check_types -max_slew -max_capacitance -violators > $reports/6_3_eco_drv_before.rpt
+
+  # Nets that repair creates or rewires get the placement estimate, while
+  # the others keep the SPEF. Left without a source, the resizer gives a new
+  # net no wire at all. The global routes cannot serve: read back from the
+  # router's guides they do not join every pin, and repair_design stopped on
+  # them (RSZ-0074, net40341). repair_timing switches the source to
+  # detailed_routing by itself, since the design is routed.
+  set start [clock seconds]
+  global_route -start_incremental {*}$grt_args
+  est::set_parasitics_src placement
+  set cells_before [cell_states $block]
+  log_minutes $summary start_incremental $start
+
+  # --------------------------------------------------------------------------
+  # Design rules
+  # --------------------------------------------------------------------------
+  set start [clock seconds]
+  repair_design -max_wire_length $::env(MAX_WIRE_UM)
+  log_minutes $summary repair_design $start
+  log_stage $summary repair_design
+
+  # --------------------------------------------------------------------------
+  # Drivers left over their limits
+  # --------------------------------------------------------------------------
+  # repair_design judges a net by its own estimate of the wire, so a net
+  # that the router detoured in the spine passes there while its SPEF breaks
+  # the limit (in P13 the OR5x1 drivers of the tile answer nets, at up to
+  # 57.94 fF against 46.08). The driver of every pin still over a limit gets
+  # the strongest allowed cell of its family, the kit naming the drive after
+  # the x.
+  set start [clock seconds]
+  report_check_types -max_slew -max_capacitance -violators > $reports/6_3_eco_drv_design.rpt
+  set file [open $reports/6_3_eco_drv_design.rpt]
+  set text [read $file]
+  close $file
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set barred [dict create]
+  foreach cell [get_lib_cells $::env(DONT_USE_CELLS)] {
+    dict set barred [get_name $cell] 1
+  }
+  set upsized 0
+  foreach name [dict keys $drivers] {
+    set inst [get_cells [string map {[ \\[ ] \\]} $name]]
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(\w+?)x(\d+)(f?)_(ASAP7_\w+)$} $cell -> family drive suffix library]} {
+      continue
+    }
+    set best ""
+    foreach candidate [get_lib_cells -quiet */${family}x*${suffix}_$library] {
+      set candidate_name [get_name $candidate]
+      if {[regexp "^${family}x(\\d+)${suffix}_$library\$" $candidate_name -> candidate_drive]
+          && $candidate_drive > $drive && ![dict exists $barred $candidate_name]} {
+        set drive $candidate_drive
+        set best $candidate
+      }
+    }
+    if {$best ne "" && [replace_cell $inst $best]} {
+      incr upsized
+    }
+  }
+  set line [format "%-18s drivers %d  upsized %d" upsize_drivers [dict size $drivers] $upsized]
+  puts $line
+  puts $summary $line
+  log_minutes $summary upsize_drivers $start
+  log_stage $summary upsize_drivers
+
+  # --------------------------------------------------------------------------
+  # Setup
+  # --------------------------------------------------------------------------
+  # Only the worst endpoint is repaired, for a few passes, because an
+  # unbounded setup repair of this top made no progress in 30 minutes (P12r).
+  set start [clock seconds]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+    -max_passes $::env(ECO_SETUP_PASSES)
+  log_minutes $summary repair_setup $start
+  log_stage $summary repair_setup
+
+  # --------------------------------------------------------------------------
+  # Hold at both corners
+  # --------------------------------------------------------------------------
+  set start [clock seconds]
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  # The nets of the ports are held, as in the global route stage, because
+  # the incremental route of a buffered input net stopped P13 there with
+  # GRT-0183.
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend port_nets $net
+    }
+  }
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+         -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "eco: hold repair reached its cap of $::env(HOLD_BUFFER_PERCENT)% ($message)"
+  }
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
+  log_minutes $summary repair_hold $start
+  log_stage $summary repair_hold
+  report_parasitic_annotation
+
+  # --------------------------------------------------------------------------
+  # Legalization of the changed cells
+  # --------------------------------------------------------------------------
+  # Cells that repair left in place, Vt swaps included, are locked, so that
+  # only new and resized cells move.
+  set start [clock seconds]
+  set cells_after [cell_states $block]
+  set changed {}
+  set swapped 0
+  set locked {}
+  dict for {name state} $cells_after {
+    if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 0 3] eq [lrange $state 0 3]} {
+      if {[lindex [dict get $cells_before $name] 4] ne [lindex $state 4]} {
+        incr swapped
+      }
+      set inst [$block findInst $name]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $name
+    }
+  }
+  set removed {}
+  dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+      lappend removed $name
+    }
+  }
+  set added [expr {[dict size $cells_after] - [dict size $cells_before] + [llength $removed]}]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  log_minutes $summary detailed_placement $start
+
+  set line [format "%-18s added %d  removed %d  resized or rewired %d  Vt swaps %d" cells \
+    $added [llength $removed] [expr {[llength $changed] - $added}] $swapped]
+  puts $line
+  puts $summary $line
+
+  # --------------------------------------------------------------------------
+  # Global route of the changed nets
+  # --------------------------------------------------------------------------
+  set start [clock seconds]
+  file delete $reports/6_3_eco_overflow.rpt
+  global_route -end_incremental -allow_congestion -verbose {*}$grt_args \
+    -congestion_report_file $reports/6_3_eco_overflow.rpt
+  global_connect
+  log_minutes $summary end_incremental $start
+
+  # Overflow markers of the incremental route. The router writes the report
+  # only when overflow is left.
+  if {[file exists $reports/6_3_eco_overflow.rpt]} {
+    set file [open $reports/6_3_eco_overflow.rpt]
+    set markers [regexp -all {violation type} [read $file]]
+    close $file
+    puts $summary [format "%-18s overflow markers %d" overflow $markers]
+  } else {
+    puts $summary [format "%-18s overflow markers not known (no report written)" overflow]
+  }
+  log_stage $summary eco_grt
+
+  report_check_types -max_slew -max_capacitance -violators > $reports/6_3_eco_drv_repair.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 > $reports/6_3_eco_setup_repair.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 > $reports/6_3_eco_hold_repair.rpt
+  write_db $stage/6_3_eco_grt.odb
+}
+
+if {$phase eq "route"} {
+  # --------------------------------------------------------------------------
+  # Detailed route
+  # --------------------------------------------------------------------------
+  set_thread_count $::env(THREADS)
+  read_db $stage/6_3_eco_grt.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+  # Every signal wire is destroyed and routed again from its guides. The
+  # router rips up every net in its first iteration anyway (67,737 markers
+  # after it, as many as from the global route in P13), and on the wires
+  # that the repair had left in place it stopped twice with DRT-1231 (no
+  # access point on a scan enable pin), in its first and third iterations.
+  set destroyed 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] nets have no guide, for example [lrange $unguided 0 4]"
+  }
+  puts $summary [format "%-18s wires destroyed %d" detailed_route $destroyed]
+
+  set start [clock seconds]
+  detailed_route -output_drc $reports/6_3_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -save_guide_updates -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+  log_minutes $summary detailed_route $start
+  puts $summary [format "%-18s router markers %d after %d iterations" detailed_route $markers \
+    [expr {$::env(ECO_ROUTE_ITERATIONS) + 1}]]
+  write_db $stage/6_3_eco.odb
+}
+
+if {$phase eq "extract"} {
+  # --------------------------------------------------------------------------
+  # Extracted figures
+  # --------------------------------------------------------------------------
+  # The session writes no database, so extraction may drop the patches.
+  set ::env(STAGE_INPUT) 6_3_eco.odb
+  set ::env(CLOCK_TREE_BUILT) 1
+  source $::env(FLOW_DIR)/common.tcl
+  set_thread_count $::env(THREADS)
+  set start [clock seconds]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach corner {slow fast} {
+    write_spef $stage/6_3_eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage/6_3_eco_$corner.spef
+  }
+  log_minutes $summary extraction $start
+  log_stage $summary eco_route
+  report_check_types -max_slew -max_capacitance -violators > $reports/6_3_eco_drv.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 > $reports/6_3_eco_setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 > $reports/6_3_eco_hold.rpt
+}
+
+close $summary
