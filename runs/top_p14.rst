@@ -156,6 +156,29 @@ A whole run takes over three hours on this top, more than was left in the
 session, so the timing groups (run S17, ``--only timing``) and the layout
 comparison (run S18, ``--only lvs``) were run on their own.
 
+Run S17 (``--only timing``) read P14's final layout with its own
+extraction. Figures from its lines, against S12 on P13:
+
+================================  ==============  ==============
+Item                              S12 (P13)       S17 (P14)
+================================  ==============  ==============
+setup, func, SS (ps)              -214.0          -195.2
+endpoints missing setup, SS       1,126           741 of 57,095
+output setup, func, SS (ps)       -34.1           -80.3 (18 ports)
+hold, func, SS (ps)               -3.3            -17.5 (202)
+hold, func, FF (ps)               -22.1 (114)     -15.8 (295)
+slew, SS (pins over)              3,262           3,717
+capacitance, SS (pins over)       20              21
+================================  ==============  ==============
+
+Setup equals the final stage's figure. The hold misses now lead from the A
+data inputs into the lookahead entries (``a_data[29]`` to
+``u_dispatcher.g_look[13].data[29]_reg/D``, -15.8 ps at FF): with the
+entries spread by the placer, each A input reaches sixteen registers
+across the dispatcher behind its port buffer, and hold repair leaves the
+port nets alone. The worst output is ``c_data[17]`` (-80.3 ps), the worst
+slew a hold buffer's output (415.9 ps against 320 ps).
+
 Run S18 (``--only lvs``) ended ``SIGNOFF PARTIAL spgemm_slice (not signed
 off): 0 passed; open: lvs`` after 16 minutes, with 6 of its 7 items passed
 (no open among 142,526 nets, every port labelled, the GDS equal to the

@@ -72,8 +72,8 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11, S15 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage -195.2 ps, TNS -36,132 ps | P5, S8; P12, P13, S12; P14 |
-| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage) | S11; S8; P13, S12; P14 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage and sign-off timing -195.2 ps, 741 endpoints (S17) | P5, S8; P12, P13, S12; P14, S17 |
+| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage), sign-off timing -15.8 ps at FF and -17.5 ps at SS on the A inputs (S17) | S11; S8; P13, S12; P14, S17 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P13 routed with T6: setup skew 336.0 ps (SS), 241.8 ps (FF); hold skew 339.4 and 243.8 ps; 11,245 of 33,264 tile-port pairs over 30 ps (SS), worst 168.7 ps at u_tile_15 (P5: 418.8 ps and 17,204 pairs); P14: hold skew 331.2 ps (SS) and 241.7 ps (FF), 10,015 pairs over 30 ps (SS), setup -255.9 ps and hold -23.8 ps flat | P13, P14 (`make top-flat-timing`) |
@@ -86,7 +86,7 @@ the run that gave it. Runs are described in `runs/`.
 | Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
 | Planned size, top | 38,000 cells | 112,445 at synthesis; about 105,190 without buffers and ties routed (limit 57,000; P5: 104,160) | P13, S13 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top routed on M2-M7 | T5, P5 |
-| DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13), and none in P14 | S7; S8; P13, P14 |
+| DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13), and none in P14, whose layout comparison finds 1 short (a pin over a strap, S18); DRC of P14 not run | S7; S8; P13, P14, S18 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
 | Mutants | 85%, control 70% | tile 26 of 30 in S7, 27 of 30 with the bench case added after it; control 18 of 20; top 29 of 30, control 18 of 20 | S7, tile and top `--only mutants` |
 | Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P13 and of P14 with T6 (chains 4 to 8 regrouped by clock net), 0 mismatches | T3 (`tests/scan`), P13, P14 (`tests/scan_top`) |
