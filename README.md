@@ -49,7 +49,14 @@ that moves port registers to the foot of the spine: it had stacked about
 1,040 of the dispatcher's lookahead registers above the A pins. With them
 left to the placer, P14 routes without a single marker (eight iterations)
 and its extracted layout reads setup -195.2 ps (TNS -36,132 ps) and hold
--9.6 ps (FF), against P13's -214.0 ps, -53,004 ps and -22.1 ps.
+-9.6 ps (FF), against P13's -214.0 ps, -53,004 ps and -22.1 ps. Sign-off's
+timing group on P14 (run S17) confirms the setup figure, with hold at
+-15.8 ps (FF) on the A inputs, and its layout comparison (run S18) finds
+one short, where a side pin overlaps a strap end, against P13's 121. A
+whole sign-off run of P14 (S16) was ended by the out-of-memory killer in
+its DRC windows, so P14 has no whole run yet. An ECO stage on the routed
+top (run E1 on P13) took setup from -214.0 to -127.1 ps and is committed
+as its own make target, not yet in the chain.
 
 ![Routed slice top, M6 and M7 (run P14)](runs/pictures/spgemm_slice_p14_routed.png)
 
