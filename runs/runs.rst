@@ -91,6 +91,7 @@ P14   spgemm_slice  4 placement   -55.5     -208        --        --        --  
 P14   spgemm_slice  5 clock tree  -188.6    -56,308     +8.8      --        --     22,842      top_p14
 P14   spgemm_slice  6 global rt   -95.7     -17,958     +0.2      0         --     23,077      top_p14
 P14   spgemm_slice  final         -195.2    -36,132     -9.6      --        0      --          top_p14
+S17   spgemm_slice  timing only   -195.2    --          -17.5     --        --     --          top_p14
 E1    spgemm_slice  ECO on P13    -127.1    -20,968     -10.4     --        3,196  23,336      top_p14
 S14   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 S15   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5

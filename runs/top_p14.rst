@@ -235,3 +235,17 @@ The stage added 1,091 cells (358 by design repair, 732 by hold repair,
 committed as a make target of its own and is not yet in the chain that
 ``top-final`` builds: it has not run on P14, and the final stage still
 reads the detailed route.
+
+The timing run's clock group and a run of the routing group alone (S19,
+``--only routing``, 44 minutes) complete the picture. S17 ended
+``SIGNOFF PARTIAL spgemm_slice (not signed off): 5 passed; open: slack,
+clocks, electrical`` after 66 minutes. Port skew is 79.0 ps at SS against
+50 ps, with 66 of 1,622 port registers over (P13: 107.0 ps, 768 over), the
+worst again the core reset synchronizer's first stage; clock slew is
+62.5 ps at TT against 60 ps on 4 pins (P13: 66.2 ps on 5). S19 passed 5 of
+the routing group's 6 items, its one miss the same short as S18's::
+
+  fail shorts: 1 shorts: VSS to scan_in[2] on M6 at 0.062 195.078 um
+
+DRC, IR drop, power and the remaining groups of a whole run were not run
+on P14.

@@ -52,7 +52,8 @@ and its extracted layout reads setup -195.2 ps (TNS -36,132 ps) and hold
 -9.6 ps (FF), against P13's -214.0 ps, -53,004 ps and -22.1 ps. Sign-off's
 timing group on P14 (run S17) confirms the setup figure, with hold at
 -15.8 ps (FF) on the A inputs, and its layout comparison (run S18) finds
-one short, where a side pin overlaps a strap end, against P13's 121. A
+one short, where a side pin overlaps a strap end, against P13's 121, as
+does its routing group (S19); port skew is 79.0 ps against 107.0 ps. A
 whole sign-off run of P14 (S16) was ended by the out-of-memory killer in
 its DRC windows, so P14 has no whole run yet. An ECO stage on the routed
 top (run E1 on P13) took setup from -214.0 to -127.1 ps and is committed
