@@ -1,14 +1,16 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Repair and reroute of the routed top on extracted parasitics
 # ----------------------------------------------------------------------------
-# The stage runs in three sessions, named by ECO_PHASE: repair (writes
-# 6_3_eco_grt.odb), route (writes 6_3_eco.odb) and extract (parasitics and
-# timing of the result). The SPEF of both corners and the router together
-# took 21 GB in one session.
+# The stage runs in sessions named by ECO_PHASE: spef (parasitics of the
+# detailed route, 6_2_route_CORNER.spef), repair (writes 6_3_eco_grt.odb)
+# and route (writes 6_3_eco.odb). The final stage then fills, extracts and
+# reports the result. A fourth phase, extract, reports the result without
+# the final stage, for trials. The SPEF of both corners and the router
+# together took 21 GB in one session.
 set phase $::env(ECO_PHASE)
 set reports $::env(REPORTS_DIR)
 set stage $::env(STAGE_DIR)
-set summary [open $reports/6_3_eco_summary.rpt [expr {$phase eq "repair" ? "w" : "a"}]]
+set summary [open $reports/6_3_eco_summary.rpt [expr {$phase eq "spef" ? "w" : "a"}]]
 
 proc log_minutes {summary step start} {
   set line [format "%-18s minutes %.1f" $step [expr {([clock seconds] - $start) / 60.0}]]
@@ -41,6 +43,25 @@ proc cell_states {block} {
   return $states
 }
 
+if {$phase eq "spef"} {
+  # --------------------------------------------------------------------------
+  # Parasitics of the detailed route
+  # --------------------------------------------------------------------------
+  # The session writes no database, because extraction drops the router's
+  # patches from it. Both corners get the same parasitics (one set of
+  # extraction rules), each under its own name.
+  set ::env(STAGE_INPUT) 6_2_route.odb
+  set ::env(CLOCK_TREE_BUILT) 1
+  source $::env(FLOW_DIR)/common.tcl
+  set_thread_count $::env(THREADS)
+  set start [clock seconds]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach corner {slow fast} {
+    write_spef $stage/6_2_route_$corner.spef
+  }
+  log_minutes $summary extraction $start
+}
+
 if {$phase eq "repair"} {
   set ::env(STAGE_INPUT) 6_2_route.odb
   set ::env(CLOCK_TREE_BUILT) 1
@@ -58,12 +79,12 @@ if {$phase eq "repair"} {
   # --------------------------------------------------------------------------
   # Extracted parasitics
   # --------------------------------------------------------------------------
-  # The final stage's SPEF, one file a corner. Extraction is not run here,
+  # The spef phase's files, one a corner. Extraction is not run here,
   # because it drops the router's patches from the database that this stage
   # writes.
   set start [clock seconds]
   foreach corner {slow fast} {
-    read_spef -corner $corner $stage/$::env(DESIGN_NAME)_$corner.spef
+    read_spef -corner $corner $stage/6_2_route_$corner.spef
   }
   log_minutes $summary read_spef $start
   log_stage $summary extracted
@@ -146,6 +167,59 @@ if {$phase eq "repair"} {
   log_stage $summary upsize_drivers
 
   # --------------------------------------------------------------------------
+  # Clock leaves over the slew target
+  # --------------------------------------------------------------------------
+  # Sign-off limits the slew at the registers' clock pins at TT. On P14 four
+  # pins were over it (62.5 ps against 60), each on a leaf buffer of the
+  # register tree with nine loads; the same pins read 66.5 to 72.9 ps on the
+  # SPEF at SS. The driver of every register clock pin over
+  # ECO_CLOCK_SLEW_PS at SS takes the next buffer of ECO_CLOCK_BUFFERS. The
+  # clock gates' own clock pins are not judged there and are left alone.
+  set start [clock seconds]
+  set clock_buffers $::env(ECO_CLOCK_BUFFERS)
+  set clock_drivers [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS)} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set clock_upsized 0
+  foreach name [dict keys $clock_drivers] {
+    set inst [get_cells [string map {[ \\[ ] \\]} $name]]
+    set index [lsearch -exact $clock_buffers [get_property $inst ref_name]]
+    if {$index >= 0 && $index + 1 < [llength $clock_buffers]
+        && [replace_cell $inst [lindex [get_lib_cells */[lindex $clock_buffers [expr {$index + 1}]]] 0]]} {
+      incr clock_upsized
+    }
+  }
+  set line [format "%-18s drivers %d  upsized %d" clock_slew [dict size $clock_drivers] $clock_upsized]
+  puts $line
+  puts $summary $line
+  log_minutes $summary clock_slew $start
+
+  # --------------------------------------------------------------------------
+  # Port registers far from the mean clock arrival
+  # --------------------------------------------------------------------------
+  # Moved before setup and hold repair, which then see their new clock.
+  set start [clock seconds]
+  source $::env(FLOW_DIR)/port_skew.tcl
+  set moved [port_skew_repair $block clk slow $::env(ECO_PORT_SKEW_SKIP) $::env(ECO_PORT_SKEW_PS) \
+    $::env(ECO_PORT_SKEW_RADIUS_UM) $::env(GATE_DELAY_BUFFER) $::env(ECO_GATE_DELAY_PS) $reports/6_3_eco_port_skew.rpt]
+  set line [format "%-18s gate delay buffers and registers moved %d" port_skew $moved]
+  puts $line
+  puts $summary $line
+  log_minutes $summary port_skew $start
+  log_stage $summary port_skew
+
+  # --------------------------------------------------------------------------
   # Setup
   # --------------------------------------------------------------------------
   # Only the worst endpoint is repaired, for a few passes, because an
@@ -172,7 +246,7 @@ if {$phase eq "repair"} {
       lappend port_nets $net
     }
   }
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
          -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message

@@ -1,7 +1,9 @@
 # ----------------------------------------------------------------------------
 # final.tcl  Fill, final database, netlist, parasitics and timing of the top
 # ----------------------------------------------------------------------------
-set ::env(STAGE_INPUT) 6_2_route.odb
+# The input is the ECO stage's database, repaired and routed again on the
+# detailed route's parasitics.
+set ::env(STAGE_INPUT) 6_3_eco.odb
 set ::env(CLOCK_TREE_BUILT) 1
 source $::env(FLOW_DIR)/common.tcl
 

@@ -317,6 +317,42 @@ top-grt: $(TOP_BUILD)/6_1_grt.odb $(TOP_BUILD)/reports/6_grt_congestion.rpt $(TO
 top-route: $(TOP_BUILD)/6_2_route.odb
 
 # ----------------------------------------------------------------------------
+# 6a Repair and reroute on extracted parasitics (ECO stage)
+# ----------------------------------------------------------------------------
+# Three sessions, because the SPEF of both corners and the router together
+# took 21 GB: the detailed route's parasitics, repair on them, and a route
+# of every signal net again from the guides. On P13 (run E1) the stage took
+# setup from -214.0 to -127.1 ps and the slew misses from 3,283 to 228, and
+# the route lost 17 ps of hold at FF against the repaired figure. Hold is
+# repaired 15 ps beyond zero: on P14's extracted layout 2,188 inputs of
+# registers had less hold slack than that, and 23,916 less than 25 ps, most
+# of them scan inputs (a trial at 25 ps added 21,194 cells). Setup takes
+# eight passes (-195.2 to -93.0 ps on P14, 3.9 minutes). The route gets as
+# many iterations as the detailed route stage: P14 needed eight to reach no
+# marker. Ahead of setup repair, the drivers of register clock pins over
+# 60 ps of slew at SS take the next buffer size (P14: 62.5 ps at TT on four
+# pins), and the port registers are brought within 35 ps of the mean clock
+# arrival at SS (port_skew.tcl; P14: 70 of 1,700 beyond 50 ps, worst 79.4):
+# early clock gates get delay buffers of about 21.6 ps each (the tree
+# stage's measure on P14), then single registers move to a leaf net of the
+# same gate within 40 um.
+TOP_ECO_ENV = ECO_SETUP_PASSES=8 ECO_ROUTE_ITERATIONS=9 ECO_HOLD_MARGIN_PS=15 ECO_CLOCK_SLEW_PS=60 \
+              ECO_PORT_SKEW_PS=35 ECO_PORT_SKEW_RADIUS_UM=40 ECO_GATE_DELAY_PS=21.6 ECO_PORT_SKEW_SKIP='scan_en test_mode scan_in scan_out' \
+              ECO_CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL' \
+              RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules
+
+$(TOP_BUILD)/stamps/6_eco: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/port_skew.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc,$(TOP_ROUTE_ENV) $(TOP_ECO_ENV))
+
+$(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_2_route.odb $(TOP_BUILD)/stamps/6_eco
+	$(call top_run,$(TOP_BUILD)/logs/6_3_eco_spef.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) ECO_PHASE=spef $(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/6_3_eco_repair.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) ECO_PHASE=repair $(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/6_3_eco_route.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) ECO_PHASE=route THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
+
+.PHONY: top-eco
+top-eco: $(TOP_BUILD)/6_3_eco.odb
+
+# ----------------------------------------------------------------------------
 # 7 Fill, final database, GDS, parasitics and pictures
 # ----------------------------------------------------------------------------
 TOP_CELL_GDS := $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
@@ -335,7 +371,7 @@ TOP_FINAL_FILES := $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
 $(TOP_BUILD)/stamps/7_final: TOP_FORCE
 	$(call top_stamp,$(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc,$(TOP_FINAL_ENV))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_2_route.odb $(TOP_BUILD)/stamps/7_final
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/stamps/7_final
 	@rm -f $(TOP_BUILD)/6_final.gds
 	$(call top_run,$(TOP_BUILD)/logs/7_final.log,env $(TOP_KIT_ENV) $(TOP_FINAL_ENV) $(TOP_CTS_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/final.tcl)
 	@for file in $(TOP_FINAL_FILES); do test -s $$file || { echo "[top] no final file $$file"; exit 1; }; done
@@ -348,25 +384,6 @@ $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW_DIR)/picture.py
 
 .PHONY: top-final
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
-
-# ----------------------------------------------------------------------------
-# 7a Repair and reroute on extracted parasitics (ECO stage, not yet in the chain)
-# ----------------------------------------------------------------------------
-# Three sessions, because the SPEF of both corners and the router together
-# took 21 GB. On P13 the stage took setup from -214.0 to -127.1 ps and the
-# slew misses from 3,283 to 228; the final stage still reads 6_2_route.odb.
-TOP_ECO_ENV = ECO_SETUP_PASSES=3 ECO_ROUTE_ITERATIONS=5 RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules
-
-$(TOP_BUILD)/stamps/6_eco: TOP_FORCE
-	$(call top_stamp,$(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc,$(TOP_ROUTE_ENV) $(TOP_ECO_ENV))
-
-$(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/6_eco
-	$(call top_run,$(TOP_BUILD)/logs/6_3_eco_repair.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) ECO_PHASE=repair $(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
-	$(call top_run,$(TOP_BUILD)/logs/6_3_eco_route.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) ECO_PHASE=route THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
-	$(call top_run,$(TOP_BUILD)/logs/6_3_eco_extract.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) ECO_PHASE=extract $(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
-
-.PHONY: top-eco
-top-eco: $(TOP_BUILD)/6_3_eco.odb
 
 # ----------------------------------------------------------------------------
 # 8 Flat timing across tiles and top
