@@ -93,6 +93,10 @@ P14   spgemm_slice  6 global rt   -95.7     -17,958     +0.2      0         --  
 P14   spgemm_slice  final         -195.2    -36,132     -9.6      --        0      --          top_p14
 S17   spgemm_slice  timing only   -195.2    --          -17.5     --        --     --          top_p14
 E1    spgemm_slice  ECO on P13    -127.1    -20,968     -10.4     --        3,196  23,336      top_p14
+E2    spgemm_slice  ECO on P14    -91.2     -11,733     -19.6     --        0      23,334      top_p15
+S20   spgemm_slice  rtl only      --        --          --        --        --     --          top_p15
+S21   spgemm_slice  timing only   -91.2     -11,720     -9.9      --        --     --          top_p15
+S22   spgemm_slice  lvs only      --        --          --        --        --     --          top_p15
 S14   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 S15   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================

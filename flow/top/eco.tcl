@@ -90,17 +90,30 @@ if {$phase eq "repair"} {
   log_stage $summary extracted
   report_check_types -max_slew -max_capacitance -violators > $reports/6_3_eco_drv_before.rpt
 
+  # Every signal wire is destroyed here rather than in the route phase, so
+  # that repair sees no routed design. On a routed design repair_timing
+  # estimates a changed net from its detailed wire, and on P15 it stopped
+  # with GRT-0703 (no segment at a pin) on a wire that no longer reached a
+  # pin of a resized or moved cell.
+  set start [clock seconds]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts $summary [format "%-18s wires destroyed %d" repair $destroyed]
+  log_minutes $summary destroy_wires $start
+
   # Nets that repair creates or rewires get the placement estimate, while
   # the others keep the SPEF. Left without a source, the resizer gives a new
-  # net no wire at all. The global routes cannot serve: read back from the
-  # router's guides they do not join every pin, and repair_design stopped on
-  # them (RSZ-0074, net40341). repair_timing switches the source to
-  # detailed_routing by itself, since the design is routed.
-  set start [clock seconds]
-  global_route -start_incremental {*}$grt_args
+  # net no wire at all. No global route is loaded during repair: read back
+  # from the router's guides the routes do not join every pin, so
+  # repair_design stopped on them (RSZ-0074, net40341) and on P15
+  # repair_timing stopped with GRT-0703 (no segment at a pin).
   est::set_parasitics_src placement
   set cells_before [cell_states $block]
-  log_minutes $summary start_incremental $start
 
   # --------------------------------------------------------------------------
   # Design rules
@@ -219,6 +232,7 @@ if {$phase eq "repair"} {
   log_minutes $summary port_skew $start
   log_stage $summary port_skew
 
+
   # --------------------------------------------------------------------------
   # Setup
   # --------------------------------------------------------------------------
@@ -304,17 +318,19 @@ if {$phase eq "repair"} {
   puts $summary $line
 
   # --------------------------------------------------------------------------
-  # Global route of the changed nets
+  # Global route
   # --------------------------------------------------------------------------
+  # The whole design is routed globally again, as in the global route
+  # stage, and its guides replace the old ones.
   set start [clock seconds]
   file delete $reports/6_3_eco_overflow.rpt
-  global_route -end_incremental -allow_congestion -verbose {*}$grt_args \
+  global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -verbose {*}$grt_args \
     -congestion_report_file $reports/6_3_eco_overflow.rpt
   global_connect
-  log_minutes $summary end_incremental $start
+  log_minutes $summary global_route $start
 
-  # Overflow markers of the incremental route. The router writes the report
-  # only when overflow is left.
+  # Overflow markers of the route. The router writes the report only when
+  # overflow is left.
   if {[file exists $reports/6_3_eco_overflow.rpt]} {
     set file [open $reports/6_3_eco_overflow.rpt]
     set markers [regexp -all {violation type} [read $file]]
@@ -340,11 +356,12 @@ if {$phase eq "route"} {
   set block [ord::get_db_block]
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-  # Every signal wire is destroyed and routed again from its guides. The
-  # router rips up every net in its first iteration anyway (67,737 markers
-  # after it, as many as from the global route in P13), and on the wires
-  # that the repair had left in place it stopped twice with DRT-1231 (no
-  # access point on a scan enable pin), in its first and third iterations.
+  # Every signal net is routed again from its guides, its wire destroyed by
+  # the repair phase. The router rips up every net in its first iteration
+  # anyway (67,737 markers after it, as many as from the global route in
+  # P13), and on the wires that the repair had left in place it stopped
+  # twice with DRT-1231 (no access point on a scan enable pin), in its first
+  # and third iterations.
   set destroyed 0
   set unguided {}
   foreach net [$block getNets] {

@@ -1,0 +1,140 @@
+.. ----------------------------------------------------------------------------
+.. top_p15.rst  Top runs E2 and P15: the ECO stage in the chain
+.. ----------------------------------------------------------------------------
+
+======================
+Top runs E2 and P15
+======================
+
+1. ECO stage in the chain
+=========================
+
+The final stage now reads the ECO stage's database (``6_3_eco.odb``)
+instead of the detailed route. The ECO stage runs in three sessions: it
+extracts the detailed route itself (``spef``), repairs on those parasitics
+(``repair``) and routes every signal net again from the guides
+(``route``). The repair session gained three steps against run E1:
+
+* the driver of every register clock pin over 60 ps of slew at SS takes the
+  next size of the tree's buffers. On P14's SPEF the four pins over the TT
+  limit read 66.5 to 72.9 ps at SS, each on a leaf buffer with nine loads;
+* clock gates whose port registers all take their clock early get delay
+  buffers in front of their clock pin, and then each port register that
+  stands more than 35 ps from the registers' mean clock latency at SS moves
+  its clock pin to a leaf net of the same gate within 40 um whose registers
+  are nearer the mean (``flow/top/port_skew.tcl``). The latencies are the
+  SDC's own measure behind ``at_mean_arrival``;
+* setup repair takes eight passes instead of three, and hold is repaired
+  15 ps beyond zero instead of 10.
+
+The hold margin follows from a count of hold slack on P14's extracted
+layout at FF, before any repair:
+
+================  ===========  ===========  ===========
+Slack below       10 ps        15 ps        25 ps
+================  ===========  ===========  ===========
+Data inputs       643          1,343        4,277
+Scan inputs       125          845          19,639
+================  ===========  ===========  ===========
+
+A first trial of the repair at 25 ps added 21,194 cells, most of them on
+the scan inputs, and was stopped before its route.
+
+On P14's layout the port-register step measured 1,700 port registers and a
+mean of 825.9 ps at SS, the figure that sign-off gave in S17. Its first
+pass found 70 registers beyond 50 ps (worst ``core_root_n_reg``, +79.4 ps)
+and 57 of them behind one gate, the fill unit's bus gate, whose 128 port
+registers stood 46.4 to 53.9 ps early; the tree stage had measured that
+gate 12 ps early on its own estimate and left it. Two delay buffers on the
+gate and 63 register moves left none beyond 50 ps (worst +38.0 ps) on the
+SPEF with the moved nets estimated. Late gates are only reported: six of
+the dispatcher's lookahead gates stood 27 to 38 ps late.
+
+2. Run E2: the stage on P14's detailed route
+============================================
+
+Run E2 (``build/eco_p14``) ran the committed stage on P14's detailed
+route and P14's final SPEF, the route on 6 threads (the flow fixes 12), so
+its route does not repeat exactly. Figures from the stage's summary and
+the final stage on its database:
+
+===========================  ============  ============  ============
+Figure                       P14 final     E2 repaired   E2 final
+===========================  ============  ============  ============
+Setup WNS at SS (ps)         -195.2        -89.9         -91.2
+Setup TNS at SS (ps)         -36,132       -10,152       -11,733
+Hold WNS at SS (ps)          +2.2          +17.1         -19.6
+Hold WNS at FF (ps)          -9.6          +15.0         -5.5
+Router markers               0             --            0
+Cells (without fill)         137,801       139,916       139,916
+===========================  ============  ============  ============
+
+The repair added 2,115 cells, resized or rewired 4,951 and swapped the Vt
+of 1,097, in 6.6 minutes. The route destroyed 136,718 wires and took 78.5
+minutes for ten iterations (54,187, 8,593, 5,949, 112, 5, 4, 4 and 0
+markers). The route lost 36.7 ps of hold at SS and 20.5 ps at FF against
+the repaired figures, since every clock net is routed again too. The worst
+hold path at FF runs again from ``a_data[45]`` into a lookahead entry
+(-5.5 ps), whose clock arrives 92.8 ps after the input's reference.
+
+3. Sign-off of E2 (runs S21 and S22)
+====================================
+
+Run S21 (``--only timing``, 64 minutes) read E2's final layout with its
+own extraction and ended ``SIGNOFF PARTIAL spgemm_slice (not signed off):
+5 passed; open: slack, clocks, electrical``. Its figures against S17 on
+P14:
+
+================================  ==============  ==============
+Item                              S17 (P14)       S21 (E2)
+================================  ==============  ==============
+setup, func, SS (ps)              -195.2          -91.2
+endpoints missing setup, SS       741             492 of 57,095
+output setup, func, SS (ps)       -80.3 (18)      -75.6 (19)
+hold, func, SS (ps)               -17.5 (202)     -9.9 (5)
+hold, func, TT (ps)               -14.3 (196)     +1.7
+hold, func, FF (ps)               -15.8 (295)     +4.2
+slew, SS (pins over)              3,717           122
+capacitance, SS (pins over)       21              1
+port skew, SS (ps)                79.0 (66)       54.1 (1)
+clock slew, TT (ps)               62.5 (4)        59.3
+================================  ==============  ==============
+
+The worst setup path now runs from ``u_cache.answer_data[417]_reg`` into
+``u_tile_1/rsp_data[1]``, the answer select across the spine, as in P14.
+The five hold misses lead from ``fill_rsp_data`` into the bus data
+registers (worst -9.9 ps at SS), whose gate took two delay buffers in the
+stage; the repair had left them 15 ps clear on the estimate. The worst
+slew is at the input of a port buffer of ``fill_rsp_data[119]``
+(362.5 ps against 320 ps): the port nets are held during repair. One port
+register is left beyond the skew limit, a collector queue entry 54.1 ps
+early.
+
+Run S22 (``--only lvs``) found the one short that S18 found on P14, whose
+pin stage E2 shares::
+
+  fail shorts: 1 shorts: VSS to scan_in[2]
+
+Its first attempt, beside P15's detailed route and S21, was ended by the
+out-of-memory killer (its main process at 26.6 GB); the second ran beside
+P15's ECO stage alone. DRC, IR drop, power and the other groups were not
+run on E2.
+
+4. The rtl check's register (run S20)
+=====================================
+
+A run of the ``rtl`` check alone on P14 (S20, ``--only rtl``, 384 s)
+repeated S8's and S13's finding::
+
+  fail registers: 1 of 26310 registers' next states differ from the RTL: req_wdata
+  note: compared only with scan_en = 0, test_mode = 0
+
+The core reads only bits 1:0 of ``u_regs.command_data`` (the CONTROL and
+REGION_SIZE fields), which ``u_apb.req_wdata`` loads. The check's reading
+of the RTL removes the unread bits 31:2 of both registers and leaves
+``req_wdata[31:2]`` undriven, which it reads as 0, while synthesis keeps
+every flop, because the flow marks them all to keep equal registers apart,
+and the final netlist loads those bits from ``apb_pwdata``. The 60 flops
+are dead and no port sees them. Narrowing ``req_wdata`` and
+``command_data`` to bits 1:0 removes them; the change is not made, because
+it needs the top's flow again.

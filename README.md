@@ -55,9 +55,17 @@ timing group on P14 (run S17) confirms the setup figure, with hold at
 one short, where a side pin overlaps a strap end, against P13's 121, as
 does its routing group (S19); port skew is 79.0 ps against 107.0 ps. A
 whole sign-off run of P14 (S16) was ended by the out-of-memory killer in
-its DRC windows, so P14 has no whole run yet. An ECO stage on the routed
-top (run E1 on P13) took setup from -214.0 to -127.1 ps and is committed
-as its own make target, not yet in the chain.
+its DRC windows, so P14 has no whole run yet. The ECO stage on the routed
+top (`runs/top_p15.rst`) is now part of the chain: it repairs on the
+detailed route's own extraction, upsizes clock leaf drivers over the slew
+target, delays early clock gates and moves port registers nearer the mean
+clock arrival, and routes every signal net again. Run on P14's route (run
+E2), it routed without a marker, and sign-off's timing group on the result
+(run S21) reads setup -91.2 ps with 492 endpoints (S17: -195.2 ps, 741),
+hold -9.9 ps at SS on 5 endpoints and met at TT and FF, slew over on 122
+pins at SS (S17: 3,717), port skew 54.1 ps with 1 register over (S17: 79.0
+ps, 66) and clock slew 59.3 ps, within its limit. E2 keeps P14's pins, so
+its layout comparison (run S22) finds the same single short.
 
 ![Routed slice top, M6 and M7 (run P14)](runs/pictures/spgemm_slice_p14_routed.png)
 
@@ -80,8 +88,8 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11, S15 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage and sign-off timing -195.2 ps, 741 endpoints (S17) | P5, S8; P12, P13, S12; P14, S17 |
-| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage), sign-off timing -15.8 ps at FF and -17.5 ps at SS on the A inputs (S17) | S11; S8; P13, S12; P14, S17 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage and sign-off timing -195.2 ps, 741 endpoints (S17); P14 with the ECO stage: -91.2 ps, 492 endpoints (S21) | P5, S8; P12, P13, S12; P14, S17; E2, S21 |
+| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage), sign-off timing -15.8 ps at FF and -17.5 ps at SS on the A inputs (S17); with the ECO stage: +4.2 ps at FF, +1.7 ps at TT, -9.9 ps at SS on 5 fill inputs (S21) | S11; S8; P13, S12; P14, S17; E2, S21 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P13 routed with T6: setup skew 336.0 ps (SS), 241.8 ps (FF); hold skew 339.4 and 243.8 ps; 11,245 of 33,264 tile-port pairs over 30 ps (SS), worst 168.7 ps at u_tile_15 (P5: 418.8 ps and 17,204 pairs); P14: hold skew 331.2 ps (SS) and 241.7 ps (FF), 10,015 pairs over 30 ps (SS), setup -255.9 ps and hold -23.8 ps flat | P13, P14 (`make top-flat-timing`) |
@@ -94,7 +102,7 @@ the run that gave it. Runs are described in `runs/`.
 | Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
 | Planned size, top | 38,000 cells | 112,445 at synthesis; about 105,190 without buffers and ties routed (limit 57,000; P5: 104,160) | P13, S13 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top routed on M2-M7 | T5, P5 |
-| DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13), and none in P14, whose layout comparison finds 1 short (a pin over a strap, S18); DRC of P14 not run | S7; S8; P13, P14, S18 |
+| DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13), and none in P14, whose layout comparison finds 1 short (a pin over a strap, S18), as does E2's (S22); DRC of P14 and E2 not run | S7; S8; P13, P14, S18; E2, S22 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
 | Mutants | 85%, control 70% | tile 26 of 30 in S7, 27 of 30 with the bench case added after it; control 18 of 20; top 29 of 30, control 18 of 20 | S7, tile and top `--only mutants` |
 | Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P13 and of P14 with T6 (chains 4 to 8 regrouped by clock net), 0 mismatches | T3 (`tests/scan`), P13, P14 (`tests/scan_top`) |
@@ -216,22 +224,41 @@ link to a cache folder.
   assertion that fired before any reset had reached the tile; with the tile's
   checks waiting for 16 cycles of reset, all 24 runs passed (`--only gatesim`
   on P5). The `rtl` check reports register `req_wdata` as differing in the
-  final netlist, whose cause was not found. Flat timing of P5 reads setup
+  final netlist. A run of the check alone on P14 (S20) and a reading of
+  the RTL found the cause: bits 31:2 of `u_apb.req_wdata` and
+  `u_regs.command_data` are never read, so the check's reading of the RTL
+  removes them, while synthesis keeps every flop (so that equal registers
+  stay apart) and loads them from `apb_pwdata`. No port sees the
+  difference, and the 60 flops are dead; narrowing both registers to bits
+  1:0 removes them, a change not yet made because it needs the flow again.
+  Flat timing of P5 reads setup
   -545.0 ps and skew of 418.8 ps across the hierarchy; the scan shift of all
   nine chains passed on P5's final netlists. Flat timing of P13 with T6
   reads setup -277.6 ps (SS) and hold -25.5 ps (FF) across the hierarchy
   (`runs/excerpts/p13_7_flat_*.rpt`).
 - Top size: 112,445 cells at synthesis against the planned 38,000.
-- The committed top flow is P14's, with ten detailed-route iterations
-  allowed (P14 needed eight), and with one change that P14 lacks: the pin
-  stage keeps the west and east pins clear of the grid's straps on their
-  layer, after sign-off's layout comparison of P14 (run S18) found
-  `scan_in[2]`'s M6 pin overlapping a VSS strap by 12 nm, its only short.
-  On P14's grid the change moves that pin one track and no other. P5's routed layout,
-  which S8 read, came from the flow before timing-driven placement, the SRAM
-  clock buffers, the delay cells for hold, the design repair after the tree,
-  the new grid, the chains regrouped by clock net and the resistance-aware
-  route.
+- The committed top flow is P14's with two changes: the pin stage keeps
+  the west and east pins clear of the grid's straps on their layer (S18
+  found `scan_in[2]`'s M6 pin overlapping a VSS strap by 12 nm, P14's only
+  short), and the ECO stage runs between the detailed route and the final
+  stage (`runs/top_p15.rst`). Run P15 is the first top built with both.
+  P5's routed layout, which S8 read, came from the flow before
+  timing-driven placement, the SRAM clock buffers, the delay cells for
+  hold, the design repair after the tree, the new grid, the chains
+  regrouped by clock net and the resistance-aware route.
+- Top timing after the ECO stage (E2, S21): the worst setup paths are the
+  answer select across the spine into the tiles' answer inputs (from
+  `answer_data` or a `select_d4` register to `u_tile_*/rsp_data`, about
+  900 ps of path at SS, seven to eight wire buffers) and `c_ready` into the
+  collector's port and skid clock gates, whose clock pins take the clock
+  about 240 ps before the registers. Neither closes by repair. A register
+  on the answer at each spine slice would cost one cycle of hit latency
+  (7 against the limit of 8), and enable flip-flops in place of the
+  collector's port and skid gates would give `c_ready` the registers' own
+  clock; neither change is made. The route of the ECO stage lost 20 to
+  37 ps of hold against its repaired figure, since every clock net is
+  routed again too, and the fill data inputs reach their port buffers over
+  long nets (362.5 ps of slew at SS), which repair leaves alone.
 - The tile's scan insertion also links its flops in name order until the
   stitch; the tile closes timing (S11), so it was left as it is.
 - Tile mutants: S7 left survivors 1, 4, 17 and 27 of the whole draw and 97 and
