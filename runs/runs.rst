@@ -97,6 +97,11 @@ E2    spgemm_slice  ECO on P14    -91.2     -11,733     -19.6     --        0   
 S20   spgemm_slice  rtl only      --        --          --        --        --     --          top_p15
 S21   spgemm_slice  timing only   -91.2     -11,720     -9.9      --        --     --          top_p15
 S22   spgemm_slice  lvs only      --        --          --        --        --     --          top_p15
+P15   spgemm_slice  4 placement   -56.8     -191        --        --        --     21,219      top_p15
+P15   spgemm_slice  5 clock tree  -219.4    -77,089     -5.2      --        --     22,894      top_p15
+P15   spgemm_slice  6 global rt   -157.6    -23,657     -2.4      0         --     23,117      top_p15
+P15   spgemm_slice  ECO, final    -145.0    -16,503     -8.4      0         0      23,404      top_p15
+S23   spgemm_slice  lvs only      --        --          --        --        --     --          top_p15
 S14   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 S15   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================

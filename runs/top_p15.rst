@@ -53,9 +53,11 @@ the dispatcher's lookahead gates stood 27 to 38 ps late.
 2. Run E2: the stage on P14's detailed route
 ============================================
 
-Run E2 (``build/eco_p14``) ran the committed stage on P14's detailed
-route and P14's final SPEF, the route on 6 threads (the flow fixes 12), so
-its route does not repeat exactly. Figures from the stage's summary and
+Run E2 (``build/eco_p14``) ran the stage as committed in ``0113d9f`` on
+P14's detailed route and P14's final SPEF, the route on 6 threads (the
+flow fixes 12), so its route does not repeat exactly. That version still
+loaded the global routes from the guides for repair and routed the changed
+nets incrementally (section 5). Figures from the stage's summary and
 the final stage on its database:
 
 ===========================  ============  ============  ============
@@ -138,3 +140,105 @@ and the final netlist loads those bits from ``apb_pwdata``. The 60 flops
 are dead and no port sees them. Narrowing ``req_wdata`` and
 ``command_data`` to bits 1:0 removes them; the change is not made, because
 it needs the top's flow again.
+
+5. Run P15
+==========
+
+P15 (``build/p15``) is the committed flow from synthesis, with the pin
+stage that keeps side pins clear of the straps and the ECO stage in the
+chain. Synthesis took 86 s and gave a netlist equal to P14's (the RTL
+change since P14 touches simulation code only). The pin change moved
+P15's placement off P14's, and the tree and global route came out worse
+than P14's. Figures at the slow corner, from the stage summaries:
+
+==========================  ==============  ==============
+Stage and figure            P14             P15
+==========================  ==============  ==============
+Placement, setup WNS (ps)   -55.5           -56.8
+Tree, setup WNS (ps)        -188.6          -219.4
+Tree, setup TNS (ps)        -56,308         -77,089
+Tree, hold SS / FF (ps)     +10.1 / +8.8    +11.3 / -5.2
+Route, after repair (ps)    -95.7           -157.6
+Route, hold SS / FF (ps)    +12.9 / +0.2    +14.1 / -2.4
+Route, overflow             0               0
+Detailed route, markers     0 (8 iter.)     0 (8 iter.)
+Extracted, setup WNS (ps)   -195.2          -192.4
+Extracted, setup TNS (ps)   -36,132         -55,843
+==========================  ==============  ==============
+
+The worst classes after the global route are the partial buffers' region
+and tag registers (``g_group[].u_partial``, -157.6 ps) and the fill unit's
+arbiter, where P14's were the fill request address and the partial
+buffers' write data. The detailed route took 43.8 minutes (52,176, 8,494,
+5,359, 153, 10, 3, 3 and 0 markers).
+
+The ECO stage needed five attempts. The first stopped at once on a
+setting that the running make command lacked: make had read the Makefile
+when P15 started, before the stage's settings were written, so the stage
+is run by a new make command after any change to them. The next three
+stopped in setup repair with::
+
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+on the first move for the worst endpoint (``u_tile_15/rsp_data[8]``), with
+the global routes read back from the guides by an incremental route
+started ahead of repair. Giving the moved clock nets new global routes
+first, and then destroying every detailed wire before repair, did not
+change it. The stage now loads no global route during repair, so that
+changed nets take the placement estimate, and routes the whole design
+globally after legalization, as the global route stage does. The fifth
+attempt repaired setup from -176.4 to -78.4 ps (after design repair) and
+hold to +15.8 ps (SS) and +11.9 ps (FF), adding 2,414 cells and
+removing 2. The global route that followed took 22.0 minutes and left no
+overflow, and on it the stage read setup -89.4 ps and hold +9.9 ps (SS)
+and -3.6 ps (FF). Its port
+step found the dispatcher's fifteen lookahead gates late by 30.4 to
+44.5 ps, which it cannot move, and put two delay buffers on each of the
+collector's first two port gates (-52.6 to -27.1 ps early).
+
+The route of every signal net took 39.8 minutes on 12 threads and left
+no marker after eight iterations (53,759, 9,362, 6,742, 306, 22, 3, 3 and
+0). Figures of the final stage on its database, against E2:
+
+===========================  ============  ============  ============
+Figure                       P15 routed    P15 final     E2 final
+===========================  ============  ============  ============
+Setup WNS at SS (ps)         -192.4        -145.0        -91.2
+Setup TNS at SS (ps)         -55,843       -16,503       -11,733
+Hold WNS at SS (ps)          -7.8          +8.2          -19.6
+Hold WNS at FF (ps)          -21.1         -8.4          -5.5
+Router markers               0             0             0
+===========================  ============  ============  ============
+
+The worst path is again the answer select, from
+``u_cache.answer_data[328]_reg`` into ``u_tile_1/rsp_data[8]``::
+
+  160.16 1032.59 ^ u_cache.answer_data[328]_reg/QN (SDFHx1_ASAP7_75t_L)
+   65.94 1257.45 v _191966_/Y (OR5x2_ASAP7_75t_SL)
+   43.38 1587.63 v wire42570/Y (BUFx24_ASAP7_75t_SL)
+  113.28 1700.91 v u_tile_1/rsp_data[8] (merge_tile)
+        -144.98   slack (VIOLATED)
+
+with eight wire buffers between the select and the tile's pin and 113 ps
+on the last net alone. The worst hold path at FF is a scan hop between two
+lookahead entries (-8.4 ps).
+
+6. Sign-off of P15 and what was not run
+=======================================
+
+Run S23 (``--only lvs``, 13 minutes) read P15's GDS and passed 7 of its
+8 items: no short, no open among 145,597 nets, every port labelled, every
+well tapped and the GDS equal to the database. Its one failure was the pending row that still stood for the
+group, which is removed::
+
+  fail pending/*: nothing fails under the pending row spgemm_slice:lvs: remove the row
+
+P15 is thus the first top layout that sign-off's layout comparison
+passes; with the pin stage's change, the short that S18 found on P14 is
+gone.
+
+The timing groups, DRC, IR drop, power and the other groups, the
+project's flat timing, scan shift simulation and floorplan check were not
+run on P15 in this session: the ECO stage's five attempts took the time
+that they needed. P15 therefore has no sign-off timing figure; the final
+stage's figures above are the flow's own.

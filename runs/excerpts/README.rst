@@ -1,16 +1,17 @@
 .. ----------------------------------------------------------------------------
-.. README.rst  Report excerpts of runs P12 to P14
+.. README.rst  Report excerpts of runs P12 to P15
 .. ----------------------------------------------------------------------------
 
 Report excerpts
 ===============
 
 Copies of reports that the flow wrote in runs P12 and P12n
-(``runs/top_p10.rst``, sections 4 and 5), P13 (``runs/top_p13.rst``) and
-P14 (``runs/top_p14.rst``),
+(``runs/top_p10.rst``, sections 4 and 5), P13 (``runs/top_p13.rst``),
+P14 (``runs/top_p14.rst``), and E2 and P15 (``runs/top_p15.rst``),
 unchanged except that the
 arrival, congestion, endpoint-class and flat timing reports are cut to their
-first lines.
+first lines, as is the ECO stage's port-register report
+(``6_3_eco_port_skew.rpt``, written by ``flow/top/port_skew.tcl``).
 The file name gives the run, then the report's own name:
 ``*_summary.rpt`` are the stage summaries, ``4_ir_estimate.rpt`` the
 project's IR estimate (``make top-ir-estimate``, not a sign-off figure),

@@ -65,9 +65,16 @@ E2), it routed without a marker, and sign-off's timing group on the result
 hold -9.9 ps at SS on 5 endpoints and met at TT and FF, slew over on 122
 pins at SS (S17: 3,717), port skew 54.1 ps with 1 register over (S17: 79.0
 ps, 66) and clock slew 59.3 ps, within its limit. E2 keeps P14's pins, so
-its layout comparison (run S22) finds the same single short.
+its layout comparison (run S22) finds the same single short. Run P15 is the
+committed flow from synthesis with both changes; its placement and tree
+came out worse than P14's, and after the ECO stage (five attempts, see
+`runs/top_p15.rst`) its final stage reads setup -145.0 ps (TNS
+-16,503 ps) and hold +8.2 ps (SS) and -8.4 ps (FF) with no router marker.
+Sign-off's layout comparison of P15 (run S23) finds no short and no open,
+the first top layout to pass it; P15's sign-off timing was not run in this
+session.
 
-![Routed slice top, M6 and M7 (run P14)](runs/pictures/spgemm_slice_p14_routed.png)
+![Routed slice top, M6 and M7 (run P15)](runs/pictures/spgemm_slice_p15_routed.png)
 
 RTL freeze is declared at commit `cab77f7` (the tile as signed off in S7
 and the top as routed globally in P5). Every later change to `rtl/` needs a
@@ -88,8 +95,8 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11, S15 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage and sign-off timing -195.2 ps, 741 endpoints (S17); P14 with the ECO stage: -91.2 ps, 492 endpoints (S21) | P5, S8; P12, P13, S12; P14, S17; E2, S21 |
-| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage), sign-off timing -15.8 ps at FF and -17.5 ps at SS on the A inputs (S17); with the ECO stage: +4.2 ps at FF, +1.7 ps at TT, -9.9 ps at SS on 5 fill inputs (S21) | S11; S8; P13, S12; P14, S17; E2, S21 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage and sign-off timing -195.2 ps, 741 endpoints (S17); P14 with the ECO stage: -91.2 ps, 492 endpoints (S21); committed flow with the ECO stage: final stage -145.0 ps, sign-off not run (P15) | P5, S8; P12, P13, S12; P14, S17; E2, S21; P15 |
+| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage), sign-off timing -15.8 ps at FF and -17.5 ps at SS on the A inputs (S17); with the ECO stage: +4.2 ps at FF, +1.7 ps at TT, -9.9 ps at SS on 5 fill inputs (S21); P15 final stage: -8.4 ps at FF, +8.2 ps at SS | S11; S8; P13, S12; P14, S17; E2, S21; P15 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P13 routed with T6: setup skew 336.0 ps (SS), 241.8 ps (FF); hold skew 339.4 and 243.8 ps; 11,245 of 33,264 tile-port pairs over 30 ps (SS), worst 168.7 ps at u_tile_15 (P5: 418.8 ps and 17,204 pairs); P14: hold skew 331.2 ps (SS) and 241.7 ps (FF), 10,015 pairs over 30 ps (SS), setup -255.9 ps and hold -23.8 ps flat | P13, P14 (`make top-flat-timing`) |
@@ -102,7 +109,7 @@ the run that gave it. Runs are described in `runs/`.
 | Planned size, tile | 44,000 cells | 49,632 at synthesis | T5 |
 | Planned size, top | 38,000 cells | 112,445 at synthesis; about 105,190 without buffers and ties routed (limit 57,000; P5: 104,160) | P13, S13 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top routed on M2-M7 | T5, P5 |
-| DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13), and none in P14, whose layout comparison finds 1 short (a pin over a strap, S18), as does E2's (S22); DRC of P14 and E2 not run | S7; S8; P13, P14, S18; E2, S22 |
+| DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13), and none in P14, whose layout comparison finds 1 short (a pin over a strap, S18), as does E2's (S22); P15, with the pin stage changed, passes the layout comparison (S23, no short or open); DRC of P14, E2 and P15 not run | S7; S8; P13, P14, S18; E2, S22; P15, S23 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
 | Mutants | 85%, control 70% | tile 26 of 30 in S7, 27 of 30 with the bench case added after it; control 18 of 20; top 29 of 30, control 18 of 20 | S7, tile and top `--only mutants` |
 | Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P13 and of P14 with T6 (chains 4 to 8 regrouped by clock net), 0 mismatches | T3 (`tests/scan`), P13, P14 (`tests/scan_top`) |
@@ -123,7 +130,7 @@ Verilog, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts i
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 | `make tile-gpl`, `tile-place`, `tile-route`, `tile-final`, `tile-views` | tile flow stages into `build/merge_tile/` |
 | `make tile-check` | floorplan and scan check of the placed tile |
-| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow stages into `build/spgemm_slice/` |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | top flow stages into `build/spgemm_slice/` |
 | `make top-check`, `top-scan-sim`, `top-flat-timing` | floorplan and scan check, scan shift of all nine chains, flat timing and skew across the hierarchy |
 | `make signoff` | both levels from the flow to a sign-off verdict, with every check of the project's own; fails if any step fails |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`merge_tile`, then `spgemm_slice`) |
