@@ -237,8 +237,14 @@ P15 is thus the first top layout that sign-off's layout comparison
 passes; with the pin stage's change, the short that S18 found on P14 is
 gone.
 
-The timing groups, DRC, IR drop, power and the other groups, the
-project's flat timing, scan shift simulation and floorplan check were not
-run on P15 in this session: the ECO stage's five attempts took the time
-that they needed. P15 therefore has no sign-off timing figure; the final
-stage's figures above are the flow's own.
+The project's own checks on P15: the floorplan and scan check (``make
+top-check``) ended ``TOP FLOORPLAN PASS`` with 16 tiles, 36 SRAMs, 600
+ports and 26,354 scan flops, the SLVT share is 6.2% (``VT PASS``), and
+the scan shift simulation of the final netlists (``make top-scan-sim``)
+ended ``SCAN PASS``, with 0 mismatches on all nine chains.
+
+DRC, IR drop, power and the other sign-off groups, and the project's flat
+timing, were not run on P15 in this session: the ECO stage's five attempts
+took the time that they needed. A run of the timing groups on P15 was
+started last; until it is recorded, the final stage's figures above are
+the flow's own.

@@ -100,7 +100,7 @@ the run that gave it. Runs are described in `runs/`.
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P13 routed with T6: setup skew 336.0 ps (SS), 241.8 ps (FF); hold skew 339.4 and 243.8 ps; 11,245 of 33,264 tile-port pairs over 30 ps (SS), worst 168.7 ps at u_tile_15 (P5: 418.8 ps and 17,204 pairs); P14: hold skew 331.2 ps (SS) and 241.7 ps (FF), 10,015 pairs over 30 ps (SS), setup -255.9 ps and hold -23.8 ps flat | P13, P14 (`make top-flat-timing`) |
-| SLVT share | <= 25% of cells | tile 1.1% routed; top 4.7% routed in P13, 5.2% in P14 (P5: 5.8%) | T5, P13, P14 (`make top-check`) |
+| SLVT share | <= 25% of cells | tile 1.1% routed; top 4.7% routed in P13, 5.2% in P14, 6.2% in P15 (P5: 5.8%) | T5, P13, P14, P15 (`make top-check`) |
 | Tile utilization, routed | 58% | 56.6% | S7 |
 | Channels between tiles | <= 12 um | 10.3 um | P5 floorplan |
 | Outline | about 3:1 | 1,196.6 x 360.7 um (3.3:1); 1,192.3 x 362.9 um (3.3:1) with the T6 tile | P5; P10 to P12 |
@@ -112,7 +112,7 @@ the run that gave it. Runs are described in `runs/`.
 | DRC and LVS | clean | tile clean; top: 167 shorts and rule markers in the M4 to M7 spacing rules, from 4,369 router markers (S8); the committed flow's route left 2,321 markers, 588 of them shorts (P13), and none in P14, whose layout comparison finds 1 short (a pin over a strap, S18), as does E2's (S22); P15, with the pin stage changed, passes the layout comparison (S23, no short or open); DRC of P14, E2 and P15 not run | S7; S8; P13, P14, S18; E2, S22; P15, S23 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; top `--only coverage` |
 | Mutants | 85%, control 70% | tile 26 of 30 in S7, 27 of 30 with the bench case added after it; control 18 of 20; top 29 of 30, control 18 of 20 | S7, tile and top `--only mutants` |
-| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P13 and of P14 with T6 (chains 4 to 8 regrouped by clock net), 0 mismatches | T3 (`tests/scan`), P13, P14 (`tests/scan_top`) |
+| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches; top: 9 chains on the final netlists of P13, P14 and P15 with T6 (chains 4 to 8 regrouped by clock net), 0 mismatches | T3 (`tests/scan`), P13, P14, P15 (`tests/scan_top`) |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
 
 ## Running it
