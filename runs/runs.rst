@@ -102,6 +102,7 @@ P15   spgemm_slice  5 clock tree  -219.4    -77,089     -5.2      --        --  
 P15   spgemm_slice  6 global rt   -157.6    -23,657     -2.4      0         --     23,117      top_p15
 P15   spgemm_slice  ECO, final    -145.0    -16,503     -8.4      0         0      23,404      top_p15
 S23   spgemm_slice  lvs only      --        --          --        --        --     --          top_p15
+S24   spgemm_slice  timing only   -145.0    -15,530     -9.6      --        --     --          top_p15
 S14   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 S15   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================

@@ -245,6 +245,22 @@ ended ``SCAN PASS``, with 0 mismatches on all nine chains.
 
 DRC, IR drop, power and the other sign-off groups, and the project's flat
 timing, were not run on P15 in this session: the ECO stage's five attempts
-took the time that they needed. A run of the timing groups on P15 was
-started last; until it is recorded, the final stage's figures above are
-the flow's own.
+took the time that they needed. Run S24 (``--only timing``) read P15's final layout last. Its slack and
+electrical groups, against S21 on E2:
+
+================================  ==============  ==============
+Item                              S21 (E2)        S24 (P15)
+================================  ==============  ==============
+setup, func, SS (ps)              -91.2 (492)     -145.0 (587)
+output setup, func, SS (ps)       -75.6 (19)      -43.6 (20)
+hold, func, SS (ps)               -9.9 (5)        -9.4 (7)
+hold, func, TT (ps)               +1.7            -8.6 (9)
+hold, func, FF (ps)               +4.2            -9.6 (20)
+slew, SS (pins over)              122             847
+capacitance, SS (pins over)       1               10
+================================  ==============  ==============
+
+Setup equals the final stage's figure, on the same answer select path.
+The hold misses lead from the A inputs into the lookahead entries, whose
+gates the port step found late and could not move. The worst slew is at
+the D pins of answer data registers (488.1 ps against 320 ps).

@@ -71,8 +71,10 @@ came out worse than P14's, and after the ECO stage (five attempts, see
 `runs/top_p15.rst`) its final stage reads setup -145.0 ps (TNS
 -16,503 ps) and hold +8.2 ps (SS) and -8.4 ps (FF) with no router marker.
 Sign-off's layout comparison of P15 (run S23) finds no short and no open,
-the first top layout to pass it; P15's sign-off timing was not run in this
-session.
+the first top layout to pass it. Sign-off's timing groups on P15 (run S24)
+read setup -145.0 ps with 587 endpoints and hold -9.6 ps (FF) on the A
+inputs into the lookahead, so E2 remains the better timed layout and P15
+the one that the committed flow rebuilds.
 
 ![Routed slice top, M6 and M7 (run P15)](runs/pictures/spgemm_slice_p15_routed.png)
 
@@ -95,8 +97,8 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11, S15 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage and sign-off timing -195.2 ps, 741 endpoints (S17); P14 with the ECO stage: -91.2 ps, 492 endpoints (S21); committed flow with the ECO stage: final stage -145.0 ps, sign-off not run (P15) | P5, S8; P12, P13, S12; P14, S17; E2, S21; P15 |
-| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage), sign-off timing -15.8 ps at FF and -17.5 ps at SS on the A inputs (S17); with the ECO stage: +4.2 ps at FF, +1.7 ps at TT, -9.9 ps at SS on 5 fill inputs (S21); P15 final stage: -8.4 ps at FF, +8.2 ps at SS | S11; S8; P13, S12; P14, S17; E2, S21; P15 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage and sign-off timing -195.2 ps, 741 endpoints (S17); P14 with the ECO stage: -91.2 ps, 492 endpoints (S21); committed flow with the ECO stage: final stage and sign-off timing -145.0 ps, 587 endpoints (P15, S24) | P5, S8; P12, P13, S12; P14, S17; E2, S21; P15, S24 |
+| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage), sign-off timing -15.8 ps at FF and -17.5 ps at SS on the A inputs (S17); with the ECO stage: +4.2 ps at FF, +1.7 ps at TT, -9.9 ps at SS on 5 fill inputs (S21); P15: -9.6 ps at FF, -8.6 ps at TT, -9.4 ps at SS on the A inputs into the lookahead (S24) | S11; S8; P13, S12; P14, S17; E2, S21; P15, S24 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P13 routed with T6: setup skew 336.0 ps (SS), 241.8 ps (FF); hold skew 339.4 and 243.8 ps; 11,245 of 33,264 tile-port pairs over 30 ps (SS), worst 168.7 ps at u_tile_15 (P5: 418.8 ps and 17,204 pairs); P14: hold skew 331.2 ps (SS) and 241.7 ps (FF), 10,015 pairs over 30 ps (SS), setup -255.9 ps and hold -23.8 ps flat | P13, P14 (`make top-flat-timing`) |
