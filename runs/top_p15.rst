@@ -258,9 +258,19 @@ hold, func, TT (ps)               +1.7            -8.6 (9)
 hold, func, FF (ps)               +4.2            -9.6 (20)
 slew, SS (pins over)              122             847
 capacitance, SS (pins over)       1               10
+port skew, SS (ps)                54.1 (1)        78.2 (56)
+clock slew, TT (ps)               59.3            110.2 (14)
 ================================  ==============  ==============
 
 Setup equals the final stage's figure, on the same answer select path.
 The hold misses lead from the A inputs into the lookahead entries, whose
 gates the port step found late and could not move. The worst slew is at
-the D pins of answer data registers (488.1 ps against 320 ps).
+the D pins of answer data registers (488.1 ps against 320 ps). The clock
+group lost what the ECO stage's clock steps had gained on E2: the worst
+port register (``dsp_data[64]_reg``) takes its clock 78.2 ps before the
+mean, and 14 register clock pins are over the slew limit at TT (worst
+110.2 ps at ``u_regs.overflow_row_arrive[214]_reg``). Unlike E2, P15's
+stage routed the whole design globally again after its clock steps, so
+the clock nets took new routes that the steps had not measured. The run
+ended ``SIGNOFF PARTIAL spgemm_slice (not signed off): 5 passed; open:
+slack, clocks, electrical`` after 57 minutes.

@@ -73,8 +73,10 @@ came out worse than P14's, and after the ECO stage (five attempts, see
 Sign-off's layout comparison of P15 (run S23) finds no short and no open,
 the first top layout to pass it. Sign-off's timing groups on P15 (run S24)
 read setup -145.0 ps with 587 endpoints and hold -9.6 ps (FF) on the A
-inputs into the lookahead, so E2 remains the better timed layout and P15
-the one that the committed flow rebuilds.
+inputs into the lookahead, port skew 78.2 ps and clock slew over its limit
+on 14 pins, since the ECO stage's second global route gave the clock nets
+new routes after its clock steps; E2 remains the better timed layout and
+P15 the one that the committed flow rebuilds.
 
 ![Routed slice top, M6 and M7 (run P15)](runs/pictures/spgemm_slice_p15_routed.png)
 
