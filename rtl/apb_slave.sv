@@ -21,7 +21,7 @@ module apb_slave (
   output logic        req_toggle,
   output logic        req_write,
   output logic [3:0]  req_index,
-  output logic [31:0] req_wdata,
+  output logic [1:0]  req_wdata,     // the core's writable fields use bits 1:0 only
   input  logic        ack_toggle,
   input  logic [31:0] rsp_rdata,
   input  logic        rsp_error
@@ -185,7 +185,7 @@ module apb_slave (
     end else if (state == IDLE && apb_psel && is_core && !bad_access) begin
       req_write <= apb_pwrite;
       req_index <= index[3:0];
-      req_wdata <= apb_pwdata;
+      req_wdata <= apb_pwdata[1:0];
     end
   end
 

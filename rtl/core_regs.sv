@@ -13,7 +13,7 @@ module core_regs
   input  logic                    req_toggle,
   input  logic                    req_write,
   input  logic [3:0]              req_index,
-  input  logic [31:0]             req_wdata,
+  input  logic [1:0]              req_wdata,
   output logic                    ack_toggle,
   output logic [31:0]             rsp_rdata,
   output logic                    rsp_error,
@@ -284,7 +284,7 @@ module core_regs
   state_t      state;
   logic        command_write;
   logic [3:0]  command_index;
-  logic [31:0] command_data;
+  logic [1:0]  command_data;
   logic [2:0]  guard_count;
   logic        guard_hold;
   logic        flush_wait;

@@ -1114,7 +1114,7 @@ module spgemm_slice
   logic        req_toggle;
   logic        req_write;
   logic [3:0]  req_index;
-  logic [31:0] req_wdata;
+  logic [1:0]  req_wdata;
   logic        ack_toggle;
   logic [31:0] rsp_rdata;
   logic        rsp_error;
