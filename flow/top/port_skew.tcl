@@ -167,9 +167,11 @@ proc port_skew_leaves {block clock latencies gates_name} {
 # delay buffers in front of its clock pin, as in the tree stage: as many
 # BUFFER cells of about BUFFER_PS each as bring the registers nearest the
 # middle of the window that puts all of them within TARGET. A gate whose
-# registers run late, or spread wider than the window, is only reported.
+# registers run late by a buffer's delay or more takes its clock one level
+# up the tree; one whose registers spread wider than the window is only
+# reported.
 # Returns the number of buffers added.
-proc port_skew_gate_delays {block pins latencies mean target buffer buffer_ps file} {
+proc port_skew_gate_delays {block pins latencies mean target buffer buffer_ps radius_um file} {
   set gates [dict create]
   set offsets [dict create]
   dict for {name pin} $pins {
@@ -193,6 +195,43 @@ proc port_skew_gate_delays {block pins latencies mean target buffer buffer_ps fi
     set delay_min [expr {-$target - $low}]
     set delay_max [expr {$target - $high}]
     set count [expr {int(round(($delay_min + $delay_max) / 2.0 / $buffer_ps))}]
+    if {$delay_min <= $delay_max && ($delay_min + $delay_max) / 2.0 <= -$buffer_ps} {
+      # A late gate takes its clock one level up the tree, from the input
+      # net of the buffer that drives it, if that buffer stands within
+      # radius_um of it (P15 after the ECO stage: the fifteen lookahead
+      # gates' port registers 32 to 52 ps late, where a tree buffer is about
+      # 20 to 40 ps at SS).
+      set inst [$block findInst $gate]
+      set clock_term [$inst findITerm CLK]
+      set driver ""
+      foreach iterm [[$clock_term getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set upstream ""
+      if {$driver ne "" && [string match *BUF* [[$driver getMaster] getName]]} {
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set upstream [$iterm getNet]
+          }
+        }
+        lassign [port_skew_centre $inst] gx gy
+        lassign [port_skew_centre $driver] dx dy
+        if {abs($gx - $dx) + abs($gy - $dy) > $radius_um * $dbu} {
+          set upstream ""
+        }
+      }
+      if {$upstream ne ""} {
+        set old [[$clock_term getNet] getName]
+        $clock_term disconnect
+        $clock_term connect $upstream
+        incr added
+        puts $file [format "gate   %-50s port registers %d from %+.1f to %+.1f ps: clock from %s (ahead of %s)" \
+          $gate [llength $values] $low $high [$upstream getName] [$driver getName]]
+        continue
+      }
+    }
     if {$delay_min > $delay_max || $count < 1 || $count * $buffer_ps > $delay_max} {
       puts $file [format "gate   %-50s port registers %d from %+.1f to %+.1f ps: left as it is" \
         $gate [llength $values] $low $high]
@@ -226,7 +265,7 @@ proc port_skew_repair {block clock corner skip target radius_um buffer buffer_ps
   puts $file [format "port registers %d  registers %d  mean clock latency at %s %.1f ps  target +-%.1f ps" \
     [dict size $pins] [dict size $latencies] $corner $mean $target]
 
-  set gates_moved [port_skew_gate_delays $block $pins $latencies $mean $target $buffer $buffer_ps $file]
+  set gates_moved [port_skew_gate_delays $block $pins $latencies $mean $target $buffer $buffer_ps $radius_um $file]
   if {$gates_moved} {
     # The gates' registers take their new clock
     lassign [port_skew_latencies $clock $corner] latencies mean

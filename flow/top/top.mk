@@ -212,8 +212,15 @@ $(TOP_BUILD)/stamps/4_place: TOP_FORCE
 $(TOP_BUILD)/4_1_global.odb: $(TOP_BUILD)/3_pins.odb $(TOP_BUILD)/stamps/4_place
 	$(call top_run,$(TOP_BUILD)/logs/4_1_global.log,env $(TOP_KIT_ENV) $(TOP_PLACE_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/global_place.tcl)
 
-$(TOP_BUILD)/4_2_stitch.odb: $(TOP_BUILD)/4_1_global.odb $(TOP_BUILD)/stamps/1_scan
+# The stitch, then the scan output ports joined straight to their buffers
+# (scan_outputs.py).
+$(TOP_BUILD)/stamps/4_stitch: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/scan_outputs.py,$(TOP_SCAN_ENV))
+
+$(TOP_BUILD)/4_2_stitch.odb: $(TOP_BUILD)/4_1_global.odb $(TOP_BUILD)/stamps/1_scan $(TOP_BUILD)/stamps/4_stitch
+	@rm -f $@
 	$(call top_run,$(TOP_BUILD)/logs/4_2_stitch.log,env $(TOP_KIT_ENV) $(TOP_SCAN_ENV) $(TOP_OPENROAD_PYTHON) $(TOP_FLOW_DIR)/scan.py stitch)
+	$(call top_run,$(TOP_BUILD)/logs/4_2_scan_outputs.log,env $(TOP_KIT_ENV) $(TOP_SCAN_ENV) $(TOP_OPENROAD_PYTHON) $(TOP_FLOW_DIR)/scan_outputs.py)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_2_stitch.odb
 	$(call top_run,$(TOP_BUILD)/logs/4_3_place.log,env $(TOP_KIT_ENV) $(TOP_PLACE_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/place.tcl)
@@ -353,6 +360,32 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_2_route.odb $(TOP_BUILD)/stamps/6_eco
 top-eco: $(TOP_BUILD)/6_3_eco.odb
 
 # ----------------------------------------------------------------------------
+# 6b Last fixes on the ECO stage's own extraction (fix.tcl)
+# ----------------------------------------------------------------------------
+# The ECO stage's route moves what its clock steps measured (P15: clock slew
+# 110.2 ps at TT on 14 pins, port skew 78.2 ps, hold -9.6 ps at FF after
+# it). This stage extracts the routed layout, upsizes the clock drivers over
+# 60 ps at SS, delays tiles whose registers run more than 12 ps early
+# against their spine neighbours (P15 final: u_tile_1's pin 77 ps earlier
+# than at the tree), moves port registers beyond 35 ps, upsizes drivers over
+# their slew or capacitance limit and repairs hold 10 ps beyond zero at both
+# corners (sign-off read hold 17.6 ps worse at SS than the final stage on
+# P15), then routes the changed nets incrementally.
+TOP_FIX_ENV = FIX_CLOCK_SLEW_PS=60 FIX_TILE_STEP_PS=12 FIX_TILE_ROUNDS=6 FIX_PORT_SKEW_PS=35 \
+              FIX_HOLD_MARGIN_PS=10 FIX_ROUTE_ITERATIONS=9 FIX_ROUTE_RETRIES=6 FIX_MARKER_ROUNDS=1
+
+$(TOP_BUILD)/stamps/6_fix: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/eco_steps.tcl $(TOP_FLOW_DIR)/tile_balance.tcl $(TOP_FLOW_DIR)/port_skew.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW),$(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV))
+
+$(TOP_BUILD)/6_4_fix.odb: $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/stamps/6_fix
+	$(call top_run,$(TOP_BUILD)/logs/6_4_fix_spef.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV) FIX_PHASE=spef $(TOP_OPENROAD) $(TOP_FLOW_DIR)/fix.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/6_4_fix_repair.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV) FIX_PHASE=repair $(TOP_OPENROAD) $(TOP_FLOW_DIR)/fix.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/6_4_fix_route.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV) FIX_PHASE=route FIX_ROUTE_LOG=$(TOP_BUILD)/logs/6_4_fix_route.log THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/fix.tcl)
+
+.PHONY: top-fix
+top-fix: $(TOP_BUILD)/6_4_fix.odb
+
+# ----------------------------------------------------------------------------
 # 7 Fill, final database, GDS, parasitics and pictures
 # ----------------------------------------------------------------------------
 TOP_CELL_GDS := $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
@@ -371,7 +404,7 @@ TOP_FINAL_FILES := $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
 $(TOP_BUILD)/stamps/7_final: TOP_FORCE
 	$(call top_stamp,$(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc,$(TOP_FINAL_ENV))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/stamps/7_final
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_fix.odb $(TOP_BUILD)/stamps/7_final
 	@rm -f $(TOP_BUILD)/6_final.gds
 	$(call top_run,$(TOP_BUILD)/logs/7_final.log,env $(TOP_KIT_ENV) $(TOP_FINAL_ENV) $(TOP_CTS_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/final.tcl)
 	@for file in $(TOP_FINAL_FILES); do test -s $$file || { echo "[top] no final file $$file"; exit 1; }; done
