@@ -103,6 +103,8 @@ P15   spgemm_slice  6 global rt   -157.6    -23,657     -2.4      0         --  
 P15   spgemm_slice  ECO, final    -145.0    -16,503     -8.4      0         0      23,404      top_p15
 S23   spgemm_slice  lvs only      --        --          --        --        --     --          top_p15
 S24   spgemm_slice  timing only   -145.0    -15,530     -9.6      --        --     --          top_p15
+F1    spgemm_slice  fix on P15    -145.0    -16,720     +3.2      --        0      23,429      top_p16
+S25   spgemm_slice  timing only   -145.0    --          -0.8      --        --     --          top_p16
 S14   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 S15   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================

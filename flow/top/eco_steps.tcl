@@ -102,8 +102,13 @@ proc upsize_to_strongest {names barred_names} {
 
 # Drivers of the register clock pins over LIMIT_PS of slew at the current
 # corner's worst, clock gates' own pins aside. Each takes the next cell of
-# BUFFERS. Returns {drivers upsized}.
-proc upsize_clock_drivers {limit_ps buffers} {
+# BUFFERS. A buffer that is already the last of them and stands more than
+# MOVE_UM from the centre of its loads moves there: on F1 the pin over the
+# limit at TT by most (u_regs.overflow_row_arrive[214]_reg, 110.2 ps in
+# sign-off run S25) hung on a BUFx16f 101 um west of its eleven registers,
+# a wire buffer that repair had put on the leaf. Returns {drivers upsized
+# moved}.
+proc upsize_clock_drivers {limit_ps buffers {move_um 20}} {
   set drivers [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_cells -of_objects $pin]
@@ -119,15 +124,49 @@ proc upsize_clock_drivers {limit_ps buffers} {
     }
   }
   set upsized 0
+  set moved 0
   foreach name [dict keys $drivers] {
     set inst [get_cells [string map {[ \\[ ] \\]} $name]]
     set index [lsearch -exact $buffers [get_property $inst ref_name]]
     if {$index >= 0 && $index + 1 < [llength $buffers]
         && [replace_cell $inst [lindex [get_lib_cells */[lindex $buffers [expr {$index + 1}]]] 0]]} {
       incr upsized
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {![string match BUF* [[$db_inst getMaster] getName]]} {
+      continue
+    }
+    set dbu [[$db_inst getBlock] getDbUnitsPerMicron]
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$db_inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set box [[$load getInst] getBBox]
+          incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr count
+        }
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    set box [$db_inst getBBox]
+    set cx [expr {$sx / $count}]
+    set cy [expr {$sy / $count}]
+    if {abs($cx - ([$box xMin] + [$box xMax]) / 2) + abs($cy - ([$box yMin] + [$box yMax]) / 2) > $move_um * $dbu} {
+      $db_inst setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+      $db_inst setPlacementStatus PLACED
+      incr moved
     }
   }
-  return [list [dict size $drivers] $upsized]
+  return [list [dict size $drivers] $upsized $moved]
 }
 
 # Wires of the signal nets that a router marker report names are destroyed,

@@ -11,7 +11,7 @@
 # edits and routes only the nets that they change:
 #
 # * the drivers of register clock pins over FIX_CLOCK_SLEW_PS at SS take the
-#   next buffer size;
+#   next buffer size, or move to their loads if they have the largest;
 # * tiles whose registers run early against their spine neighbours get
 #   delay buffers in front of their clock pin (tile_balance.tcl);
 # * port registers beyond FIX_PORT_SKEW_PS of the mean move to a nearer leaf
@@ -89,8 +89,9 @@ if {$phase eq "repair"} {
 
   # Clock leaves
   set start [clock seconds]
-  lassign [upsize_clock_drivers $::env(FIX_CLOCK_SLEW_PS) $::env(ECO_CLOCK_BUFFERS)] drivers upsized
-  fix_log_line $summary [format "%-18s drivers %d  upsized %d" clock_slew $drivers $upsized]
+  lassign [upsize_clock_drivers $::env(FIX_CLOCK_SLEW_PS) $::env(ECO_CLOCK_BUFFERS)] drivers upsized moved
+  fix_log_line $summary [format "%-18s drivers %d  upsized %d  moved to their loads %d" clock_slew $drivers \
+    $upsized $moved]
   fix_log_minutes $summary clock_slew $start
 
   # Tiles against their spine neighbours

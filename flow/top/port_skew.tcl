@@ -15,7 +15,8 @@
 # Clock pins of the registers of CLOCK on a path from an input or to an
 # output, macros aside.
 # Ports in SKIP (the mode controls, which sign-off holds constant in the
-# functional mode, and the scan ports) are left out.
+# functional mode) are left out. The scan inputs and outputs are not:
+# sign-off counts the chains' first and last registers as port registers.
 proc port_skew_registers {clock skip} {
   set clock_pins [dict create]
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {

@@ -342,9 +342,11 @@ top-route: $(TOP_BUILD)/6_2_route.odb
 # arrival at SS (port_skew.tcl; P14: 70 of 1,700 beyond 50 ps, worst 79.4):
 # early clock gates get delay buffers of about 21.6 ps each (the tree
 # stage's measure on P14), then single registers move to a leaf net of the
-# same gate within 40 um.
+# same gate within 40 um. The scan inputs and outputs count as ports there:
+# sign-off's worst port register on F1 (S25, 78.4 ps early) was
+# dsp_data[64]_reg, the first register of chain 7 behind scan_in[7].
 TOP_ECO_ENV = ECO_SETUP_PASSES=8 ECO_ROUTE_ITERATIONS=9 ECO_HOLD_MARGIN_PS=15 ECO_CLOCK_SLEW_PS=60 \
-              ECO_PORT_SKEW_PS=35 ECO_PORT_SKEW_RADIUS_UM=40 ECO_GATE_DELAY_PS=21.6 ECO_PORT_SKEW_SKIP='scan_en test_mode scan_in scan_out' \
+              ECO_PORT_SKEW_PS=35 ECO_PORT_SKEW_RADIUS_UM=40 ECO_GATE_DELAY_PS=21.6 ECO_PORT_SKEW_SKIP='scan_en test_mode' \
               ECO_CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL' \
               RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules
 

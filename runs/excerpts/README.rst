@@ -7,7 +7,8 @@ Report excerpts
 
 Copies of reports that the flow wrote in runs P12 and P12n
 (``runs/top_p10.rst``, sections 4 and 5), P13 (``runs/top_p13.rst``),
-P14 (``runs/top_p14.rst``), and E2 and P15 (``runs/top_p15.rst``),
+P14 (``runs/top_p14.rst``), E2 and P15 (``runs/top_p15.rst``), and F1, F2 and
+P16 (``runs/top_p16.rst``),
 unchanged except that the
 arrival, congestion, endpoint-class and flat timing reports are cut to their
 first lines, as is the ECO stage's port-register report
@@ -22,3 +23,8 @@ the tree, ``6_route.rpt`` the detailed route's markers. P13's
 ``6_grt_summary.rpt`` was written again from the figures that the run had
 printed, after a stopped make command had emptied it (``runs/top_p13.rst``,
 section 5).
+``f1_marker_round.log`` holds the lines of F1's marker round (a session of
+its own, ``runs/top_p16.rst``, section 3) that name the nets whose wires it
+destroyed and the router's marker counts; ``*_6_4_fix_*.rpt`` are the fix
+stage's reports, its port-register report cut to its first lines and its
+last.

@@ -75,10 +75,21 @@ the first top layout to pass it. Sign-off's timing groups on P15 (run S24)
 read setup -145.0 ps with 587 endpoints and hold -9.6 ps (FF) on the A
 inputs into the lookahead, port skew 78.2 ps and clock slew over its limit
 on 14 pins, since the ECO stage's second global route gave the clock nets
-new routes after its clock steps; E2 remains the better timed layout and
-P15 the one that the committed flow rebuilds.
+new routes after its clock steps. A fix stage now follows the ECO stage
+(`runs/top_p16.rst`): on the ECO stage's own routed extraction it upsizes
+clock leaf drivers, balances the tiles against the registers on their
+ports, moves port registers and late clock gates, repairs design rules and
+hold, and routes only the nets that it changed. Run on P15 (run F1), it
+took the final stage's hold from -8.4 to +3.2 ps at FF and routed without
+a marker. Sign-off's timing groups on F1 (run S25) read hold met at SS and
+TT and -0.8 ps at FF on one fill input, slew over on 163 pins (S24: 847),
+port skew 78.4 ps with 33 registers over (S24: 56) and clock slew still
+110.2 ps at TT on 12 pins; setup is unchanged at -145.0 ps, and the stage
+does not repair it. Run P16, the committed flow from synthesis with the
+fix stage and the narrowed APB write data, is described in the same
+record.
 
-![Routed slice top, M6 and M7 (run P15)](runs/pictures/spgemm_slice_p15_routed.png)
+![Routed slice top, M6 and M7 (run F1: P15 with the fix stage)](runs/pictures/spgemm_slice_f1_routed.png)
 
 RTL freeze is declared at commit `cab77f7` (the tile as signed off in S7
 and the top as routed globally in P5). Every later change to `rtl/` needs a
@@ -99,11 +110,11 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11, S15 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage and sign-off timing -195.2 ps, 741 endpoints (S17); P14 with the ECO stage: -91.2 ps, 492 endpoints (S21); committed flow with the ECO stage: final stage and sign-off timing -145.0 ps, 587 endpoints (P15, S24) | P5, S8; P12, P13, S12; P14, S17; E2, S21; P15, S24 |
-| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage), sign-off timing -15.8 ps at FF and -17.5 ps at SS on the A inputs (S17); with the ECO stage: +4.2 ps at FF, +1.7 ps at TT, -9.9 ps at SS on 5 fill inputs (S21); P15: -9.6 ps at FF, -8.6 ps at TT, -9.4 ps at SS on the A inputs into the lookahead (S24) | S11; S8; P13, S12; P14, S17; E2, S21; P15, S24 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage and sign-off timing -195.2 ps, 741 endpoints (S17); P14 with the ECO stage: -91.2 ps, 492 endpoints (S21); committed flow with the ECO stage: final stage and sign-off timing -145.0 ps, 587 endpoints (P15, S24); P15 with the fix stage: -145.0 ps, 591 endpoints (F1, S25) | P5, S8; P12, P13, S12; P14, S17; E2, S21; P15, S24; F1, S25 |
+| Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage), sign-off timing -15.8 ps at FF and -17.5 ps at SS on the A inputs (S17); with the ECO stage: +4.2 ps at FF, +1.7 ps at TT, -9.9 ps at SS on 5 fill inputs (S21); P15: -9.6 ps at FF, -8.6 ps at TT, -9.4 ps at SS on the A inputs into the lookahead (S24); P15 with the fix stage: -0.8 ps at FF on 1 fill input, met at TT and SS (S25) | S11; S8; P13, S12; P14, S17; E2, S21; P15, S24; F1, S25 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
-| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P13 routed with T6: setup skew 336.0 ps (SS), 241.8 ps (FF); hold skew 339.4 and 243.8 ps; 11,245 of 33,264 tile-port pairs over 30 ps (SS), worst 168.7 ps at u_tile_15 (P5: 418.8 ps and 17,204 pairs); P14: hold skew 331.2 ps (SS) and 241.7 ps (FF), 10,015 pairs over 30 ps (SS), setup -255.9 ps and hold -23.8 ps flat | P13, P14 (`make top-flat-timing`) |
+| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat, P13 routed with T6: setup skew 336.0 ps (SS), 241.8 ps (FF); hold skew 339.4 and 243.8 ps; 11,245 of 33,264 tile-port pairs over 30 ps (SS), worst 168.7 ps at u_tile_15 (P5: 418.8 ps and 17,204 pairs); P14: hold skew 331.2 ps (SS) and 241.7 ps (FF), 10,015 pairs over 30 ps (SS), setup -255.9 ps and hold -23.8 ps flat; F1: hold skew 366.9 ps (SS) and 272.2 ps (FF), 13,503 pairs over 30 ps (SS), setup -203.2 ps and hold +1.7 ps (FF) flat | P13, P14, F1 (`make top-flat-timing`) |
 | SLVT share | <= 25% of cells | tile 1.1% routed; top 4.7% routed in P13, 5.2% in P14, 6.2% in P15 (P5: 5.8%) | T5, P13, P14, P15 (`make top-check`) |
 | Tile utilization, routed | 58% | 56.6% | S7 |
 | Channels between tiles | <= 12 um | 10.3 um | P5 floorplan |
@@ -134,7 +145,7 @@ Verilog, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts i
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 | `make tile-gpl`, `tile-place`, `tile-route`, `tile-final`, `tile-views` | tile flow stages into `build/merge_tile/` |
 | `make tile-check` | floorplan and scan check of the placed tile |
-| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | top flow stages into `build/spgemm_slice/` |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-fix`, `top-final` | top flow stages into `build/spgemm_slice/` |
 | `make top-check`, `top-scan-sim`, `top-flat-timing` | floorplan and scan check, scan shift of all nine chains, flat timing and skew across the hierarchy |
 | `make signoff` | both levels from the flow to a sign-off verdict, with every check of the project's own; fails if any step fails |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`merge_tile`, then `spgemm_slice`) |
