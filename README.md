@@ -281,6 +281,17 @@ link to a cache folder.
   37 ps of hold against its repaired figure, since every clock net is
   routed again too, and the fill data inputs reach their port buffers over
   long nets (362.5 ps of slew at SS), which repair leaves alone.
+- Top fix stage (F1, S25; `runs/top_p16.rst`): the answer select into the
+  tiles (-145.0 ps) is launched by bank answer registers that take their
+  clock about 100 ps after the tiles' spine neighbours, with 5% derate on
+  some 850 ps of insertion on both sides; the stage leaves setup alone, and
+  its tile step finds the tiles balanced against their neighbours. Its
+  route keeps every unchanged wire, so it can stop on a pin without an
+  access point beside a new cell (DRT-1231, F1: a scan enable pin); the
+  stage then destroys that net's wire and routes again. Not yet seen on a
+  routed layout: the late gate step (tried on F1's final database only, F2:
+  938 port registers over 35 ps down to 47 on the estimate) and the move
+  of the largest clock buffers to their loads.
 - The tile's scan insertion also links its flops in name order until the
   stitch; the tile closes timing (S11), so it was left as it is.
 - Tile mutants: S7 left survivors 1, 4, 17 and 27 of the whole draw and 97 and
