@@ -231,3 +231,33 @@ The worst paths after the tree are the same reset copies (-302.3 ps at
 ``tile_rst_pre[13]_reg``); on the global route they read better than the
 collector's lane gates (-99.1 ps), the tag and data SRAM inputs (-81.0 and
 -79.9 ps) and the dispatcher's lookahead gates (-69.6 ps).
+
+The detailed route took 50.3 minutes and left no marker after eight
+iterations (50,594, 8,142, 5,440, 128, 4, 3, 3 and 0). Figures of the ECO
+stage, from its summary, against P15:
+
+==============================  ==============  ==============
+Figure                          P15             P16
+==============================  ==============  ==============
+Extracted, setup WNS (ps)       -192.4          -170.7
+Extracted, setup TNS (ps)       -55,843         -31,313
+Extracted, hold SS / FF (ps)    -7.8 / -21.1    -23.3 / -18.7
+After repair, setup WNS (ps)    -78.4           -108.5
+After repair, setup TNS (ps)    --              -5,310
+After repair, hold SS / FF      +15.8 / +11.9   +16.1 / +15.0
+Global route, setup WNS (ps)    -89.4           -154.9
+Global route, setup TNS (ps)    --              -9,363
+Global route, hold SS / FF      +9.9 / -3.6     +7.7 / -6.8
+==============================  ==============  ==============
+
+The port step found 78 port registers beyond 35 ps, delayed three gates
+(among them the dispatcher's tile stage 1 gate, whose one port register is
+the head of chain 7, 61.6 ps early) and moved 70 registers. The global
+route that follows the repair lost 46.4 ps of setup against the repair's
+estimate (P15: 11.0 ps).
+The ECO stage's route of every signal net took 49.0 minutes and left no
+marker after eight iterations (52,397, 9,270, 6,420, 245, 10, 4, 4 and 0).
+
+The top's mutants (``--only lock,design,bench,mutants``) were run again on
+the narrowed RTL and passed, with the same three survivors as before (24,
+91 and 109).
