@@ -261,3 +261,28 @@ marker after eight iterations (52,397, 9,270, 6,420, 245, 10, 4, 4 and 0).
 The top's mutants (``--only lock,design,bench,mutants``) were run again on
 the narrowed RTL and passed, with the same three survivors as before (24,
 91 and 109).
+
+7. P16's fix stage
+==================
+
+On its own extraction of the ECO stage's route the fix stage read setup
+-99.4 ps (TNS -10,537 ps) and hold -12.3 ps at SS and -14.6 ps at FF
+(P15's ECO route, extracted by the final stage: -145.0 ps, +8.2 and
+-8.4 ps). Its steps: the clock step upsized 3 of 5 drivers and moved one
+largest buffer to its loads; the tile step found no tile more than 12 ps
+early; the port step found no port register beyond 35 ps; design repair
+added 124 buffers and driver upsizing resized 5 of 17 drivers; hold repair
+brought hold to +12.1 ps (SS) and +8.8 ps (FF) with setup at -100.3 ps.
+593 nets changed and 637 were left without a detailed wire.
+
+The detailed route stopped twice with DRT-1231 on scan enable pins beside
+new cells (``u_cache.g_spine[4].u_spine_slice.entry_d3[0]_reg`` and a
+collector queue entry); each time the stage destroyed that scan enable
+net's wire and started again. The third try ran its ten iterations in
+42.2 minutes (with the two stopped tries) and did not converge: 1,624,
+1,541 and then 1,540 markers in each of the last seven iterations, 1,037
+of them shorts, most on M6 in the middle of the spine (x = 400 to 800 um,
+y = 100 to 200 um) between kept wires, clock leaf wires among them, and
+changed nets. The marker round destroyed the wires of the 679 signal nets
+that the markers name and routed again; its first iteration left 7,579
+markers.
