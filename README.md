@@ -87,7 +87,11 @@ port skew 78.4 ps with 33 registers over (S24: 56) and clock slew still
 110.2 ps at TT on 12 pins; setup is unchanged at -145.0 ps, and the stage
 does not repair it. Run P16, the committed flow from synthesis with the
 fix stage and the narrowed APB write data, is described in the same
-record.
+record: its ECO stage's route, extracted, reads setup -99.4 ps (TNS
+-10,537 ps), the best top figure so far on the flow's own measure, but
+its fix stage's incremental detailed route did not converge (1,540
+markers, mostly shorts on M6 in the middle of the spine) and no sign-off
+group has read P16 yet.
 
 ![Routed slice top, M6 and M7 (run F1: P15 with the fix stage)](runs/pictures/spgemm_slice_f1_routed.png)
 
@@ -291,7 +295,12 @@ link to a cache folder.
   stage then destroys that net's wire and routes again. Not yet seen on a
   routed layout: the late gate step (tried on F1's final database only, F2:
   938 port registers over 35 ps down to 47 on the estimate) and the move
-  of the largest clock buffers to their loads.
+  of the largest clock buffers to their loads. On P16 the stage's
+  incremental detailed route stayed at 1,540 markers through its last
+  seven iterations, with 593 nets changed; F1's, with 424, left 8. A route
+  of every signal net from the guides, as the ECO stage does, would avoid
+  the conflicts between kept and new wires at the cost of the clock routes
+  that the stage measured.
 - The tile's scan insertion also links its flops in name order until the
   stitch; the tile closes timing (S11), so it was left as it is.
 - Tile mutants: S7 left survivors 1, 4, 17 and 27 of the whole draw and 97 and
