@@ -286,3 +286,10 @@ y = 100 to 200 um) between kept wires, clock leaf wires among them, and
 changed nets. The marker round destroyed the wires of the 679 signal nets
 that the markers name and routed again; its first iteration left 7,579
 markers.
+The round's iterations read 7,579, 1,973, 1,762, 1,546, 1,541 and then
+1,540 in each of the last five: the same markers as before it. The stage
+wrote its database with 1,540 markers, and the final stage on it read setup
+-98.9 ps (TNS -10,942 ps) and hold +11.2 ps at SS and +2.7 ps at FF, on an
+extraction of a layout that still holds shorts. P16's layout is therefore
+not a candidate for the routing, drc or lvs groups; the first 30 lines of
+the router's marker report are in ``runs/excerpts/p16_6_4_fix_drc.rpt``.

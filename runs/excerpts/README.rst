@@ -23,7 +23,9 @@ the tree, ``6_route.rpt`` the detailed route's markers. P13's
 ``6_grt_summary.rpt`` was written again from the figures that the run had
 printed, after a stopped make command had emptied it (``runs/top_p13.rst``,
 section 5).
-``f1_marker_round.log`` holds the lines of F1's marker round (a session of
+``p16_4_scan_outputs.rpt`` lists the buffers that the scan output step
+removed, ``p16_6_4_fix_drc.rpt`` is the first lines of the fix stage's
+marker report. ``f1_marker_round.log`` holds the lines of F1's marker round (a session of
 its own, ``runs/top_p16.rst``, section 3) that name the nets whose wires it
 destroyed and the router's marker counts; ``*_6_4_fix_*.rpt`` are the fix
 stage's reports, its port-register report cut to its first lines and its

@@ -114,7 +114,7 @@ the run that gave it. Runs are described in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +21.9 ps, hold +9.5 ps (FF), both modes; rebuilt T6: +30.6 ps and +10.8 ps | T5, S7, S10; T6, S11, S15 |
-| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage and sign-off timing -195.2 ps, 741 endpoints (S17); P14 with the ECO stage: -91.2 ps, 492 endpoints (S21); committed flow with the ECO stage: final stage and sign-off timing -145.0 ps, 587 endpoints (P15, S24); P15 with the fix stage: -145.0 ps, 591 endpoints (F1, S25) | P5, S8; P12, P13, S12; P14, S17; E2, S21; P15, S24; F1, S25 |
+| Core clock, top | 1.0 GHz | routed with 4,369 router markers, sign-off extraction: setup -475.6 ps (SS), -545.0 ps flat with the tiles; committed flow: placement -55.5 ps (P12), clock tree -172.5 ps, global route after repair -118.5 ps, routed with 2,321 markers, sign-off timing -214.0 ps, 1,126 endpoints (P13, S12); P14 routed without markers: final stage and sign-off timing -195.2 ps, 741 endpoints (S17); P14 with the ECO stage: -91.2 ps, 492 endpoints (S21); committed flow with the ECO stage: final stage and sign-off timing -145.0 ps, 587 endpoints (P15, S24); P15 with the fix stage: -145.0 ps, 591 endpoints (F1, S25); P16: -99.4 ps on the ECO stage's route (flow's extraction), -98.9 ps final with 1,540 router markers left by the fix stage, not read by sign-off | P5, S8; P12, P13, S12; P14, S17; E2, S21; P15, S24; F1, S25; P16 |
 | Hold at the fast corner | met | tile +10.8 ps; top -209.7 ps routed (-252.6 ps at SS); committed flow: +8.3 ps after the tree, +5.8 ps at global route after repair, -22.1 ps routed, sign-off timing (P13, S12); P14: +0.2 ps at global route after repair, -9.6 ps routed (final stage), sign-off timing -15.8 ps at FF and -17.5 ps at SS on the A inputs (S17); with the ECO stage: +4.2 ps at FF, +1.7 ps at TT, -9.9 ps at SS on 5 fill inputs (S21); P15: -9.6 ps at FF, -8.6 ps at TT, -9.4 ps at SS on the A inputs into the lookahead (S24); P15 with the fix stage: -0.8 ps at FF on 1 fill input, met at TT and SS (S25) | S11; S8; P13, S12; P14, S17; E2, S21; P15, S24; F1, S25 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S7 bench (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
