@@ -110,6 +110,7 @@ P16   spgemm_slice  5 clock tree  -302.3    -50,061     -4.1      --        --  
 P16   spgemm_slice  6 global rt   -99.1     -12,682     +6.7      0         --     22,949      top_p16
 P16   spgemm_slice  ECO, route    -99.4     -10,537     -14.6     --        0      23,232      top_p16
 P16   spgemm_slice  fix, final    -98.9     -10,942     +2.7      --        1,540  23,279      top_p16
+S26   spgemm_slice  rtl only      --        --          --        --        --     --          top_p16
 S14   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 S15   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================

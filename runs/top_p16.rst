@@ -293,3 +293,32 @@ wrote its database with 1,540 markers, and the final stage on it read setup
 extraction of a layout that still holds shorts. P16's layout is therefore
 not a candidate for the routing, drc or lvs groups; the first 30 lines of
 the router's marker report are in ``runs/excerpts/p16_6_4_fix_drc.rpt``.
+
+Run S26 (``--only rtl``, 193 s) read P16's final netlist against the RTL
+and passed 6 of its 7 items: with the APB request data and the command data
+narrowed, no register's next state differs from the RTL any more. Its one
+failure was the pending row that still stood for the group, which is
+removed::
+
+  fail pending/*: nothing fails under the pending row spgemm_slice:rtl: remove the row
+  note: compared only with scan_en = 0, test_mode = 0
+
+8. What was not run, and what comes next
+========================================
+
+Not run in this session: sign-off's timing, routing, drc, lvs, ir and
+power groups on P16, the whole sign-off run of the top, and the project's
+flat timing, scan shift simulation and floorplan check on P16. F1's layout
+was read only by the timing groups (S25) and the flat timing.
+
+Next, in this order:
+
+* the fix stage's route: route every signal net from the guides after the
+  incremental global route, as the ECO stage does, and measure the clock
+  routes again after it, or keep the incremental detailed route and find
+  why 1,540 markers on M6 stay fixed (P16's marker report);
+* the answer select into the tiles: a later clock for the tiles, against
+  the bank answer registers rather than the spine neighbours, or a shorter
+  register tree in the middle of the spine;
+* the fix stage's repair of the one fill input hold miss (the port nets
+  are held there).

@@ -103,7 +103,10 @@ the overflow selection in two steps (`4c0ce77`), and a second register
 for the reset copies and the tiles' event pulses (`5fd1293`), each with the
 bench's twelve runs passing. A third change (`a79ee19`) touches simulation
 code only: three RTL checks of the top wait for 16 low reset cycles, after
-the tile's run S14 failed gate-level simulation on one of them.
+the tile's run S14 failed gate-level simulation on one of them. A fourth
+(`3417a51`) narrows the APB request data and the core's command data to
+bits 1:0, the only bits the core reads, for the `rtl` check's finding
+(S20); the bench's twelve runs and the top's mutants pass on it.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -255,8 +258,9 @@ link to a cache folder.
   `u_regs.command_data` are never read, so the check's reading of the RTL
   removes them, while synthesis keeps every flop (so that equal registers
   stay apart) and loads them from `apb_pwdata`. No port sees the
-  difference, and the 60 flops are dead; narrowing both registers to bits
-  1:0 removes them, a change not yet made because it needs the flow again.
+  difference, and the 60 flops were dead. Both registers are now narrowed
+  to bits 1:0 (commit `3417a51`), and the check on P16's netlist (S26)
+  passes every item; its pending row is removed.
   Flat timing of P5 reads setup
   -545.0 ps and skew of 418.8 ps across the hierarchy; the scan shift of all
   nine chains passed on P5's final netlists. Flat timing of P13 with T6
