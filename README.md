@@ -90,8 +90,8 @@ fix stage and the narrowed APB write data, is described in the same
 record: its ECO stage's route, extracted, reads setup -99.4 ps (TNS
 -10,537 ps), the best top figure so far on the flow's own measure, but
 its fix stage's incremental detailed route did not converge (1,540
-markers, mostly shorts on M6 in the middle of the spine) and no sign-off
-group has read P16 yet.
+markers, mostly shorts on M6 in the middle of the spine). Of sign-off's
+groups only the `rtl` check has read P16 (S26, passed).
 
 ![Routed slice top, M6 and M7 (run F1: P15 with the fix stage)](runs/pictures/spgemm_slice_f1_routed.png)
 
