@@ -272,6 +272,9 @@ link to a cache folder.
   found `scan_in[2]`'s M6 pin overlapping a VSS strap by 12 nm, P14's only
   short), and the ECO stage runs between the detailed route and the final
   stage (`runs/top_p15.rst`). Run P15 is the first top built with both.
+  Since then the fix stage follows the ECO stage, and a step after the
+  stitch joins each scan output buffer straight to its port
+  (`runs/top_p16.rst`); P16 is the first top built with them.
   P5's routed layout, which S8 read, came from the flow before
   timing-driven placement, the SRAM clock buffers, the delay cells for
   hold, the design repair after the tree, the new grid, the chains
