@@ -28,7 +28,8 @@
 # Phases (FIX_PHASE): spef (extraction of 6_3_eco.odb, no database written,
 # since extraction drops the router's patches), repair (edits and the
 # incremental global route, writes 6_4_fix_grt.odb) and route (detailed
-# route of the nets without a wire, writes 6_4_fix.odb).
+# route, of the nets without a wire or of every net by FIX_ROUTE_MODE,
+# writes 6_4_fix.odb).
 set phase $::env(FIX_PHASE)
 set reports $::env(REPORTS_DIR)
 set stage $::env(STAGE_DIR)
@@ -215,6 +216,30 @@ if {$phase eq "route"} {
   read_db $stage/6_4_fix_grt.odb
   set block [ord::get_db_block]
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  # FIX_ROUTE_MODE: 'incremental' routes only the nets without a wire (the
+  # changed nets, run F1 on P15: no marker after one marker round);
+  # 'full' destroys every signal wire first and routes every net from its
+  # guide, as the ECO stage does. The unchanged nets' guides are the ECO
+  # route's own wires (saved by -save_guide_updates), so their routes come
+  # back nearly as extracted. On P16 the incremental route stopped at 1,540
+  # markers, mostly shorts on M6 in the middle of the spine between kept
+  # wires and the nets of new hold buffers, and its marker round, routing
+  # the named nets again from the guides that the first route had saved,
+  # returned to the same 1,540.
+  set mode $::env(FIX_ROUTE_MODE)
+  if {$mode ni {incremental full}} {
+    error "fix: FIX_ROUTE_MODE is '$mode', not incremental or full"
+  }
+  set destroyed 0
+  if {$mode eq "full"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+  }
+  fix_log_line $summary [format "%-18s mode %s  wires destroyed %d" detailed_route $mode $destroyed]
   set unrouted 0
   set unguided {}
   foreach net [$block getNets] {

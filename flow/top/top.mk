@@ -372,9 +372,12 @@ top-eco: $(TOP_BUILD)/6_3_eco.odb
 # than at the tree), moves port registers beyond 35 ps, upsizes drivers over
 # their slew or capacitance limit and repairs hold 10 ps beyond zero at both
 # corners (sign-off read hold 17.6 ps worse at SS than the final stage on
-# P15), then routes the changed nets incrementally.
+# P15), then destroys every signal wire and routes every net from its guide
+# (FIX_ROUTE_MODE=full; P16's incremental route of the changed nets alone
+# stopped at 1,540 markers).
 TOP_FIX_ENV = FIX_CLOCK_SLEW_PS=60 FIX_TILE_STEP_PS=12 FIX_TILE_ROUNDS=6 FIX_PORT_SKEW_PS=35 \
-              FIX_HOLD_MARGIN_PS=10 FIX_ROUTE_ITERATIONS=9 FIX_ROUTE_RETRIES=6 FIX_MARKER_ROUNDS=1
+              FIX_HOLD_MARGIN_PS=10 FIX_ROUTE_MODE=full FIX_ROUTE_ITERATIONS=9 FIX_ROUTE_RETRIES=6 \
+              FIX_MARKER_ROUNDS=1
 
 $(TOP_BUILD)/stamps/6_fix: TOP_FORCE
 	$(call top_stamp,$(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/eco_steps.tcl $(TOP_FLOW_DIR)/tile_balance.tcl $(TOP_FLOW_DIR)/port_skew.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW),$(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV))
