@@ -19,16 +19,16 @@ spgemm_slice,bench_b_elements_per_cycle,2.819
 spgemm_slice,bench_cycles,12166
 spgemm_slice,bench_workload_end_ns,26277.5
 spgemm_slice,bench_workload_start_ns,14112.5
-spgemm_slice,cell_area_um2,23600
-spgemm_slice,core_area_um2,154438
-spgemm_slice,die_area_um2,431652
-spgemm_slice,excepted_endpoints,1066
+spgemm_slice,cell_area_um2,23278.7
+spgemm_slice,core_area_um2,153237
+spgemm_slice,die_area_um2,432669
+spgemm_slice,excepted_endpoints,766
 spgemm_slice,exceptions,11
-spgemm_slice,hold_slack_ns,-0.252551
+spgemm_slice,hold_slack_ns,-0.00287
 spgemm_slice,max_delays_ns,11
 spgemm_slice,period_ns,1
-spgemm_slice,power_mw,192.03
-spgemm_slice,setup_slack_ns,-0.475625
-spgemm_slice,synth_cells,112393
-spgemm_slice,timed_endpoints,113164
-spgemm_slice,wire_length_um,3.2726e+06
+spgemm_slice,power_mw,268.98
+spgemm_slice,setup_slack_ns,-0.10315
+spgemm_slice,synth_cells,112665
+spgemm_slice,timed_endpoints,114630
+spgemm_slice,wire_length_um,2.95148e+06

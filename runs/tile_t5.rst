@@ -158,3 +158,19 @@ macros, antenna, rebuilt, levels, goals, faults, record``. Its figures
 equal S11's: setup +30.6 ps, hold +10.8 ps, cell area 7,811.5 um2, power
 11.10 mW. ``runs/signoff.csv`` now holds T6's figures, which S14 wrote with
 ``--record``.
+
+6. Sign-off run S27 on T6
+=========================
+
+Commit ``3417a51`` narrowed two registers of the top's APB slave and core
+registers. The tile's run lists the top's RTL among its inputs (the tile is
+tested in the top's bench), so S15's report no longer matched them, and the
+top's ``levels`` check needs a tile run on the same RTL. Run S27 (whole,
+``-j 3 --record``, 91 minutes beside the top's fix stage) on the unchanged
+T6 layout ended::
+
+  SIGNOFF PASS merge_tile: 26 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, goals, faults, record
+
+Its 16 figures equal those in ``runs/signoff.csv`` (the file is unchanged):
+setup +30.6 ps, hold +10.8 ps, cell area 7,811.5 um2.

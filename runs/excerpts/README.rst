@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. README.rst  Report excerpts of runs P12 to P15
+.. README.rst  Report excerpts of runs P12 to P16r
 .. ----------------------------------------------------------------------------
 
 Report excerpts
@@ -7,8 +7,8 @@ Report excerpts
 
 Copies of reports that the flow wrote in runs P12 and P12n
 (``runs/top_p10.rst``, sections 4 and 5), P13 (``runs/top_p13.rst``),
-P14 (``runs/top_p14.rst``), E2 and P15 (``runs/top_p15.rst``), and F1, F2 and
-P16 (``runs/top_p16.rst``),
+P14 (``runs/top_p14.rst``), E2 and P15 (``runs/top_p15.rst``), F1, F2 and
+P16 (``runs/top_p16.rst``), and P16r (``runs/top_p16r.rst``),
 unchanged except that the
 arrival, congestion, endpoint-class and flat timing reports are cut to their
 first lines, as is the ECO stage's port-register report
@@ -30,3 +30,6 @@ its own, ``runs/top_p16.rst``, section 3) that name the nets whose wires it
 destroyed and the router's marker counts; ``*_6_4_fix_*.rpt`` are the fix
 stage's reports, its port-register report cut to its first lines and its
 last.
+``s27_signoff.log`` and ``s28_signoff.log`` are the terminal lines of the
+whole sign-off runs S27 (tile) and S28 (top), each line cut to its first
+400 characters; they are the ``signoff`` command's own output.
