@@ -114,7 +114,8 @@ and were run again after it. The tool's lines are in
 
 ``routing`` and ``drc`` failed only on their pending rows (``nothing fails
 under the pending row ...: remove the row``): every other item of both
-passed. The rows are removed, so the same layout would now end OPEN.
+passed. The rows are removed; every other item that failed stands under
+a pending row, but no run since has shown the verdict without them.
 
 * ``routing``: 0 opens of 144,724 signal nets, 0 shorts, 0 rule
   violations, no net above M7 or wire outside the die;

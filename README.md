@@ -24,9 +24,9 @@ The slice is **not signed off**; the merge tile is.
   S28 ended `SIGNOFF FAIL spgemm_slice (not signed off): 22 passed; failed:
   routing, drc; open: size, slack, clocks, electrical, goals`. `routing` and
   `drc` failed only because their pending rows had nothing left under them;
-  every other item of both passed, and the rows are removed, so the same
-  layout now stands OPEN
-  (the run record of P16r, section 4).
+  every other item of both passed. The rows are removed; with them gone,
+  every item that S28 failed stands under a pending row, but no run has
+  yet been made to show that verdict (the run record of P16r, section 4).
 - What keeps the top open, by S28: setup -103.2 ps at SS (442 endpoints,
   the answer select across the spine into the tiles); hold -2.9 ps at FF
   on 6 A inputs; port skew 132.2 ps on 2 port registers and clock slew
