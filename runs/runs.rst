@@ -116,6 +116,7 @@ S15   merge_tile    sign-off      +30.6     0           +10.8     --        0   
 S27   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
 P16r  spgemm_slice  fix, final    -103.2    -11,711     -11.3     --        0      23,279      top_p16r
 S28   spgemm_slice  sign-off      -103.2    -12,280     -2.9      --        0      23,279      top_p16r
+F3    spgemm_slice  fix 2, final  -103.3    -11,740     +5.8      --        0      23,289      top_p16r
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

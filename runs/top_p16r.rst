@@ -192,20 +192,42 @@ mostly to the bank answer registers and to a hold buffer's input
   620.3 ps; no hold miss between tile and top is listed among them. Setup
   skew 245.8 ps, hold skew 254.3 ps, 12,522 pairs over 30 ps.
 
-6. What was not run, and what comes next
+6. Probe F3: a second fix pass on P16r
+======================================
+
+After S28, the committed fix stage was run by hand a second time, on a
+copy of P16r's ``6_4_fix.odb`` put in a folder of its own under the ECO
+stage's database name, with ``FIX_ROUTE_MODE=incremental`` on the command
+line and no other change (``build/p16f2``; the commands were the make
+recipes of the three fix phases and the final stage). It is a probe: the
+committed flow does not run a second pass, and sign-off has not read its
+layout. Summaries: ``runs/excerpts/f3_6_4_fix_summary.rpt`` and
+``f3_6_final_summary.rpt``.
+
+* Its extraction of P16r equals P16r's final stage: setup -103.2 ps, hold
+  -9.4 ps (SS) and -11.3 ps (FF).
+* Repair: 1 clock driver upsized, 15 design repair buffers, 1 driver
+  upsized, hold repaired to +12.5 ps (SS) and +8.4 ps (FF); 163 nets
+  changed.
+* Incremental route of the 175 nets without a wire: 0 markers after ten
+  iterations, 25.6 minutes, no DRT-1231 stop.
+* Final stage: setup -103.3 ps (TNS -11,740 ps), hold +12.6 ps (SS) and
+  +5.8 ps (FF), with no router marker.
+
+So a second pass that routes only its own few changes keeps what it
+repaired: it lost 2.6 ps of hold at FF, against 20 ps for the full route.
+
+7. What was not run, and what comes next
 ========================================
 
-Not run in this session: a second pass of the fix stage on P16r's routed
-database, and any change to the clock tree. The hold and port-skew figures
-above are therefore those of a full route after the stage's repairs.
+Not run in this session: a second fix pass in the committed flow, sign-off
+on F3's layout, and any change to the clock tree.
 
 Next, in this order:
 
-* hold after the full route: repair the A inputs on P16r's own extraction
-  (a second fix pass with ``FIX_ROUTE_MODE=incremental``, which touches
-  only the new nets; F1's converged with one marker round), or give the
-  full route a hold margin that covers the 20 ps that the clock routes
-  moved (``FIX_HOLD_MARGIN_PS``);
+* hold after the full route: make F3's second pass (incremental route on
+  the fix stage's own routed database) a stage of the flow, then run
+  sign-off's timing groups on it;
 * the core reset synchronizer's first stage (132.2 ps of port skew): a
   leaf of its own nearer the tree's mean latency, since the port step
   found none within its radius;

@@ -33,3 +33,5 @@ last.
 ``s27_signoff.log`` and ``s28_signoff.log`` are the terminal lines of the
 whole sign-off runs S27 (tile) and S28 (top), each line cut to its first
 400 characters; they are the ``signoff`` command's own output.
+``f3_*`` are the summaries of probe F3, the fix stage run a second time
+on P16r's routed database (``runs/top_p16r.rst``, section 6).

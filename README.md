@@ -147,9 +147,11 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   A inputs into the dispatcher's lookahead. The fix stage repaired hold to
   +12.1 and +8.8 ps on the ECO route's extraction, and its full route then
   routed the clock nets again; sign-off (S28) reads -2.9 ps at FF on 6 of
-  them, met at SS and TT. A larger hold margin for the full route, or a
-  second fix pass with the incremental route on P16r's routed database, is
-  not yet run.
+  them, met at SS and TT. A second pass of the fix stage on P16r's routed
+  database, routing only its 175 changed nets (probe F3, run by hand,
+  not yet a stage of the flow nor read by sign-off), routed without a
+  marker and reads hold +12.6 ps (SS) and +5.8 ps (FF) with setup
+  -103.3 ps (the run record of P16r, section 6).
 - Skew across the hierarchy (project's flat timing, P16r): at SS, setup skew
   336.2 ps and hold skew 354.1 ps against 100 ps, 11,011 of 33,264
   tile-port register pairs over 30 ps; flat setup -158.8 ps and hold
