@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
 # final.tcl  Fill, final database, netlist, parasitics and timing of the top
 # ----------------------------------------------------------------------------
-# The input is the fix stage's database: the ECO stage's layout, repaired
-# and routed again on the detailed route's parasitics, with the fix stage's
-# edits on its own extraction.
-set ::env(STAGE_INPUT) 6_4_fix.odb
+# The input is the second pass of the fix stage: the ECO stage's layout,
+# repaired and routed again on the detailed route's parasitics, with the
+# fix stage's edits on its own extraction, twice.
+set ::env(STAGE_INPUT) 6_5_fix2.odb
 set ::env(CLOCK_TREE_BUILT) 1
 source $::env(FLOW_DIR)/common.tcl
 

@@ -20,42 +20,53 @@
 #   their slew or capacitance limit take the strongest cell of their family
 #   (E2, whose ECO stage still routed incrementally, left 122 pins over the
 #   slew limit in sign-off; P15, routed again in full, 847);
+# * register clock pins still over the slew limit, port registers still
+#   late, and pins still over their slew or capacitance limit on the
+#   extraction get the edits of late_steps.tcl: a near leaf of the same
+#   arrival, a buffer of their own from an earlier tree net, and a buffer
+#   halfway along the net; registers that launch failing setup paths late
+#   take an earlier leaf nearby;
 # * hold is repaired FIX_HOLD_MARGIN_PS beyond zero at both corners.
 #
 # Setup is not repaired here: under an incremental route repair_timing's
 # moves stopped P15's ECO stage with GRT-0703.
 #
-# Phases (FIX_PHASE): spef (extraction of 6_3_eco.odb, no database written,
+# Phases (FIX_PHASE): spef (extraction of the input, no database written,
 # since extraction drops the router's patches), repair (edits and the
-# incremental global route, writes 6_4_fix_grt.odb) and route (detailed
+# incremental global route, writes OUTPUT_grt.odb) and route (detailed
 # route, of the nets without a wire or of every net by FIX_ROUTE_MODE,
-# writes 6_4_fix.odb).
+# writes OUTPUT.odb). The input and output are FIX_INPUT and FIX_OUTPUT,
+# 6_3_eco and 6_4_fix by default; the second pass (6_5_fix2) runs the same
+# steps on the first pass's routed layout.
 set phase $::env(FIX_PHASE)
 set reports $::env(REPORTS_DIR)
 set stage $::env(STAGE_DIR)
-set summary [open $reports/6_4_fix_summary.rpt [expr {$phase eq "spef" ? "w" : "a"}]]
+set in [expr {[info exists ::env(FIX_INPUT)] ? $::env(FIX_INPUT) : "6_3_eco"}]
+set out [expr {[info exists ::env(FIX_OUTPUT)] ? $::env(FIX_OUTPUT) : "6_4_fix"}]
+set summary [open $reports/${out}_summary.rpt [expr {$phase eq "spef" ? "w" : "a"}]]
 source $::env(FLOW_DIR)/eco_steps.tcl
 
 if {$phase eq "spef"} {
-  set ::env(STAGE_INPUT) 6_3_eco.odb
+  set ::env(STAGE_INPUT) $in.odb
   set ::env(CLOCK_TREE_BUILT) 1
   source $::env(FLOW_DIR)/common.tcl
   set_thread_count $::env(THREADS)
   set start [clock seconds]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   foreach corner {slow fast} {
-    write_spef $stage/6_3_eco_$corner.spef
+    write_spef $stage/${in}_$corner.spef
   }
   fix_log_minutes $summary extraction $start
 }
 
 if {$phase eq "repair"} {
-  set ::env(STAGE_INPUT) 6_3_eco.odb
+  set ::env(STAGE_INPUT) $in.odb
   set ::env(CLOCK_TREE_BUILT) 1
   source $::env(FLOW_DIR)/common.tcl
   source $::env(FLOW_DIR)/clock_report.tcl
   source $::env(FLOW_DIR)/tile_balance.tcl
   source $::env(FLOW_DIR)/port_skew.tcl
+  source $::env(FLOW_DIR)/late_steps.tcl
   set_thread_count $::env(THREADS)
   set block [ord::get_db_block]
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -67,11 +78,11 @@ if {$phase eq "repair"} {
 
   set start [clock seconds]
   foreach corner {slow fast} {
-    read_spef -corner $corner $stage/6_3_eco_$corner.spef
+    read_spef -corner $corner $stage/${in}_$corner.spef
   }
   fix_log_minutes $summary read_spef $start
   log_stage $summary extracted
-  report_check_types -max_slew -max_capacitance -violators > $reports/6_4_fix_drv_before.rpt
+  report_check_types -max_slew -max_capacitance -violators > $reports/${out}_drv_before.rpt
 
   # The global routes come back from the guides, and every edit below is
   # routed incrementally. Changed nets take the placement estimate, the
@@ -94,12 +105,19 @@ if {$phase eq "repair"} {
   fix_log_line $summary [format "%-18s drivers %d  upsized %d  moved to their loads %d" clock_slew $drivers \
     $upsized $moved]
   fix_log_minutes $summary clock_slew $start
+  # Register clock pins still over the limit move to a near leaf of the
+  # same arrival (late_steps.tcl)
+  set start [clock seconds]
+  set moved [late_clock_pin_moves $block clk slow $::env(FIX_CLOCK_SLEW_PS) $::env(FIX_CLOCK_MOVE_UM) \
+    $::env(FIX_CLOCK_MOVE_PS) $reports/${out}_clock_pins.rpt]
+  fix_log_line $summary [format "%-18s register clock pins moved and buffers added %d" clock_pins $moved]
+  fix_log_minutes $summary clock_pins $start
 
   # Tiles against their spine neighbours
   set start [clock seconds]
   set internal [tile_internal_latency $::env(TILE_LIB_SLOW)]
   set neighbours [tile_neighbours $block $::env(CLOCK_NET)]
-  set file [open $reports/6_4_fix_tile_clocks.rpt w]
+  set file [open $reports/${out}_tile_clocks.rpt w]
   set inserted [tile_balance $block $neighbours $internal slow $::env(TILE_DELAY_BUFFER) \
     $::env(FIX_TILE_STEP_PS) $::env(FIX_TILE_ROUNDS) $file]
   close $file
@@ -109,10 +127,29 @@ if {$phase eq "repair"} {
   # Port registers
   set start [clock seconds]
   set moved [port_skew_repair $block clk slow $::env(ECO_PORT_SKEW_SKIP) $::env(FIX_PORT_SKEW_PS) \
-    $::env(ECO_PORT_SKEW_RADIUS_UM) $::env(GATE_DELAY_BUFFER) $::env(ECO_GATE_DELAY_PS) $reports/6_4_fix_port_skew.rpt]
+    $::env(ECO_PORT_SKEW_RADIUS_UM) $::env(GATE_DELAY_BUFFER) $::env(ECO_GATE_DELAY_PS) $reports/${out}_port_skew.rpt]
   fix_log_line $summary [format "%-18s gate delay buffers and registers moved %d" port_skew $moved]
   fix_log_minutes $summary port_skew $start
+  # Late port registers with no nearer leaf take their clock from an
+  # earlier tree net through a buffer of their own (late_steps.tcl)
+  set start [clock seconds]
+  set added [late_port_taps $block clk slow $::env(ECO_PORT_SKEW_SKIP) $::env(FIX_PORT_SKEW_PS) \
+    $::env(FIX_TAP_RADIUS_UM) $::env(FIX_TAP_BUFFER) $::env(FIX_TAP_BUFFER_PS) $::env(FIX_TAP_PS_PER_UM) \
+    $reports/${out}_port_taps.rpt]
+  fix_log_line $summary [format "%-18s buffers added %d" port_taps $added]
+  fix_log_minutes $summary port_taps $start
   log_stage $summary clocks
+
+  # Late launch registers of failing setup paths take an earlier leaf
+  # (late_steps.tcl); hold is repaired below
+  set start [clock seconds]
+  set moved [late_launch_moves $block clk slow $::env(FIX_LAUNCH_PATHS) $::env(FIX_LAUNCH_LATE_PS) \
+    $::env(FIX_LAUNCH_GAIN_PS) $::env(FIX_PORT_SKEW_PS) $::env(FIX_CLOCK_MOVE_UM) $::env(FIX_LAUNCH_SPARE_PS) \
+    $::env(FIX_LAUNCH_AIM_PS) $::env(FIX_TAP_RADIUS_UM) $::env(FIX_TAP_BUFFER) $::env(FIX_TAP_BUFFER_PS) \
+    $::env(FIX_TAP_PS_PER_UM) $reports/${out}_launch.rpt]
+  fix_log_line $summary [format "%-18s registers moved and buffers added %d" launch $moved]
+  fix_log_minutes $summary launch $start
+  log_stage $summary launch
 
   # Slew and capacitance: repair_design buffers long nets, then the drivers
   # of pins still over a limit take the strongest cell of their family. The
@@ -132,8 +169,8 @@ if {$phase eq "repair"} {
   fix_log_minutes $summary repair_design $start
   log_stage $summary repair_design
   set start [clock seconds]
-  report_check_types -max_slew -max_capacitance -violators > $reports/6_4_fix_drv_design.rpt
-  set drivers [violator_drivers $reports/6_4_fix_drv_design.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $reports/${out}_drv_design.rpt
+  set drivers [violator_drivers $reports/${out}_drv_design.rpt]
   set barred {}
   foreach cell [get_lib_cells $::env(DONT_USE_CELLS)] {
     lappend barred [get_name $cell]
@@ -142,6 +179,15 @@ if {$phase eq "repair"} {
   fix_log_line $summary [format "%-18s drivers %d  upsized %d" upsize_drivers [llength $drivers] $upsized]
   fix_log_minutes $summary upsize_drivers $start
   log_stage $summary upsize_drivers
+  # Pins still over a limit: a buffer halfway to them, or a port's single
+  # buffer halfway to its port (late_steps.tcl)
+  set start [clock seconds]
+  report_check_types -max_slew -max_capacitance -violators > $reports/${out}_drv_upsized.rpt
+  lassign [late_split_nets $block $reports/${out}_drv_upsized.rpt $::env(FIX_SPLIT_BUFFER) \
+    $reports/${out}_split.rpt] nets buffers moved
+  fix_log_line $summary [format "%-18s nets %d  buffers %d  port buffers moved %d" split_nets $nets $buffers $moved]
+  fix_log_minutes $summary split_nets $start
+  log_stage $summary split_nets
 
   # Hold at both corners
   set start [clock seconds]
@@ -180,13 +226,13 @@ if {$phase eq "repair"} {
 
   # Incremental global route of the changed nets
   set start [clock seconds]
-  file delete $reports/6_4_fix_overflow.rpt
+  file delete $reports/${out}_overflow.rpt
   global_route -end_incremental -allow_congestion -verbose {*}$grt_args \
-    -congestion_report_file $reports/6_4_fix_overflow.rpt
+    -congestion_report_file $reports/${out}_overflow.rpt
   global_connect
   fix_log_minutes $summary end_incremental $start
-  if {[file exists $reports/6_4_fix_overflow.rpt]} {
-    set file [open $reports/6_4_fix_overflow.rpt]
+  if {[file exists $reports/${out}_overflow.rpt]} {
+    set file [open $reports/${out}_overflow.rpt]
     set markers [regexp -all {violation type} [read $file]]
     close $file
     fix_log_line $summary [format "%-18s overflow markers %d" overflow $markers]
@@ -206,14 +252,14 @@ if {$phase eq "repair"} {
   }
   fix_log_line $summary [format "%-18s changed nets %d  wires destroyed %d" nets [llength $changed] $destroyed]
   log_stage $summary fix_grt
-  report_check_types -max_slew -max_capacitance -violators > $reports/6_4_fix_drv_repair.rpt
-  report_checks -path_delay min -corner fast -group_path_count 5 > $reports/6_4_fix_hold_repair.rpt
-  write_db $stage/6_4_fix_grt.odb
+  report_check_types -max_slew -max_capacitance -violators > $reports/${out}_drv_repair.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 > $reports/${out}_hold_repair.rpt
+  write_db $stage/${out}_grt.odb
 }
 
 if {$phase eq "route"} {
   set_thread_count $::env(THREADS)
-  read_db $stage/6_4_fix_grt.odb
+  read_db $stage/${out}_grt.odb
   set block [ord::get_db_block]
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
   # FIX_ROUTE_MODE: 'incremental' routes only the nets without a wire (the
@@ -263,7 +309,7 @@ if {$phase eq "route"} {
   # wire too and the route starts again, up to FIX_ROUTE_RETRIES times.
   set start [clock seconds]
   for {set try 0} {1} {incr try} {
-    if {![catch {detailed_route -output_drc $reports/6_4_fix_drc.rpt -droute_end_iter $::env(FIX_ROUTE_ITERATIONS) \
+    if {![catch {detailed_route -output_drc $reports/${out}_drc.rpt -droute_end_iter $::env(FIX_ROUTE_ITERATIONS) \
                    -save_guide_updates -verbose 1} message]} {
       break
     }
@@ -306,20 +352,20 @@ if {$phase eq "route"} {
   # changed nets). The nets that they name lose their wires and are routed
   # again, for up to FIX_MARKER_ROUNDS rounds.
   for {set round 1} {$markers > 0 && $round <= $::env(FIX_MARKER_ROUNDS)} {incr round} {
-    set names [destroy_marker_nets $block $reports/6_4_fix_drc.rpt]
+    set names [destroy_marker_nets $block $reports/${out}_drc.rpt]
     fix_log_line $summary [format "%-18s round %d: wires of %d nets destroyed: %s" markers $round \
       [llength $names] [join [lrange $names 0 9] " "]]
     if {![llength $names]} {
       break
     }
     set start [clock seconds]
-    detailed_route -output_drc $reports/6_4_fix_drc.rpt -droute_end_iter $::env(FIX_ROUTE_ITERATIONS) \
+    detailed_route -output_drc $reports/${out}_drc.rpt -droute_end_iter $::env(FIX_ROUTE_ITERATIONS) \
       -save_guide_updates -verbose 1
     set markers [drt::detailed_route_num_drvs]
     fix_log_minutes $summary detailed_route $start
     fix_log_line $summary [format "%-18s router markers %d after round %d" detailed_route $markers $round]
   }
-  write_db $stage/6_4_fix.odb
+  write_db $stage/$out.odb
 }
 
 close $summary

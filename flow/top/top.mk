@@ -375,12 +375,33 @@ top-eco: $(TOP_BUILD)/6_3_eco.odb
 # P15), then destroys every signal wire and routes every net from its guide
 # (FIX_ROUTE_MODE=full; P16's incremental route of the changed nets alone
 # stopped at 1,540 markers).
+#
+# What these steps leave on the extraction (P16r in sign-off run S28: three
+# register clock pins over the clock slew limit on a leaf whose BUFx16f
+# stands 120 um from them, two port registers 132 ps late on a leaf at the
+# west edge, 60 pins over the slew limit where repair_design, judging on
+# the placement estimate, saw none) gets the edits of late_steps.tcl: such
+# clock pins move to a leaf within 40 um whose registers take their clock
+# within 10 ps of theirs, or else a buffer of their own fed from the level
+# above their leaf; late port registers take their clock through a
+# BUFx4 of their own from the tree net within 150 um whose estimated
+# arrival (20 ps for the buffer, 0.25 ps a micron of wire) is nearest the
+# mean; pins over their slew or capacitance limit get a BUFx6f halfway from
+# their driver. Registers that launch failing setup paths more than 15 ps
+# after the mean (P16r, midway between early and late arrival: the partial
+# buffers' read pointers 104 ps late, answer registers 30 to 35 ps) move to
+# a leaf within 40 um at least 25 ps earlier, or else take a BUFx4 of their
+# own from the tree net whose estimate comes nearest 10 ps before the mean,
+# if their own inputs keep 20 ps of setup slack beyond the shift.
 TOP_FIX_ENV = FIX_CLOCK_SLEW_PS=60 FIX_TILE_STEP_PS=12 FIX_TILE_ROUNDS=6 FIX_PORT_SKEW_PS=35 \
               FIX_HOLD_MARGIN_PS=10 FIX_ROUTE_MODE=full FIX_ROUTE_ITERATIONS=9 FIX_ROUTE_RETRIES=6 \
-              FIX_MARKER_ROUNDS=1
+              FIX_MARKER_ROUNDS=1 FIX_CLOCK_MOVE_UM=40 FIX_CLOCK_MOVE_PS=10 \
+              FIX_TAP_RADIUS_UM=150 FIX_TAP_BUFFER=BUFx4_ASAP7_75t_SL FIX_TAP_BUFFER_PS=20 FIX_TAP_PS_PER_UM=0.25 \
+              FIX_SPLIT_BUFFER=BUFx6f_ASAP7_75t_L FIX_LAUNCH_PATHS=2000 FIX_LAUNCH_LATE_PS=15 \
+              FIX_LAUNCH_GAIN_PS=25 FIX_LAUNCH_SPARE_PS=20 FIX_LAUNCH_AIM_PS=-10
 
 $(TOP_BUILD)/stamps/6_fix: TOP_FORCE
-	$(call top_stamp,$(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/eco_steps.tcl $(TOP_FLOW_DIR)/tile_balance.tcl $(TOP_FLOW_DIR)/port_skew.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW),$(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV))
+	$(call top_stamp,$(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/eco_steps.tcl $(TOP_FLOW_DIR)/late_steps.tcl $(TOP_FLOW_DIR)/tile_balance.tcl $(TOP_FLOW_DIR)/port_skew.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW),$(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV))
 
 $(TOP_BUILD)/6_4_fix.odb: $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/stamps/6_fix
 	$(call top_run,$(TOP_BUILD)/logs/6_4_fix_spef.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV) FIX_PHASE=spef $(TOP_OPENROAD) $(TOP_FLOW_DIR)/fix.tcl)
@@ -389,6 +410,28 @@ $(TOP_BUILD)/6_4_fix.odb: $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/stamps/6_fix
 
 .PHONY: top-fix
 top-fix: $(TOP_BUILD)/6_4_fix.odb
+
+# ----------------------------------------------------------------------------
+# 6c Second pass of the fix stage on the first pass's routed layout
+# ----------------------------------------------------------------------------
+# The first pass routes every signal net again, clock nets among them, so
+# what it measured moves once more: P16r's final stage read hold -9.4 ps
+# (SS) and -11.3 ps (FF) on the A inputs, where the first pass had left
+# +12.1 and +8.8 ps. The same steps run on the first pass's own extraction
+# and route only the nets that they change (probe F3 on P16r: 175 nets,
+# no router marker, hold +12.6 and +5.8 ps after the final stage).
+TOP_FIX2_ENV = FIX_INPUT=6_4_fix FIX_OUTPUT=6_5_fix2 FIX_ROUTE_MODE=incremental
+
+$(TOP_BUILD)/stamps/6_fix2: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/eco_steps.tcl $(TOP_FLOW_DIR)/late_steps.tcl $(TOP_FLOW_DIR)/tile_balance.tcl $(TOP_FLOW_DIR)/port_skew.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW),$(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV) $(TOP_FIX2_ENV))
+
+$(TOP_BUILD)/6_5_fix2.odb: $(TOP_BUILD)/6_4_fix.odb $(TOP_BUILD)/stamps/6_fix2
+	$(call top_run,$(TOP_BUILD)/logs/6_5_fix2_spef.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV) $(TOP_FIX2_ENV) FIX_PHASE=spef $(TOP_OPENROAD) $(TOP_FLOW_DIR)/fix.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/6_5_fix2_repair.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV) $(TOP_FIX2_ENV) FIX_PHASE=repair $(TOP_OPENROAD) $(TOP_FLOW_DIR)/fix.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/6_5_fix2_route.log,env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV) $(TOP_FIX2_ENV) FIX_PHASE=route FIX_ROUTE_LOG=$(TOP_BUILD)/logs/6_5_fix2_route.log THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/fix.tcl)
+
+.PHONY: top-fix2
+top-fix2: $(TOP_BUILD)/6_5_fix2.odb
 
 # ----------------------------------------------------------------------------
 # 7 Fill, final database, GDS, parasitics and pictures
@@ -409,7 +452,7 @@ TOP_FINAL_FILES := $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
 $(TOP_BUILD)/stamps/7_final: TOP_FORCE
 	$(call top_stamp,$(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc,$(TOP_FINAL_ENV))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_fix.odb $(TOP_BUILD)/stamps/7_final
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_5_fix2.odb $(TOP_BUILD)/stamps/7_final
 	@rm -f $(TOP_BUILD)/6_final.gds
 	$(call top_run,$(TOP_BUILD)/logs/7_final.log,env $(TOP_KIT_ENV) $(TOP_FINAL_ENV) $(TOP_CTS_ENV) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/final.tcl)
 	@for file in $(TOP_FINAL_FILES); do test -s $$file || { echo "[top] no final file $$file"; exit 1; }; done
