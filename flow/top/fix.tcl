@@ -24,8 +24,7 @@
 #   late, and pins still over their slew or capacitance limit on the
 #   extraction get the edits of late_steps.tcl: a near leaf of the same
 #   arrival, a buffer of their own from an earlier tree net, and a buffer
-#   halfway along the net; registers that launch failing setup paths late
-#   take an earlier leaf nearby;
+#   halfway along the net;
 # * hold is repaired FIX_HOLD_MARGIN_PS beyond zero at both corners.
 #
 # Setup is not repaired here: under an incremental route repair_timing's
@@ -140,17 +139,6 @@ if {$phase eq "repair"} {
   fix_log_minutes $summary port_taps $start
   log_stage $summary clocks
 
-  # Late launch registers of failing setup paths take an earlier leaf
-  # (late_steps.tcl); hold is repaired below
-  set start [clock seconds]
-  set moved [late_launch_moves $block clk slow $::env(FIX_LAUNCH_PATHS) $::env(FIX_LAUNCH_LATE_PS) \
-    $::env(FIX_LAUNCH_GAIN_PS) $::env(FIX_PORT_SKEW_PS) $::env(FIX_CLOCK_MOVE_UM) $::env(FIX_LAUNCH_SPARE_PS) \
-    $::env(FIX_LAUNCH_AIM_PS) $::env(FIX_TAP_RADIUS_UM) $::env(FIX_TAP_BUFFER) $::env(FIX_TAP_BUFFER_PS) \
-    $::env(FIX_TAP_PS_PER_UM) $reports/${out}_launch.rpt]
-  fix_log_line $summary [format "%-18s registers moved and buffers added %d" launch $moved]
-  fix_log_minutes $summary launch $start
-  log_stage $summary launch
-
   # Slew and capacitance: repair_design buffers long nets, then the drivers
   # of pins still over a limit take the strongest cell of their family. The
   # nets of the ports are held from here on, as in the ECO stage, because
@@ -179,13 +167,12 @@ if {$phase eq "repair"} {
   fix_log_line $summary [format "%-18s drivers %d  upsized %d" upsize_drivers [llength $drivers] $upsized]
   fix_log_minutes $summary upsize_drivers $start
   log_stage $summary upsize_drivers
-  # Pins still over a limit: a buffer halfway to them, or a port's single
-  # buffer halfway to its port (late_steps.tcl)
+  # Pins still over a limit: a buffer halfway to them (late_steps.tcl)
   set start [clock seconds]
   report_check_types -max_slew -max_capacitance -violators > $reports/${out}_drv_upsized.rpt
   lassign [late_split_nets $block $reports/${out}_drv_upsized.rpt $::env(FIX_SPLIT_BUFFER) \
-    $reports/${out}_split.rpt] nets buffers moved
-  fix_log_line $summary [format "%-18s nets %d  buffers %d  port buffers moved %d" split_nets $nets $buffers $moved]
+    $reports/${out}_split.rpt] nets buffers
+  fix_log_line $summary [format "%-18s nets %d  buffers %d" split_nets $nets $buffers]
   fix_log_minutes $summary split_nets $start
   log_stage $summary split_nets
 

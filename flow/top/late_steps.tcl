@@ -315,12 +315,11 @@ proc late_port_taps {block clock corner skip target radius_um buffer buffer_ps p
 # drivers' upsizing, get a buffer halfway between the driver and the
 # centre of the pins over the limit, which it then drives (an output pin
 # over its capacitance limit counts with every load of its net). A net
-# held because it is a port's takes no buffer; a single buffer or hold
-# buffer on it moves halfway to the port instead. On P16r sign-off read 60
+# held because it is a port's takes no buffer. On P16r sign-off read 60
 # pins over the slew limit at SS: answer registers at the end of 150 to
 # 185 um of wire from a BUFx24, hold buffers 120 um from their fill port,
 # the far half of a BUFx24's 70 loads, and an OR5x1 with 390 um to a tile
-# pin over its capacitance limit. Returns {nets buffers moved}.
+# pin over its capacitance limit. Returns {nets buffers}.
 proc late_split_nets {block report_path buffer report} {
   set dbu [$block getDbUnitsPerMicron]
   set text [open $report_path]
@@ -352,7 +351,6 @@ proc late_split_nets {block report_path buffer report} {
   }
   set file [open $report w]
   set buffers 0
-  set moved 0
   set index 0
   dict for {net_name loads} $groups {
     set net [$block findNet $net_name]
@@ -370,31 +368,10 @@ proc late_split_nets {block report_path buffer report} {
     set cy [expr {$sy / $count}]
     set driver [late_net_driver $net]
     if {$driver eq ""} {
-      # A port drives the net
-      set bterms [$net getBTerms]
-      set load_count 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr load_count
-        }
-      }
-      set inst [[lindex [dict values $loads] 0] getInst]
-      set master [[$inst getMaster] getName]
-      if {[llength $bterms] != 1 || $load_count != 1 || !([string match BUF* $master] || [string match HB* $master])} {
-        puts $file [format "stays  %-40s %d pins over: a port's net, not a single buffer" $net_name $count]
-        continue
-      }
-      set box [[lindex $bterms 0] getBBox]
-      set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set mx [expr {($px + $cx) / 2.0}]
-      set my [expr {($py + $cy) / 2.0}]
-      set ibox [$inst getBBox]
-      $inst setLocation [expr {int($mx * $dbu) - [$ibox getDX] / 2}] [expr {int($my * $dbu) - [$ibox getDY] / 2}]
-      $inst setPlacementStatus PLACED
-      incr moved
-      puts $file [format "moved  %-40s %s (%s) from %.1f %.1f to %.1f %.1f, halfway to port %s" $net_name \
-        [$inst getName] $master $cx $cy $mx $my [[lindex $bterms 0] getName]]
+      # A port drives the net. Its first buffer cannot move towards a fill
+      # port: in probe F4 the legalizer put every such buffer back, because
+      # the halfway point lies over a tile of the north row.
+      puts $file [format "stays  %-40s %d pins over: a port's net" $net_name $count]
       continue
     }
     if {[$net isDoNotTouch]} {
@@ -410,137 +387,7 @@ proc late_split_nets {block report_path buffer report} {
     puts $file [format "split  %-40s %d of its loads (centre %.1f %.1f) behind %s at %.1f %.1f, driver %s at %.1f %.1f" \
       $net_name $count $cx $cy [$inst getName] $mx $my [[$driver getInst] getName] $dx $dy]
   }
-  puts $file "nets [dict size $groups]  buffers $buffers  moved $moved"
+  puts $file "nets [dict size $groups]  buffers $buffers"
   close $file
-  return [list [dict size $groups] $buffers $moved]
-}
-
-# Registers that launch failing setup paths at SS while their clock comes
-# more than LATE_PS after the mean move their clock pin to a leaf of the
-# same gate within RADIUS_UM that is at least GAIN_PS earlier and no earlier
-# than TARGET_PS before the mean (so a port register stays within the port
-# skew target), if their own data pins keep SPARE_PS of setup slack beyond
-# the shift. A leaf takes at most four moved registers. Hold is repaired
-# after this step. On P16r the worst setup paths took their launch clock
-# late: the partial buffers' queue read pointers at 1,038 ps against a
-# mean of 875 ps into write data registers at 842 ps (-97.7 ps), and the
-# spine's answer selects at 954 ps into the tiles (-103.2 ps). COUNT
-# failing endpoints are read. A register with no such leaf takes a buffer
-# of its own from the tree net within TAP_RADIUS_UM whose estimated arrival
-# comes nearest AIM_PS from the mean (late_tap), if its inputs allow the
-# shift. Returns the number of registers moved and buffers added.
-proc late_launch_moves {block clock corner count late_ps gain_ps target_ps radius_um spare_ps aim_ps tap_radius_um buffer buffer_ps ps_per_um report} {
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [port_skew_latencies $clock $corner] latencies mean
-  set gates [dict create]
-  set leaf_info [port_skew_leaves $block $clock $latencies gates]
-  set file [open $report w]
-  puts $file [format "mean clock latency at %s %.1f ps; launch later than %+.1f ps, leaf %.1f ps earlier within %.1f um, no earlier than %+.1f ps" \
-    $corner $mean $late_ps $gain_ps $radius_um [expr {-$target_ps}]]
-  # Startpoints of the failing endpoints, with their worst slack
-  set starts [dict create]
-  foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count $count \
-                  -endpoint_path_count 1 -slack_max 0] {
-    # The startpoint is the register's output pin; its clock pin is CLK
-    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-    if {$cell eq ""} {
-      continue
-    }
-    set name "[get_full_name $cell]/CLK"
-    set slack [get_property $path slack]
-    if {![dict exists $starts $name] || $slack < [dict get $starts $name]} {
-      dict set starts $name $slack
-    }
-  }
-  # The late ones, with the setup slack of their own data pins, all read
-  # before any move (each move makes the next reading time the design again)
-  set late_list {}
-  foreach {name slack} [lsort -stride 2 -index 1 -real $starts] {
-    if {![dict exists $latencies $name]} {
-      continue
-    }
-    set arrival [dict get $latencies $name]
-    if {$arrival - $mean <= $late_ps} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin [late_sta_pin $name]]
-    set own 1e30
-    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == input"] {
-      if {[get_full_name $pin] eq $name} {
-        continue
-      }
-      set value [get_property $pin slack_max]
-      if {$value ne "" && $value < $own} {
-        set own $value
-      }
-    }
-    lappend late_list [list $name $slack $arrival $iterm $own]
-  }
-  set added [dict create]
-  set tap_groups [dict create]
-  set moved 0
-  set late [llength $late_list]
-  foreach entry $late_list {
-    lassign $entry name slack arrival iterm own
-    set inst [$iterm getInst]
-    set net [$iterm getNet]
-    set gate [port_skew_gate $block $net gates]
-    lassign [late_centre_um $inst $dbu] x y
-    set best ""
-    set best_arrival 0.0
-    set best_distance 0.0
-    dict for {leaf info} $leaf_info {
-      lassign $info leaf_arrival leaf_gate lx ly leaf_count
-      if {$leaf_gate ne $gate || $leaf eq [$net getName]} {
-        continue
-      }
-      set extra [expr {[dict exists $added $leaf] ? [dict get $added $leaf] : 0}]
-      if {$leaf_count + $extra > 12 || $extra >= 4} {
-        continue
-      }
-      set shift [expr {$arrival - $leaf_arrival}]
-      if {$shift < $gain_ps || $leaf_arrival < $mean - $target_ps || $own < $shift + $spare_ps} {
-        continue
-      }
-      set distance [expr {(abs($lx - $x * $dbu) + abs($ly - $y * $dbu)) / double($dbu)}]
-      if {$distance > $radius_um} {
-        continue
-      }
-      # The latest leaf that gives the gain, nearer first among equals
-      if {$best eq "" || $leaf_arrival > $best_arrival + 5.0
-          || (abs($leaf_arrival - $best_arrival) <= 5.0 && $distance < $best_distance)} {
-        set best $leaf
-        set best_arrival $leaf_arrival
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      puts $file [format "stays  %-64s %+7.1f ps  slack %7.1f ps  own %7.1f ps  %s" $name [expr {$arrival - $mean}] \
-        $slack $own [$net getName]]
-      # A tap brings it to the aim at most
-      if {$own >= $arrival - ($mean + $aim_ps) + $spare_ps} {
-        dict lappend tap_groups [$net getName] [list $name $iterm [expr {$arrival - $mean}]]
-      }
-      continue
-    }
-    $iterm disconnect
-    $iterm connect [$block findNet $best]
-    dict incr added $best
-    incr moved
-    puts $file [format "moved  %-64s %+7.1f ps  slack %7.1f ps  own %7.1f ps  %s -> %s (%+.1f ps, %.1f um)" $name \
-      [expr {$arrival - $mean}] $slack $own [$net getName] $best [expr {$best_arrival - $mean}] $best_distance]
-  }
-  # Registers with no such leaf, whose own inputs allow it, take a buffer
-  # of their own from an earlier tree net (late_tap)
-  set tree [late_tree_nets $block]
-  set tapped 0
-  dict for {leaf members} $tap_groups {
-    if {[late_tap $block gates $tree $leaf $members $corner $mean $aim_ps $tap_radius_um $buffer $buffer_ps \
-           $ps_per_um eco_launch_tap_$tapped $file]} {
-      incr tapped
-    }
-  }
-  puts $file "startpoints of failing endpoints [dict size $starts]  late [expr {$late}]  moved $moved  buffers $tapped"
-  close $file
-  return [expr {$moved + $tapped}]
+  return [list [dict size $groups] $buffers]
 }

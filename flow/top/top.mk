@@ -387,18 +387,16 @@ top-eco: $(TOP_BUILD)/6_3_eco.odb
 # BUFx4 of their own from the tree net within 150 um whose estimated
 # arrival (20 ps for the buffer, 0.25 ps a micron of wire) is nearest the
 # mean; pins over their slew or capacitance limit get a BUFx6f halfway from
-# their driver. Registers that launch failing setup paths more than 15 ps
-# after the mean (P16r, midway between early and late arrival: the partial
-# buffers' read pointers 104 ps late, answer registers 30 to 35 ps) move to
-# a leaf within 40 um at least 25 ps earlier, or else take a BUFx4 of their
-# own from the tree net whose estimate comes nearest 10 ps before the mean,
-# if their own inputs keep 20 ps of setup slack beyond the shift.
+# their driver. Run P17 also moved the registers that launch failing setup
+# paths late to earlier leaves, or gave them a buffer of their own from an
+# earlier tree net; its first pass lost 58 ps of setup on the route and its
+# second pass stopped at 2,313 router markers, so that step is gone (the
+# run record of P17, section 4).
 TOP_FIX_ENV = FIX_CLOCK_SLEW_PS=60 FIX_TILE_STEP_PS=12 FIX_TILE_ROUNDS=6 FIX_PORT_SKEW_PS=35 \
               FIX_HOLD_MARGIN_PS=10 FIX_ROUTE_MODE=full FIX_ROUTE_ITERATIONS=9 FIX_ROUTE_RETRIES=6 \
               FIX_MARKER_ROUNDS=1 FIX_CLOCK_MOVE_UM=40 FIX_CLOCK_MOVE_PS=10 \
               FIX_TAP_RADIUS_UM=150 FIX_TAP_BUFFER=BUFx4_ASAP7_75t_SL FIX_TAP_BUFFER_PS=20 FIX_TAP_PS_PER_UM=0.25 \
-              FIX_SPLIT_BUFFER=BUFx6f_ASAP7_75t_L FIX_LAUNCH_PATHS=2000 FIX_LAUNCH_LATE_PS=15 \
-              FIX_LAUNCH_GAIN_PS=25 FIX_LAUNCH_SPARE_PS=20 FIX_LAUNCH_AIM_PS=-10
+              FIX_SPLIT_BUFFER=BUFx6f_ASAP7_75t_L
 
 $(TOP_BUILD)/stamps/6_fix: TOP_FORCE
 	$(call top_stamp,$(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/eco_steps.tcl $(TOP_FLOW_DIR)/late_steps.tcl $(TOP_FLOW_DIR)/tile_balance.tcl $(TOP_FLOW_DIR)/port_skew.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_TILE_LIB_SLOW),$(TOP_ROUTE_ENV) $(TOP_ECO_ENV) $(TOP_FIX_ENV))
