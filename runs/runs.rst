@@ -117,6 +117,10 @@ S27   merge_tile    sign-off      +30.6     0           +10.8     --        0   
 P16r  spgemm_slice  fix, final    -103.2    -11,711     -11.3     --        0      23,279      top_p16r
 S28   spgemm_slice  sign-off      -103.2    -12,280     -2.9      --        0      23,279      top_p16r
 F3    spgemm_slice  fix 2, final  -103.3    -11,740     +5.8      --        0      23,289      top_p16r
+F4    spgemm_slice  fix 2, final  -103.3    -11,695     -8.8      --        0      23,293      top_p17
+P17   spgemm_slice  fix, route    -159.2    -10,916     -57.6     --        0      23,291      top_p17
+P17   spgemm_slice  fix 2, route  --        --          --        --        2,313  23,337      top_p17
+S29   spgemm_slice  sign-off      -116.4    -12,340     -8.8      --        --     23,293      top_p17
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

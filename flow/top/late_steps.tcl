@@ -311,8 +311,7 @@ proc late_port_taps {block clock corner skip target radius_um buffer buffer_ps p
 }
 
 # Pins still over their slew or capacitance limit on the extraction, after
-# repair_design (which judges nets on the placement estimate) and the
-# drivers' upsizing, get a buffer halfway between the driver and the
+# repair_design and the drivers' upsizing, get a buffer halfway between the driver and the
 # centre of the pins over the limit, which it then drives (an output pin
 # over its capacitance limit counts with every load of its net). A net
 # held because it is a port's takes no buffer. On P16r sign-off read 60

@@ -379,15 +379,14 @@ top-eco: $(TOP_BUILD)/6_3_eco.odb
 # What these steps leave on the extraction (P16r in sign-off run S28: three
 # register clock pins over the clock slew limit on a leaf whose BUFx16f
 # stands 120 um from them, two port registers 132 ps late on a leaf at the
-# west edge, 60 pins over the slew limit where repair_design, judging on
-# the placement estimate, saw none) gets the edits of late_steps.tcl: such
-# clock pins move to a leaf within 40 um whose registers take their clock
-# within 10 ps of theirs, or else a buffer of their own fed from the level
-# above their leaf; late port registers take their clock through a
-# BUFx4 of their own from the tree net within 150 um whose estimated
-# arrival (20 ps for the buffer, 0.25 ps a micron of wire) is nearest the
-# mean; pins over their slew or capacitance limit get a BUFx6f halfway from
-# their driver. Run P17 also moved the registers that launch failing setup
+# west edge, 60 pins over the slew limit that repair_design left) gets the
+# edits of late_steps.tcl. Such clock pins move to a leaf within 40 um whose
+# registers take their clock within 10 ps of theirs, or else take a buffer
+# of their own fed from the level above their leaf. Late port registers
+# take their clock through a BUFx4 of their own from the tree net within
+# 150 um whose estimated arrival (20 ps for the buffer, 0.25 ps a micron of
+# wire) is nearest the mean. Pins over their slew or capacitance limit get
+# a BUFx6f halfway from their driver. Run P17 also moved the registers that launch failing setup
 # paths late to earlier leaves, or gave them a buffer of their own from an
 # earlier tree net; its first pass lost 58 ps of setup on the route and its
 # second pass stopped at 2,313 router markers, so that step is gone (the

@@ -18,7 +18,8 @@ The slice is **not signed off**; the merge tile is.
   layout of run T6, made again because the top's RTL that the tile's bench
   reads had changed, ended `SIGNOFF PASS merge_tile: 26 passed` (as did
   S7, S11 and S15 before it; the run record of the tile, section 6).
-- **Top (`spgemm_slice`)**: the latest layout is run P16r, the committed
+- **Top (`spgemm_slice`)**: the latest layout read by a whole sign-off
+  run is P16r, the committed
   flow from synthesis (run P16) with the fix stage routing every signal
   net again. It routes without a router marker, and its whole sign-off run
   S28 ended `SIGNOFF FAIL spgemm_slice (not signed off): 22 passed; failed:
@@ -27,13 +28,28 @@ The slice is **not signed off**; the merge tile is.
   every other item of both passed. The rows are removed; with them gone,
   every item that S28 failed stands under a pending row, but no run has
   yet been made to show that verdict (the run record of P16r, section 4).
-- What keeps the top open, by S28: setup -103.2 ps at SS (442 endpoints,
-  the answer select across the spine into the tiles); hold -2.9 ps at FF
-  on 6 A inputs; port skew 132.2 ps on 2 port registers and clock slew
-  74.9 ps at TT on 3 pins; slew over its limit on 60 pins; size (1.045e+05
-  cells against 57,000); throughput (2.819 against 8 B elements a cycle).
-  The project's flat timing adds skew across the hierarchy (354.1 ps
-  against 100 ps).
+- What keeps the top open, by S28 (P16r) and S29 (F4): setup at SS
+  (-103.2 ps on P16r, the answer select across the spine into the tiles;
+  -116.4 ps on F4, a fill input); hold at FF (-2.9 ps on P16r, -8.8 ps on
+  F4); slew over its limit (60 pins on P16r, 4 on F4) and 1 pin over its
+  capacitance limit; size (1.045e+05 cells against 57,000); throughput
+  (2.819 against 8 B elements a cycle). The project's flat timing adds
+  skew across the hierarchy (350.1 ps on F4 against 100 ps).
+- Since S28 (the run record of P17): the fix stage has new steps for what
+  it left on P16r (register clock pins over the slew limit, late port
+  registers, pins over their slew or capacitance limit on the extraction)
+  and a second pass that routes only its own changes. Run P17, the flow of
+  commit `ca9bdf5` with a step that moved late launch registers as well,
+  did not converge: its first pass lost 58 ps of setup on the route and its
+  second pass stopped at 2,313 router markers, so that step is removed.
+  Probe F4, the second pass run by hand on P16r's first pass, routes
+  without a marker; sign-off's timing groups on it (S29, `--only timing`)
+  passed every item of `clocks` (port
+  skew 35.3 ps at most, against 132.2 ps in S28; clock slew 53.4 ps at TT)
+  and read slew over its limit on 4 pins at SS and none at TT or FF (60,
+  10 and 30 in S28), but setup -116.4 ps (a fill input path) and hold
+  -8.8 ps at FF. The `clocks` pending row is removed. `build/spgemm_slice`
+  now holds F4. The flow as now committed has not been run.
 - What passed in S28 for the first time on a top layout: every item of
   `routing` and of `drc` (its deck on 888 of the die's 4,440 windows, the
   tool's draw) and `levels`; `lvs` passes as on P15 (S23), `ir` reads
@@ -41,7 +57,7 @@ The slice is **not signed off**; the merge tile is.
 - How the top got here, run by run: `runs/history.rst`, the run table
   `runs/runs.rst` and the run records in `runs/`.
 
-![Routed slice top, M6 and M7 (run P16r)](runs/pictures/spgemm_slice_p16r_routed.png)
+![Routed slice top, M6 and M7 (probe F4)](runs/pictures/spgemm_slice_f4_routed.png)
 
 RTL freeze is declared at commit `cab77f7` (the tile as signed off in S7
 and the top as routed globally in P5). Every later change to `rtl/` needs a
@@ -66,13 +82,13 @@ measured and the run that gave it; earlier figures are in the run table
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +30.6 ps, both modes | T6, S27 (T5 in S7: +21.9 ps) |
-| Core clock, top | 1.0 GHz | routed without router markers, sign-off extraction: setup -103.2 ps at SS, 442 of 56,974 endpoints, the answer select across the spine into the tiles (F1 in S25: -145.0 ps, 591; P13 in S12: -214.0 ps) | P16r, S28 |
-| Hold, every corner | met | tile +10.8 ps (FF); top -2.9 ps at FF on 6 endpoints (the A inputs into the dispatcher's lookahead), met at SS and TT | S27; P16r, S28 |
-| Port skew; clock slew | 50 ps; 60 ps | top: port skew 132.2 ps at SS on 2 of 1,622 port registers (the core reset synchronizer's first stage, late); clock slew 74.9 ps at TT on 3 pins; tile: met | P16r, S28; S27 |
-| Slew and capacitance | Liberty and SDC | top: 60 pins over the slew limit at SS (worst 377.3 ps against 320 ps), 1 over capacitance; tile: met | P16r, S28; S27 |
+| Core clock, top | 1.0 GHz | routed without router markers, sign-off extraction: setup -103.2 ps at SS, 442 of 56,974 endpoints, the answer select across the spine into the tiles (F1 in S25: -145.0 ps, 591; P13 in S12: -214.0 ps); probe F4: -116.4 ps, 443, a fill input path | P16r, S28; F4, S29 |
+| Hold, every corner | met | tile +10.8 ps (FF); top -2.9 ps at FF on 6 endpoints (the A inputs into the dispatcher's lookahead), met at SS and TT; probe F4: -8.8 ps at FF on 21 (a tile's overflow outputs into the core registers) | S27; P16r, S28; F4, S29 |
+| Port skew; clock slew | 50 ps; 60 ps | top: met on probe F4, port skew 35.3 ps at FF (the core reset synchronizer's first stage), clock slew 53.4 ps at TT (P16r in S28: 132.2 ps on 2 of 1,622 port registers, 74.9 ps on 3 pins); tile: met | F4, S29; S27 |
+| Slew and capacitance | Liberty and SDC | top: 60 pins over the slew limit at SS (worst 377.3 ps against 320 ps), 1 over capacitance; probe F4: 4 pins at SS (worst 338.7 ps), none at TT or FF, 1 over capacitance; tile: met | P16r, S28; F4, S29; S27 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S27 and S28 benches (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
-| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat at SS: setup skew 336.2 ps, hold skew 354.1 ps (FF: 245.8 and 254.3 ps); 11,011 of 33,264 tile-port register pairs over 30 ps (FF: 12,522); flat setup -158.8 ps (SS), hold -20.7 ps (FF, the A inputs) (F1: hold skew 366.9 ps and 13,503 pairs) | P16r (`make top-flat-timing`) |
+| Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat at SS: setup skew 336.2 ps, hold skew 354.1 ps (FF: 245.8 and 254.3 ps); 11,011 of 33,264 tile-port register pairs over 30 ps (FF: 12,522); flat setup -158.8 ps (SS), hold -20.7 ps (FF, the A inputs) (F1: hold skew 366.9 ps and 13,503 pairs); probe F4: hold skew 350.1 ps (SS) and 259.1 ps (FF), 11,115 pairs, flat hold -13.7 ps (FF) | P16r, F4 (`make top-flat-timing`) |
 | SLVT share | <= 25% of cells | tile 1.1% routed; top 5.8% routed | T5; P16r (`make top-check`) |
 | Tile utilization, routed | 58% | 56.6% | S7 |
 | Channels between tiles | <= 12 um | 10.3 um | P5 floorplan |
@@ -85,7 +101,7 @@ measured and the run that gave it; earlier figures are in the run table
 | DRC and LVS | clean | tile clean (S27); top: `drc` passes on 888 of 4,440 windows and `lvs` passes; `routing` finds no open, short or rule violation | S27; P16r, S28 |
 | Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; S28 `coverage` passes |
 | Mutants | 85%, control 70% | tile 27 of 30, control 18 of 20; top 29 of 30, control 18 of 20 | S27, S28 `mutants` pass |
-| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches (T3); top: 9 chains on P16r's final netlists with T6's, 0 mismatches (P13 to P15 too) | `tests/scan_top` |
+| Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches (T3); top: 9 chains on P16r's and F4's final netlists with T6's, 0 mismatches (P13 to P15 too) | `tests/scan_top` |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
 
 ## Running it
@@ -103,7 +119,7 @@ Verilog, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts i
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 | `make tile-gpl`, `tile-place`, `tile-route`, `tile-final`, `tile-views` | tile flow stages into `build/merge_tile/` |
 | `make tile-check` | floorplan and scan check of the placed tile |
-| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-fix`, `top-final` | top flow stages into `build/spgemm_slice/` |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-fix`, `top-fix2`, `top-final` | top flow stages into `build/spgemm_slice/` |
 | `make top-check`, `top-scan-sim`, `top-flat-timing` | floorplan and scan check, scan shift of all nine chains, flat timing and skew across the hierarchy |
 | `make signoff` | both levels from the flow to a sign-off verdict, with every check of the project's own; fails if any step fails |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`merge_tile`, then `spgemm_slice`) |
@@ -137,9 +153,13 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   1,035 ps into its write data register clocked at 844 ps, and the bank
   answer registers (about 920 ps) into the tiles' answer inputs (tile clock
   pin about 600 ps, plus the tile's own latency), with seven or eight wire
-  buffers across the spine. The ECO stage's setup repair leaves these; a
-  register on the answer at each spine slice would cost one cycle of hit
-  latency (7 against the limit of 8) and is not made. The builder's
+  buffers across the spine. The ECO stage's setup repair leaves these. A
+  register for the tile answers in each spine slice is prepared on branch
+  `spine-answer-register` (commit `aa0228f`, not on main): hit latency 7
+  cycles (limit 8), workload 2.828, the test command passing; it changes
+  the tile's fetch loop too, so both levels need new layouts (the run
+  record of P17, section 7). Moving late launch registers to earlier
+  leaves in the fix stage (P17) lost setup on the route and is removed. The builder's
   last-level branch buffers stand between x = 152 and 849 um of the
   1,192 um strip (`runs/top_p13.rst`, section 8); two probes that moved the
   far leaves made them later, and no tree change is in the flow.
@@ -151,13 +171,19 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   database, routing only its 175 changed nets (probe F3, run by hand,
   not yet a stage of the flow nor read by sign-off), routed without a
   marker and reads hold +12.6 ps (SS) and +5.8 ps (FF) with setup
-  -103.3 ps (the run record of P16r, section 6).
+  -103.3 ps (the run record of P16r, section 6). The second pass is now
+  a stage of the flow (`6_5_fix2`). Probe F4 (the second pass with the
+  fix stage's new steps, on P16r's first pass) reads hold -8.8 ps at FF in
+  sign-off (S29) on 21 endpoints, from `u_tile_0`'s overflow outputs into
+  the core registers, where its repair had left 10 ps; the clock edits of
+  the pass add wire to tree nets that the repair times on the placement
+  estimate, which fits the miss but was not traced.
 - Skew across the hierarchy (project's flat timing, P16r): at SS, setup skew
   336.2 ps and hold skew 354.1 ps against 100 ps, 11,011 of 33,264
   tile-port register pairs over 30 ps; flat setup -158.8 ps and hold
   +14.7 ps. At FF: hold skew 254.3 ps, 12,522 pairs over 30 ps, hold
   -20.7 ps on the same A inputs that sign-off reads at -2.9 ps.
-- Top clocks and design rules (S28): port skew 132.2 ps at SS against
+- Top clocks and design rules (S28 on P16r): port skew 132.2 ps at SS against
   50 ps, but only 2 of 1,622 port registers are over, the core reset
   synchronizer's first stage among them (1,007 ps against a mean of
   875 ps), for which the fix stage's port step found no earlier leaf
@@ -167,7 +193,12 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   limit on 60
   pins at SS, worst at a hold buffer's input (377.3 ps against 320 ps)
   and a bank answer register's data input, and 1 pin over its capacitance
-  limit.
+  limit. On probe F4 (S29): slew over its limit on 4 pins at SS and none at
+  TT or FF, 1 pin over its capacitance limit (46.78 fF against 46.08 fF);
+  port skew and clock slew met. Three of the four slew misses are the
+  first buffers of fill data inputs, whose ports on the north edge lie
+  120 um across a tile of the north row; the halfway point for a buffer
+  lies over the tile, so the fix stage cannot shorten that wire.
 - Top size: 112,665 cells at synthesis and about 104,500 without buffers
   and ties routed (S28), against the planned 38,000 and the limit of 57,000.
 - Throughput: 2.819 against 8 B elements a cycle. Regions and column-window
