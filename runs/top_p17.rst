@@ -257,3 +257,9 @@ from synthesis (P16 took about six hours to its fix stage, which now takes
 two passes). That is the next step, over two sessions: the tile and the
 top through detailed route in one, the ECO and fix stages and sign-off in
 the next.
+
+The tile's flow was started on that branch in the branch's own build
+folder (8 threads, beside S29). At the end of this session it stood in its
+detailed route, after a global route that read setup +9.3 ps and hold
++26.3 ps at SS (T6: +7.6 and +27.9 ps) with 49,741 cells at synthesis
+(T6: 49,676). Nothing of it is signed off or used by the top.
