@@ -159,7 +159,10 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   cycles (limit 8), workload 2.828, the test command passing; it changes
   the tile's fetch loop too, so both levels need new layouts (the run
   record of P17, section 7). Moving late launch registers to earlier
-  leaves in the fix stage (P17) lost setup on the route and is removed. The builder's
+  leaves in the fix stage (P17) lost setup on the route and is removed.
+  On probe F4 sign-off (S29) reads -116.4 ps, worst on the fill response
+  valid input into `fill_rsp_ready_reg` through a hold buffer, a path not
+  yet traced; the answer select follows it. The builder's
   last-level branch buffers stand between x = 152 and 849 um of the
   1,192 um strip (`runs/top_p13.rst`, section 8); two probes that moved the
   far leaves made them later, and no tree change is in the flow.
@@ -168,9 +171,8 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   +12.1 and +8.8 ps on the ECO route's extraction, and its full route then
   routed the clock nets again; sign-off (S28) reads -2.9 ps at FF on 6 of
   them, met at SS and TT. A second pass of the fix stage on P16r's routed
-  database, routing only its 175 changed nets (probe F3, run by hand,
-  not yet a stage of the flow nor read by sign-off), routed without a
-  marker and reads hold +12.6 ps (SS) and +5.8 ps (FF) with setup
+  database, routing only its 175 changed nets (probe F3, run by hand),
+  routed without a marker and reads hold +12.6 ps (SS) and +5.8 ps (FF) with setup
   -103.3 ps (the run record of P16r, section 6). The second pass is now
   a stage of the flow (`6_5_fix2`). Probe F4 (the second pass with the
   fix stage's new steps, on P16r's first pass) reads hold -8.8 ps at FF in
@@ -182,7 +184,9 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   336.2 ps and hold skew 354.1 ps against 100 ps, 11,011 of 33,264
   tile-port register pairs over 30 ps; flat setup -158.8 ps and hold
   +14.7 ps. At FF: hold skew 254.3 ps, 12,522 pairs over 30 ps, hold
-  -20.7 ps on the same A inputs that sign-off reads at -2.9 ps.
+  -20.7 ps on the same A inputs that sign-off reads at -2.9 ps. Probe F4
+  reads hold skew 350.1 ps (SS) and 259.1 ps (FF), 11,115 pairs, and flat
+  hold -13.7 ps at FF on the tile-to-core-register path that S29 reads.
 - Top clocks and design rules (S28 on P16r): port skew 132.2 ps at SS against
   50 ps, but only 2 of 1,622 port registers are over, the core reset
   synchronizer's first stage among them (1,007 ps against a mean of
@@ -190,8 +194,7 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   within its radius (its report: +130.4 ps on its own leaf, which it
   shares with the core reset root register at the west edge); clock slew
   74.9 ps at TT on 3 register pins (F1: 110.2 ps on 12); slew over its
-  limit on 60
-  pins at SS, worst at a hold buffer's input (377.3 ps against 320 ps)
+  limit on 60 pins at SS, worst at a hold buffer's input (377.3 ps against 320 ps)
   and a bank answer register's data input, and 1 pin over its capacitance
   limit. On probe F4 (S29): slew over its limit on 4 pins at SS and none at
   TT or FF, 1 pin over its capacitance limit (46.78 fF against 46.08 fF);
