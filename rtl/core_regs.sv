@@ -253,8 +253,16 @@ module core_regs
   // --------------------------------------------------------------------------
   // Handshake, clk half
   // --------------------------------------------------------------------------
-  // Held clear while either reset is active, so a request cut by a reset is
-  // never served after it.
+  // The command state is held clear while either reset is active, so a
+  // request cut by a reset is never served after it. The answer registers
+  // and the acknowledge toggle clear on the APB reset only. In a core reset
+  // they keep the last answer, which the APB side may still be taking, and
+  // a request that is pending or arrives is answered at once with an error:
+  // the toggle follows the synchronized request, and the answer changes
+  // only together with it. So the APB side never takes an answer that the
+  // core did not give. The APB side sees the core reset two to three pclk
+  // cycles late and clears its request toggle then; the toggle that
+  // follows it keeps the two halves in step through the reset.
 
   logic clear;
   logic req_seen;
@@ -263,7 +271,7 @@ module core_regs
 
   sync_2ff u_req_sync (
     .clk   (clk),
-    .clear (clear),
+    .clear (!apb_rst_n),
     .d     (req_toggle),
     .q     (req_seen)
   );
@@ -309,11 +317,19 @@ module core_regs
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      state <= WAIT;
+    if (!apb_rst_n) begin
       ack_toggle <= 1'b0;
       rsp_rdata <= '0;
       rsp_error <= 1'b0;
+    end else if (!rst_n) begin
+      if (req_seen != ack_toggle) begin
+        rsp_rdata <= '0;
+        rsp_error <= 1'b1;
+        ack_toggle <= req_seen;
+      end
+    end
+    if (clear) begin
+      state <= WAIT;
       guard_hold <= 1'b0;
       guard_count <= '0;
       clear_status <= 1'b0;

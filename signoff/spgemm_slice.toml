@@ -111,13 +111,13 @@ reason = "APB handshake toggles, one change per transfer"
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.meta_n_reg", "u_core_reset_in_apb.meta_n_reg"]
-reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain"
+reason = "core reset pin, which may change at any time; a two-flop synchronizer in each domain takes both edges"
 
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
 to     = ["u_apb_reset.meta_n_reg", "u_apb_reset_in_core.meta_n_reg"]
-reason = "APB reset pin, asserted asynchronously and released through a synchronizer in each domain"
+reason = "APB reset pin, which may change at any time; a two-flop synchronizer in each domain takes both edges"
 
 [[crossing]]
 scheme = "qualified"

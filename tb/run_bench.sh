@@ -6,7 +6,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 threads=4
 mkdir -p "$build/logs"
 
@@ -24,6 +24,11 @@ runs=(
   "+test=reset_both +seed=5"
   "+test=workload"
 )
+
+# A list of runs separated by semicolons replaces the full set
+if [[ -n ${BENCH_RUNS:-} ]]; then
+  IFS=';' read -r -a runs <<< "$BENCH_RUNS"
+fi
 
 # Sources in file-list order, each file once
 sources=()

@@ -1145,6 +1145,149 @@ module spgemm_slice_tb;
     apb_expect(ADDR_SCRATCH, apb ? SCRATCH_RESET : 32'h5C5C_0001, "SCRATCH after the sweep");
   endtask
 
+  function automatic void note_cut_class(input string kind, input int first, input int last,
+                                         input string outcome, input int waits_low, input int waits_high);
+    string waits;
+    waits = waits_low == waits_high ? $sformatf("%0d", waits_low) : $sformatf("%0d to %0d", waits_low, waits_high);
+    note($sformatf("%s, core reset %0d to %0d clk cycles after the setup phase starts: %s after %s access cycles",
+                   kind, first, last, outcome, waits));
+  endfunction
+
+  // REGION_SIZE accesses cut by a core reset in each clk cycle from the start
+  // of the setup phase to past the longest core-domain transfer. A read of the
+  // value 1 ends with pslverr or with 1. A write of 0 while the C link holds
+  // rows in the slice ends with pslverr, refused or cut.
+  task automatic core_reset_cut_sweep(input bit write);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] after;
+    bit          error;
+    int          waits;
+    bit          cut;
+    longint      start;
+    real         fall_ns;
+    real         end_ns;
+    bit          reset_inside;
+    int          last_offset;
+    int          reset_inside_count;
+    int          error_ends;
+    int          answer_ends;
+    string       kind;
+    string       outcome;
+    string       class_outcome;
+    int          class_first;
+    int          waits_low;
+    int          waits_high;
+
+    kind = write ? string'("busy write of 0 to REGION_SIZE") : string'("read of REGION_SIZE at 1");
+    last_offset = int'(PCLK_NS / period_ns) * (APB_CORE_WAITS + 1) + 5;
+    reset_inside_count = 0;
+    error_ends = 0;
+    answer_ends = 0;
+    class_outcome = "";
+    class_first = 0;
+    waits_low = 0;
+    waits_high = 0;
+    if (write)
+      mixed_job(16'h6C00, 8);
+
+    for (int offset = 0; offset <= bound(last_offset); offset++) begin
+
+      // Rows held in the slice, or the value to read
+      if (write) begin
+        c_hold = 1 << 30;
+        start_job();
+        start = cycle;
+        while (a_job_accepted < 4 && cycle - start < 2000)
+          @(posedge clk);
+        if (a_job_accepted < 4)
+          fail($sformatf("%s, offset %0d: only %0d A elements taken after the reset", kind, offset, a_job_accepted));
+        if (offset == 0) begin
+          apb_read(ADDR_STATUS, 1'b0, status);
+          if (status[STATUS_IDLE])
+            fail($sformatf("%s: STATUS.IDLE set while rows are held in the slice", kind));
+        end
+      end else begin
+        apb_write(ADDR_REGION_SIZE, 32'd1, 1'b0);
+      end
+
+      // The agent starts the setup phase at the falling pclk edge that the
+      // reset branch waits for, so offset counts clk cycles from that edge.
+      // The agent returns half a pclk cycle after the edge that ends the
+      // transfer.
+      fork
+        begin
+          apb_transfer(write, ADDR_REGION_SIZE, 32'h0, 1'b0, data, error, waits, cut);
+          end_ns = $realtime - PCLK_NS / 2.0;
+        end
+        begin
+          @(negedge pclk);
+          #((real'(offset) + 0.3) * period_ns);
+          if (offset == 0 && !apb_psel)
+            fail($sformatf("%s: core reset sweep out of step with the setup phase", kind));
+          rst_n = 1'b0;
+          fall_ns = $realtime;
+          a_run = 1'b0;
+          core_reset_release_after(reset_clk_cycles());
+        end
+      join
+      @(negedge clk);
+      c_hold = 0;
+      reset_inside = fall_ns < end_ns;
+      if (reset_inside)
+        reset_inside_count++;
+
+      // Outcome of the cut transfer
+      if (cut)
+        fail($sformatf("%s, offset %0d: transfer cut without an APB reset", kind, offset));
+      else if (waits < APB_TIMEOUT && (waits < 2 || waits > APB_CORE_WAITS))
+        fail($sformatf("%s, offset %0d: transfer took %0d access cycles", kind, offset, waits));
+      if (error && data != 32'h0)
+        fail($sformatf("%s, offset %0d: pslverr with prdata %h", kind, offset, data));
+      if (error && !write && !reset_inside)
+        fail($sformatf("%s, offset %0d: read ended with pslverr before the core reset", kind, offset));
+      if (!error && write)
+        fail($sformatf("%s, offset %0d: write ended without pslverr", kind, offset));
+      if (!error && !write && data != 32'd1)
+        fail($sformatf("%s, offset %0d: read ended without pslverr and returned %0d, expected 1",
+                       kind, offset, data));
+      if (error)
+        error_ends++;
+      else if (!write && data == 32'd1)
+        answer_ends++;
+
+      // Reset value once the core is up
+      apb_read_core_up(ADDR_REGION_SIZE, after);
+      if (after != 32'd2)
+        fail($sformatf("%s, offset %0d: REGION_SIZE is %0d after the core reset, expected 2", kind, offset, after));
+
+      // Runs of offsets with one outcome
+      outcome = error ? string'("pslverr") : $sformatf("no pslverr, prdata %0d", data);
+      if (offset > 0 && outcome != class_outcome)
+        note_cut_class(kind, class_first, offset - 1, class_outcome, waits_low, waits_high);
+      if (offset == 0 || outcome != class_outcome) begin
+        class_outcome = outcome;
+        class_first = offset;
+        waits_low = waits;
+        waits_high = waits;
+      end
+      waits_low = waits < waits_low ? waits : waits_low;
+      waits_high = waits > waits_high ? waits : waits_high;
+    end
+    note_cut_class(kind, class_first, last_offset, class_outcome, waits_low, waits_high);
+    if (write)
+      note($sformatf("%s cut by a core reset: %0d offsets, %0d with rst_n falling inside the transfer, %0d ended with pslverr",
+                     kind, last_offset + 1, reset_inside_count, error_ends));
+    else
+      note($sformatf("%s cut by a core reset: %0d offsets, %0d with rst_n falling inside the transfer, %0d ended with pslverr, %0d with the answer 1",
+                     kind, last_offset + 1, reset_inside_count, error_ends, answer_ends));
+
+    // A cut write replayed late would show here
+    repeat (bound(16)) @(negedge pclk);
+    apb_expect(ADDR_REGION_SIZE, 32'd2, {"REGION_SIZE after the sweep of the ", kind});
+    region_code = 2;
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -1592,6 +1735,8 @@ module spgemm_slice_tb;
     apb_expect(ADDR_SCRATCH, 32'h1234_ABCD, "SCRATCH after the core reset");
 
     cut_write_sweep(1'b1, 1'b0);
+    core_reset_cut_sweep(1'b0);
+    core_reset_cut_sweep(1'b1);
 
     // A job after the sweep's resets
     set_region(2);
