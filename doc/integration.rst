@@ -20,21 +20,25 @@ the tile is rebuilt; the LEF of the current run is the reference.
 2. Pins and budgets
 ===================
 
-The pin edges are given in the following table. The budgets are the share of
-the 1.0 ns period that the slice takes between its pin and its first or last
-register, and are the ones that sign-off holds the slice to.
+The pin edges are given in the following table. The delays are the input and
+output delays outside the slice that sign-off assumes, counted from the mean
+clock arrival at the slice's registers. The rest of each period is the
+slice's own.
 
-=============================================  ======  ======  =========================
-Pins                                           Edge    Layer   Budget inside the slice
-=============================================  ======  ======  =========================
+=============================================  ======  ======  ===============================================
+Pins                                           Edge    Layer   Delay outside the slice
+=============================================  ======  ======  ===============================================
 ``fill_*``                                     north   M7      500 ps
 ``a_*``, ``c_*``                               south   M7      400 ps
 ``clk``                                        south   M7      clock
 ``apb_*``                                      west    M4, M6  5 ns (``pclk`` domain)
-``pclk``, ``rst_n``, ``presetn``               west    M4, M6  clock, asynchronous reset
-``scan_en``, ``scan_in``, ``scan_out``         west    M4, M6  10 ns (shift mode only)
-``test_mode``                                  west    M6      static
-=============================================  ======  ======  =========================
+``pclk``, ``rst_n``, ``presetn``               west    M4, M6  clock, reset
+``scan_in[0:7]``, ``scan_out[4:7]``            west    M4, M6  40% of the ``clk`` period: 400 ps functional,
+                                                               4 ns in shift mode
+``scan_out[0:3]``                              east    M4, M6  as ``scan_in[0:7]``
+``scan_in[8]``, ``scan_out[8]``                west    M4, M6  4 ns (``pclk`` domain)
+``scan_en``, ``test_mode``                     west    M4, M6  static
+=============================================  ======  ======  ===============================================
 
 Each link port meets a register inside the slice. The A and C pins are
 spread along the south edge centre and the fill pins along the north edge
@@ -44,10 +48,11 @@ centre, so the fabric's own registers should stand opposite them.
 ==========================
 
 ``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz. The two are asynchronous, and
-the slice synchronizes everything between them. ``rst_n`` and ``presetn`` are
-asserted asynchronously and released synchronously inside the slice. Each must
-be held low for at least 40 ``clk`` and 4 ``pclk`` cycles (specification,
-section 6.2).
+the slice synchronizes everything between them. ``rst_n`` and ``presetn`` may
+change at any time. Inside the slice each is synchronized into both domains by
+two flip-flops, at both edges, so the slice enters and leaves each reset on
+its clock edges. Each must be held low for at least 40 ``clk`` and 4 ``pclk``
+cycles (specification, section 6.2).
 
 The slice has nine scan chains: chains 0 to 3 run through all sixteen tiles,
 chains 4 to 7 hold the top's ``clk`` flip-flops and chain 8 its ``pclk``

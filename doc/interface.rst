@@ -54,7 +54,9 @@ edge where both valid and ready are high. A sender keeps valid high and its
 data stable until the beat is transferred. The slice obeys this rule on its
 outputs and expects it on its inputs. ``a_ready``, ``fill_rsp_ready`` and
 ``fill_req_valid`` are low, and ``c_valid`` is low, while the core is in reset
-and until the cache tags have been cleared after it.
+and until the cache tags have been cleared after it. The core enters reset at
+the sixth ``clk`` edge after ``rst_n`` falls. Until then the links run, and
+what they transfer is lost with the core's state.
 
 2. Data formats
 ===============
@@ -94,7 +96,9 @@ An A row is a run of elements with one output row, of which the last has
 ``a_last`` set. A row may hold any number of elements. Elements of a row may
 come in any column order, and the pass rule of the specification (section 3)
 uses their arrival order. A row's output row field must be the same in all its
-elements.
+elements. A row may name one column k more than once, and each such element is
+merged on its own. A row's output row must differ from that of every row that
+has not yet ended on the C link.
 
 3.2 Fill links
 --------------
@@ -163,6 +167,9 @@ Offset  Name            Access  Domain  Function
 
 The counters wrap at 2\ :sup:`32` and clear on a core reset. A read of a
 core-domain register returns a value sampled once during the transfer.
+A_COUNT, C_COUNT and FILL_COUNT include a transfer at most two ``clk`` cycles
+after it. Write data bits outside a register's fields are ignored and read
+as 0.
 OVERFLOW_ROW holds the row of the first abandoned row after the last CLEAR;
 of two rows abandoned in one cycle, the one of the lower tile is kept. CLEAR
 also sets OVERFLOW_ROW to 0.
@@ -188,9 +195,12 @@ Event                      Outcome
 =========================  ==============================================================
 ``rst_n`` low alone        The core, its configuration registers and counters clear. The
                            APB registers (SCRATCH) keep their values. A pending access to
-                           a core-domain register ends with ``apb_pslverr``, and so does
-                           every such access that starts while the core is in reset. After
-                           the reset the banks clear their tags before ``a_ready`` rises.
+                           a core-domain register ends with ``apb_pslverr``, unless its
+                           answer reaches the APB side before the core reset does, two to
+                           three ``pclk`` cycles after ``rst_n`` falls. It then ends
+                           normally with that answer. Every such access that starts while
+                           the core is in reset ends with ``apb_pslverr``. After the
+                           reset the banks clear their tags before ``a_ready`` rises.
 ``presetn`` low alone      The APB slave and its half of the handshake clear. The core
                            keeps its configuration and goes on working.
 both low                   Both of the above.
@@ -304,7 +314,8 @@ Port                          Dir    Width   Function
 The group buffer serves each tile's accesses in the order of issue, so a read
 after a write of the same entry returns the new data. A tile drops
 ``par_region_req`` within three cycles of a grant and holds at most one region.
-``par_region_size`` does not change while a tile holds a region.
+``par_region_size`` does not change while a tile holds a region, nor within
+five cycles after the tile's reset ends or after its previous change.
 
 The answer to a request that is in the tile's request register in cycle t is
 at the tile's ``rsp_*`` inputs in cycle t+4 and is written into the way's input

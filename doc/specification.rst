@@ -101,6 +101,11 @@ where the left input is the one on the lower ways. The tree shape and way
 order fix the order of every sum, and the reference model uses the same
 shape.
 
+In the selection, of equal B-row lengths the earlier element keeps its
+place. At a node, equal columns are summed with the lower ways on the left.
+The grouping of the way assignment of section 3.1, in stored order, fixes
+every result.
+
 3.3 Regions and column windows
 ------------------------------
 
@@ -144,7 +149,9 @@ that data. This frees any bank miss register that the tile holds (section
 
 Each way reads B row k from element 0 to its length minus one. Element e lies
 in line {k, e / 4}, word e mod 4. The fetch unit issues at most one request a
-cycle, chosen among the ways' next words. Repeated requests go first; among
+cycle, chosen among the ways' next words. Repeated requests go first. A
+request answered RETRY or NACK at the rsp inputs in cycle t is issued again
+in cycle t+3, and no new request is issued while a repeat waits. Among
 new requests, the way with the fewest input-FIFO entries in use goes first,
 ties to the lower way. A
 request owns an entry of its way's eight-entry input FIFO, so answers that
@@ -184,7 +191,7 @@ regions of a group from the run of pulses that its first tile sends after
 reset and after each change of REGION_SIZE. Other rows go round robin to
 tiles with a row credit.
 The dispatcher also sends a prefetch probe for line {k, 0} of every element
-that enters the lookahead, at most one a cycle; a probe that cannot be sent
+with a non-empty B row that enters the lookahead, at most one a cycle; a probe that cannot be sent
 in its cycle is dropped.
 
 4.2 Crossbar
@@ -281,7 +288,8 @@ port register and a skid register behind it. A lane takes an element from
 its merger whenever its skid register is empty; an element taken while the
 beat stalls waits in the skid register and enters the next beat. ``c_ready``
 therefore reaches only the port and skid registers, and the lane keeps one
-element a cycle under any pattern of ``c_ready``.
+element a cycle under any pattern of ``c_ready``. One tile sends at most four
+elements in any five cycles, because it holds four collector credits.
 
 4.7 APB and control
 -------------------
@@ -343,8 +351,12 @@ neighbour. ``pclk`` serves only the APB block at the west end.
 Both resets are asynchronous at the pins and are synchronized in their own
 domain by two flip-flops. Every register has a synchronous reset or none. The
 core reset reaches the tiles through a pipeline of registers. Each reset is
-also synchronized into the other domain, and while either is active both
-halves of the APB handshake and their synchronizers are held clear.
+also synchronized into the other domain. While either is active, the APB
+slave's request toggle and the core's command state are held clear, so a
+request cut by a reset is never served after it. Only the APB reset clears
+the core's answer register and acknowledge toggle. Through a core reset they
+keep the last answer, which the APB side may still be taking, and a request
+that is pending or arrives is answered at once with an error.
 ``test_mode`` bypasses the reset synchronizers.
 
 Each reset must be held low for at least 40 ``clk`` cycles and 4 ``pclk``
