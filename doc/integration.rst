@@ -82,7 +82,12 @@ without their power tables (``make top-sram-views``) and adds these figures.
 The Makefile builds the hand-off views of the tile into ``build/merge_tile/``
 and those of the slice into ``build/spgemm_slice/``. Each Liberty view is
 written in a session with its corner alone, from constraints without a driving
-cell on the clock. The views are listed in the following table.
+cell on the clock. The slice's constraint views are written by its final
+stage, one mode a session, from the final database. Each port delay in them
+is resolved to a number from a register clock pin of the slice
+(``-reference_pin``), so they need nothing outside the SDC language. Times are
+in ps and loads in fF, as the first line of each file sets. The views are
+listed in the following table.
 
 ========  ==================================================  ========================================
 View      Tile                                                Slice
@@ -92,7 +97,7 @@ LEF       ``merge_tile.lef``                                  --
 Liberty   ``merge_tile_slow.lib``, ``_typical``, ``_fast``    --
 Netlist   ``merge_tile.v``                                    ``6_final.v``
 SPEF      ``merge_tile_slow.spef``, ``_fast``                 ``spgemm_slice_slow.spef``, ``_fast``
-SDC       ``merge_tile.sdc``                                  ``flow/top/spgemm_slice*.sdc``
+SDC       ``merge_tile.sdc``                                  ``spgemm_slice_func.sdc``, ``_shift``
 ========  ==================================================  ========================================
 
 The tile's clock pin reaches its registers after 248.9 ps at the slow corner,

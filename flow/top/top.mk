@@ -460,8 +460,21 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_FLOW_DIR)/stream_gds.py
 $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW_DIR)/picture.py
 	$(call top_run,$(TOP_BUILD)/logs/7_picture.log,env $(TOP_KIT_ENV) PICTURE_WIRES='M6 M7' $(TOP_KLAYOUT_PYTHON) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/6_final.def $@)
 
-.PHONY: top-final
-top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
+# Constraint views, one mode a session, for chip integration
+TOP_SDC_VIEWS := $(TOP_BUILD)/$(TOP_DESIGN)_func.sdc $(TOP_BUILD)/$(TOP_DESIGN)_shift.sdc
+
+.PRECIOUS: $(TOP_BUILD)/stamps/7_sdc_%
+
+$(TOP_BUILD)/stamps/7_sdc_%: TOP_FORCE
+	$(call top_stamp,$(TOP_FLOW_DIR)/sdc_view.tcl $(TOP_FLOW_DIR)/spgemm_slice.sdc $(TOP_FLOW_DIR)/spgemm_slice_$*.sdc,$*)
+
+$(TOP_BUILD)/$(TOP_DESIGN)_%.sdc: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/7_sdc_%
+	$(call top_run,$(TOP_BUILD)/logs/7_sdc_$*.log,env $(TOP_KIT_ENV) STAGE_INPUT=6_final.odb SDC_SPEF=$(TOP_BUILD)/$(TOP_DESIGN)_slow.spef SDC_MODE=$* SDC_VIEW=$@ $(TOP_OPENROAD) $(TOP_FLOW_DIR)/sdc_view.tcl)
+	@test -s $@ || { echo "[top] no constraint view $@"; exit 1; }
+
+.PHONY: top-final top-sdc
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png $(TOP_SDC_VIEWS)
+top-sdc: $(TOP_SDC_VIEWS)
 
 # ----------------------------------------------------------------------------
 # 8 Flat timing across tiles and top
