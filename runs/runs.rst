@@ -121,6 +121,13 @@ F4    spgemm_slice  fix 2, final  -103.3    -11,695     -8.8      --        0   
 P17   spgemm_slice  fix, route    -159.2    -10,916     -57.6     --        0      23,291      top_p17
 P17   spgemm_slice  fix 2, route  --        --          --        --        2,313  23,337      top_p17
 S29   spgemm_slice  sign-off      -116.4    -12,340     -8.8      --        --     23,293      top_p17
+T6r   merge_tile    8 global rt   +7.6      0           +15.0     0         --     7,862       tile_t5
+T6r   merge_tile    final         +30.6     0           +10.8     0         0      7,862       tile_t5
+S30   merge_tile    sign-off      +30.6     0           +10.8     --        0      7,812       tile_t5
+S31   spgemm_slice  functions     --        --          --        --        --     --          top_p18
+P18   spgemm_slice  4 placement   -89.3     -374        --        --        --     21,155      top_p18
+P18   spgemm_slice  5 clock tree  -240.0    -46,593     -13.2     --        --     22,867      top_p18
+P18   spgemm_slice  6 grt before  -170.8    -15,995     -33.4     0         --     22,867      top_p18
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

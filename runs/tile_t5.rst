@@ -174,3 +174,25 @@ T6 layout ended::
 
 Its 16 figures equal those in ``runs/signoff.csv`` (the file is unchanged):
 setup +30.6 ps, hold +10.8 ps, cell area 7,811.5 um2.
+
+7. Rebuild T6r and sign-off run S30
+===================================
+
+The machine was replaced between sessions and the build folder started
+empty, so the tile was built again from the committed files as run T6r
+(``make tile-final tile-views``, 8 threads, about 115 minutes on this
+slower machine beside the top's function sign-off). Synthesis gave 49,676
+cells and every stage figure equals T6's: setup +7.6 ps and hold +15.0 ps
+at global route, +30.6 ps and +10.8 ps at the final stage, no router
+marker. Commit ``985aa84`` changed the top's core registers, which the
+tile's run lists among its inputs because the tile is tested in the top's
+bench. Run S30 (whole, ``-j 4 --record``, about 105 minutes beside the top's run
+P18) on T6r ended::
+
+  SIGNOFF PASS merge_tile: 26 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, goals, faults, record
+
+Its 16 figures equal those in ``runs/signoff.csv``: setup +30.6 ps, hold
++10.8 ps, cell area 7,811.5 um2, power 11.10 mW, 36,760 timed endpoints.
+Mutant survivors are 4, 17 and 27, and 97 and 102 of the control draw, as
+before.

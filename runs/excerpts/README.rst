@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. README.rst  Report excerpts of runs P12 to P16r
+.. README.rst  Report excerpts of runs P12 to P18
 .. ----------------------------------------------------------------------------
 
 Report excerpts
@@ -35,3 +35,9 @@ whole sign-off runs S27 (tile) and S28 (top), each line cut to its first
 400 characters; they are the ``signoff`` command's own output.
 ``f3_*`` are the summaries of probe F3, the fix stage run a second time
 on P16r's routed database (``runs/top_p16r.rst``, section 6).
+``f4_*`` and ``p17_*`` are the fix stage's reports and summaries of probe
+F4 and run P17, and ``s29_signoff.log`` the terminal lines of S29
+(``runs/top_p17.rst``). ``p18_*`` are the stage summaries of run P18,
+``s30_signoff.log`` the terminal lines of the tile's whole run S30 without
+its mutant survivor notes, and ``s31_signoff.log`` the terminal lines of
+the top's function groups (S31), all in ``runs/top_p18.rst``.

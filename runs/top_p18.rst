@@ -1,0 +1,153 @@
+.. ----------------------------------------------------------------------------
+.. top_p18.rst  Run P18: core reset answer fix, rebuilt from synthesis
+.. ----------------------------------------------------------------------------
+
+======================================================
+Run P18: core reset answer fix, rebuilt from synthesis
+======================================================
+
+The machine was replaced between sessions, so the build folder started
+empty and no earlier layout was left to change by ECO. The core registers'
+answer path changed (commit ``985aa84``), the tile was built again from
+the committed files (T6r) and signed off again (S30), and the top was
+started from synthesis with the committed flow (P18).
+
+1. Answers cut by a core reset
+==============================
+
+A core-domain access cut by ``rst_n`` could end without ``apb_pslverr``
+and with a cleared answer. The core registers cleared ``rsp_rdata``,
+``rsp_error`` and ``ack_toggle`` on either reset, five ``clk`` edges after
+``rst_n`` fell. The acknowledge of an answer that had just been sent could
+then still be in the APB side's synchronizer, and the APB side took the
+cleared registers as the answer, because it sees the core reset only two
+to three ``pclk`` cycles after ``rst_n`` falls. Clearing ``ack_toggle``
+could also match the toggle of a request not yet served and hand over the
+previous answer.
+
+The answer registers and the acknowledge toggle now clear on the APB
+reset only. Through a core reset they keep the last answer, and a request
+that is pending or arrives is answered at once with an error: the toggle
+follows the synchronized request, and the answer changes only together
+with it. The request synchronizer is cleared by the APB reset only, so it
+follows the APB side's toggle through the core reset.
+
+The bench's ``reset_core`` run has a new sweep. It cuts a read of
+REGION_SIZE (value 1) and a write that the core refuses (rows held in the
+slice by ``c_ready`` low) with ``rst_n`` at every ``clk`` offset from 0 to
+135 after the setup phase, and checks each outcome against the interface
+specification, section 4.2. The results are given in the following table.
+
+=========================  ======================================  ==========================
+Sweep                      Old core registers                      Commit ``985aa84``
+=========================  ======================================  ==========================
+Read of REGION_SIZE at 1   offsets 15 to 29: no error, prdata 0    15 with pslverr, 121 with 1
+Refused write              offsets 15 to 19 (run stopped at 20     136 with pslverr
+                           errors): no pslverr
+``reset_core`` run         --                                      31 s (5 s before)
+=========================  ======================================  ==========================
+
+``make test`` passes on the new RTL (12 of 12 runs, four-state check,
+proofs). Sign-off run S31 (``signoff run signoff/spgemm_slice.toml --only
+lock,design,bench,mutants,coverage -j 4``) passed all five groups, with line
+and branch coverage of 99.5% and 98.8% and the mutant survivors 24, 91 and
+109, as before. The sweep checks REGION_SIZE only,
+at one phase of ``pclk`` against ``clk``. While ``rst_n`` falls inside a
+read, either outcome is accepted, because the ports do not show which of
+the answer and the core reset reached the APB side first.
+
+2. Constraint views of the slice
+================================
+
+The final stage now writes ``spgemm_slice_func.sdc`` and
+``spgemm_slice_shift.sdc`` with ``write_sdc``, each port delay resolved to
+a number and a register clock pin (``flow/top/sdc_view.tcl``). Written on
+P18's pinned database, both files read back by ``read_sdc`` in a fresh
+session without an error or a warning. No final database of the committed
+flow exists yet, so the views of a routed slice have not been made.
+
+3. Tile T6r and sign-off run S30
+================================
+
+The tile's RTL and flow are those of T6, and the tile was built again with
+``make tile-final tile-views`` (8 threads). The stage figures equal T6's.
+This machine is slower: the detailed route's first iteration took 35
+minutes, and the whole flow about 115 minutes beside the top's function
+sign-off (T6: 62 minutes). The figures are given in the following table.
+
+============  ========  ========  ========  ========  =======  ========
+Stage         Setup     TNS       Hold      Overflow  Markers  Area um2
+============  ========  ========  ========  ========  =======  ========
+8 global rt   +7.6      0         +15.0     0         --       7,862
+final         +30.6     0         +10.8     0         0        --
+============  ========  ========  ========  ========  =======  ========
+
+Run S30 (whole, ``-j 4 --record``) on T6r ended ``SIGNOFF PASS
+merge_tile: 26 passed``, with the same 16 figures as S27 (the run record of
+the tile, section 7).
+
+4. Run P18
+==========
+
+P18 is the committed flow from synthesis (``make top-final``, 8 threads,
+12 in the detailed route) on commit ``985aa84``: the fix stage with its
+late steps without the launch step, in both passes, as it was left after
+P17 and never run before. Synthesis gave 113,220 cells (P16: 112,665) and
+the scan stage 26,294 scan flops, as in P16. The stages through the tree
+took 21 minutes of global placement, 23 of placement repair and 45 of the
+tree. The stage figures are compared with P16's in the following table
+(stage summaries in ``runs/excerpts/p18_*``).
+
+==========================  ==============  ==============
+Stage and figure            P16             P18
+==========================  ==============  ==============
+Placement, setup WNS (ps)   -134.3          -89.3
+Placement, area (um2)       21,105          21,155
+Tree, setup WNS (ps)        -302.3          -240.0
+Tree, setup TNS (ps)        -50,061         -46,593
+Tree, hold SS / FF (ps)     +15.1 / -4.1    +10.1 / -13.2
+Route, before repair (ps)   -98.0           -170.8
+Route, hold SS / FF (ps)    --              -33.4 / -18.8
+Route, overflow             0               0
+==========================  ==============  ==============
+
+As in P16, the worst paths after the tree are the core reset's copies
+from ``core_root_n_reg`` at the west edge (clocked at 1,131 ps) to the
+group and tile reset registers at the far end (-240.0 ps at
+``group_rst_pre[3]_reg``, clocked at 910 ps), through fourteen buffers.
+The project's floorplan and Vt checks pass on the tree's database (``make
+top-check``: TOP FLOORPLAN PASS with 9 chains, 16 tiles, 36 SRAMs and 600
+ports; SLVT 5.8%).
+
+.. image:: pictures/spgemm_slice_p18_placed.png
+
+The picture shows P18's placement (``flow/top/picture.py`` on
+``4_place.def``). The spine's cells are densest in its middle third.
+
+The global route took 32 minutes on one thread, four extra iterations
+included, and left no overflow (16.9% of the derated resources used, M6
+the fullest at 25.7%). Before its repair it reads setup -170.8 ps at SS,
+73 ps worse than P16, and hold -33.4 ps (SS) and -18.8 ps (FF). The worst
+setup endpoints are the output collector's lane clock gates of group 2
+(``u_lane.g_entry[2].u_gate.u_icg/ENA``, -170.8 ps), read from a scratch
+session on the route's database (``report_checks`` on the global route's
+parasitics, not committed): the count of the merger's queue 1 (clocked
+at 892 ps) reaches the gate (clocked at 697 ps) through two hold
+buffers of the tree stage (95 and 131 ps, the second driving 8 loads at
+170 ps of slew). P16's route had the same gates as its worst endpoints
+(-99.1 ps after repair). The worst hold endpoints are the fill unit's bus
+data registers (``u_cache.bus_data[32]_reg``, -18.8 ps at FF).
+
+When this record was written, the global route stage was in its hold repair
+(1,912 endpoints, after ``repair_design`` had added 432 buffers on 246
+nets), and no later stage had started. Its figures after repair are not
+known yet.
+
+5. Not run
+==========
+
+The detailed route, the ECO stage, both passes of the fix stage, the final
+stage with its constraint views, the project's flat timing and scan shift
+checks, and the top's whole sign-off have not been run on the current RTL.
+The next session starts from P18's last saved database if the build folder
+is still there, and from synthesis if not.

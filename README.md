@@ -14,11 +14,23 @@ a block of its own and placed sixteen times in the top.
 
 The slice is **not signed off**; the merge tile is.
 
-- **Tile (`merge_tile`)**: signed off. Its whole sign-off run S27 on the
-  layout of run T6, made again because the top's RTL that the tile's bench
-  reads had changed, ended `SIGNOFF PASS merge_tile: 26 passed` (as did
-  S7, S11 and S15 before it; the run record of the tile, section 6).
-- **Top (`spgemm_slice`)**: the latest layout read by a whole sign-off
+- **Tile (`merge_tile`)**: signed off. The build folder was lost with the
+  machine, and the tile was built again from the committed files (run
+  T6r, every stage figure equal to T6's). Its whole sign-off run S30 on
+  T6r, made because the top's core registers that the tile's bench reads
+  had changed, ended `SIGNOFF PASS merge_tile: 26 passed` (as did S7, S11,
+  S15 and S27 before it; the run record of the tile, section 7).
+- **Top (`spgemm_slice`)**: the core registers changed in commit `985aa84`
+  (a core reset now keeps the answer that the APB side is taking; the run
+  record of P18, section 1). No layout of the current RTL has been signed
+  off or routed yet. Run P18, the committed flow from synthesis on it,
+  reached the global route in this session: no overflow, and setup
+  -170.8 ps and hold -33.4 ps at SS before the stage's repair, which was
+  still running when the session ended (the run record of P18, section 4).
+  On the current RTL the top's function groups (S31: `lock`, `design`,
+  `bench`, `mutants`, `coverage`) pass. The figures below are of layouts
+  of the RTL before `985aa84`, which were lost with the build folder.
+- On that earlier RTL the latest layout read by a whole sign-off
   run is P16r, the committed
   flow from synthesis (run P16) with the fix stage routing every signal
   net again. It routes without a router marker, and its whole sign-off run
@@ -48,8 +60,8 @@ The slice is **not signed off**; the merge tile is.
   skew 35.3 ps at most, against 132.2 ps in S28; clock slew 53.4 ps at TT)
   and read slew over its limit on 4 pins at SS and none at TT or FF (60,
   10 and 30 in S28), but setup -116.4 ps (a fill input path) and hold
-  -8.8 ps at FF. The `clocks` pending row is removed. `build/spgemm_slice`
-  now holds F4. The flow as now committed has not been run.
+  -8.8 ps at FF. The `clocks` pending row is removed. The flow as now
+  committed is first run as P18.
 - What passed in S28 for the first time on a top layout: every item of
   `routing` and of `drc` (its deck on 888 of the die's 4,440 windows, the
   tool's draw) and `levels`; `lvs` passes as on P15 (S23), `ir` reads
@@ -70,23 +82,28 @@ code only: three RTL checks of the top wait for 16 low reset cycles, after
 the tile's run S14 failed gate-level simulation on one of them. A fourth
 (`3417a51`) narrows the APB request data and the core's command data to
 bits 1:0, the only bits the core reads, for the `rtl` check's finding
-(S20); the bench's twelve runs and the top's mutants pass on it.
+(S20); the bench's twelve runs and the top's mutants pass on it. A
+fifth (`985aa84`) keeps the core registers' answer through a core reset,
+for an access cut by `rst_n` that ended without `apb_pslverr` and with a
+cleared answer; the bench's new core reset sweep fails on the old RTL and
+passes on the new (the run record of P18, section 1).
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification with the latest figure
 measured and the run that gave it; earlier figures are in the run table
-(`runs/runs.rst`) and `runs/history.rst`.
+(`runs/runs.rst`) and `runs/history.rst`. The top's layout figures are of
+P16r and F4, on the RTL before commit `985aa84`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +30.6 ps, both modes | T6, S27 (T5 in S7: +21.9 ps) |
+| Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +30.6 ps, both modes | T6r, S30 (T6 in S27; T5 in S7: +21.9 ps) |
 | Core clock, top | 1.0 GHz | routed without router markers, sign-off extraction: setup -103.2 ps at SS, 442 of 56,974 endpoints, the answer select across the spine into the tiles (F1 in S25: -145.0 ps, 591; P13 in S12: -214.0 ps); probe F4: -116.4 ps, 443, a fill input path | P16r, S28; F4, S29 |
-| Hold, every corner | met | tile +10.8 ps (FF); top -2.9 ps at FF on 6 endpoints (the A inputs into the dispatcher's lookahead), met at SS and TT; probe F4: -8.8 ps at FF on 21 (a tile's overflow outputs into the core registers) | S27; P16r, S28; F4, S29 |
-| Port skew; clock slew | 50 ps; 60 ps | top: met on probe F4, port skew 35.3 ps at FF (the core reset synchronizer's first stage), clock slew 53.4 ps at TT (P16r in S28: 132.2 ps on 2 of 1,622 port registers, 74.9 ps on 3 pins); tile: met | F4, S29; S27 |
-| Slew and capacitance | Liberty and SDC | top: 60 pins over the slew limit at SS (worst 377.3 ps against 320 ps), 1 over capacitance; probe F4: 4 pins at SS (worst 338.7 ps), none at TT or FF, 1 over capacitance; tile: met | P16r, S28; F4, S29; S27 |
-| Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S27 and S28 benches (2.912 before the column register, B6) |
+| Hold, every corner | met | tile +10.8 ps (FF); top -2.9 ps at FF on 6 endpoints (the A inputs into the dispatcher's lookahead), met at SS and TT; probe F4: -8.8 ps at FF on 21 (a tile's overflow outputs into the core registers) | S30; P16r, S28; F4, S29 |
+| Port skew; clock slew | 50 ps; 60 ps | top: met on probe F4, port skew 35.3 ps at FF (the core reset synchronizer's first stage), clock slew 53.4 ps at TT (P16r in S28: 132.2 ps on 2 of 1,622 port registers, 74.9 ps on 3 pins); tile: met | F4, S29; S30 |
+| Slew and capacitance | Liberty and SDC | top: 60 pins over the slew limit at SS (worst 377.3 ps against 320 ps), 1 over capacitance; probe F4: 4 pins at SS (worst 338.7 ps), none at TT or FF, 1 over capacitance; tile: met | P16r, S28; F4, S29; S30 |
+| Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S30 and S31 benches (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
 | Skew across the hierarchy | <= 100 ps; 30 ps at tile ports | flat at SS: setup skew 336.2 ps, hold skew 354.1 ps (FF: 245.8 and 254.3 ps); 11,011 of 33,264 tile-port register pairs over 30 ps (FF: 12,522); flat setup -158.8 ps (SS), hold -20.7 ps (FF, the A inputs) (F1: hold skew 366.9 ps and 13,503 pairs); probe F4: hold skew 350.1 ps (SS) and 259.1 ps (FF), 11,115 pairs, flat hold -13.7 ps (FF) | P16r, F4 (`make top-flat-timing`) |
 | SLVT share | <= 25% of cells | tile 1.1% routed; top 5.8% routed | T5; P16r (`make top-check`) |
@@ -94,13 +111,13 @@ measured and the run that gave it; earlier figures are in the run table
 | Channels between tiles | <= 12 um | 10.3 um | P5 floorplan |
 | Outline | about 3:1 | 1,192.3 x 362.9 um (3.3:1) with the T6 tile | P10 to P16r |
 | Static IR drop | 1% tile, 2% top | tile 0.32% VDD (S11); top 1.26% VDD (8.84 mV) and 1.00% VSS (7.01 mV) | S11; S28 |
-| Power, workload, TT | -- | tile 11.10 mW; top 269 mW (tiles by their own runs, SRAMs at the integration notes' estimates) | S27; S28 |
-| Planned size, tile | 44,000 cells | 49,676 at synthesis | T6, S27 |
-| Planned size, top | 38,000 cells | 112,665 at synthesis; 1.045e+05 without buffers and ties routed (limit 57,000) | P16, S28 |
+| Power, workload, TT | -- | tile 11.10 mW; top 269 mW (tiles by their own runs, SRAMs at the integration notes' estimates) | S30; S28 |
+| Planned size, tile | 44,000 cells | 49,676 at synthesis | T6r, S30 |
+| Planned size, top | 38,000 cells | 113,220 at synthesis (P16: 112,665); 1.045e+05 without buffers and ties routed (limit 57,000) | P18; P16r, S28 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | tile routed on M2-M6; top routed on M2-M7 | T5, P16r |
-| DRC and LVS | clean | tile clean (S27); top: `drc` passes on 888 of 4,440 windows and `lvs` passes; `routing` finds no open, short or rule violation | S27; P16r, S28 |
-| Line and branch coverage | 90% | tile 97.2% and 94.7%; top 99.5% and 98.7% | S7; S28 `coverage` passes |
-| Mutants | 85%, control 70% | tile 27 of 30, control 18 of 20; top 29 of 30, control 18 of 20 | S27, S28 `mutants` pass |
+| DRC and LVS | clean | tile clean (S30); top: `drc` passes on 888 of 4,440 windows and `lvs` passes; `routing` finds no open, short or rule violation | S30; P16r, S28 |
+| Line and branch coverage | 90% | tile 97.3% and 95.1%; top 99.5% and 98.8% | S30; S31 `coverage` passes |
+| Mutants | 85%, control 70% | tile 27 of 30, control 18 of 20; top 29 of 30, control 18 of 20 | S30, S31 `mutants` pass |
 | Full scan, four chains a tile | every chain shifts | tile: 4 chains, 0 mismatches (T3); top: 9 chains on P16r's and F4's final netlists with T6's, 0 mismatches (P13 to P15 too) | `tests/scan_top` |
 | No control output unknown after reset | none | none (Icarus, four-state) | `make fourstate` |
 
@@ -120,6 +137,7 @@ Verilog, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts i
 | `make tile-gpl`, `tile-place`, `tile-route`, `tile-final`, `tile-views` | tile flow stages into `build/merge_tile/` |
 | `make tile-check` | floorplan and scan check of the placed tile |
 | `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-fix`, `top-fix2`, `top-final` | top flow stages into `build/spgemm_slice/` |
+| `make top-sdc` | the slice's constraint views, one per mode, from the final database (part of `top-final`) |
 | `make top-check`, `top-scan-sim`, `top-flat-timing` | floorplan and scan check, scan shift of all nine chains, flat timing and skew across the hierarchy |
 | `make signoff` | both levels from the flow to a sign-off verdict, with every check of the project's own; fails if any step fails |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`merge_tile`, then `spgemm_slice`) |
@@ -145,6 +163,14 @@ link to a cache folder.
 Each miss also stands in `signoff/pending` with its figure. Earlier forms
 of these items, run by run, are in `runs/history.rst` and the run records.
 
+- Top layout of the current RTL: none yet. Run P18 (the committed flow
+  from synthesis) reached the global route's repair (setup -170.8 ps
+  before repair, P16: -98.0 ps); its detailed route, ECO, fix and final
+  stages remain, and the final stage's constraint views with them. The
+  figures of the items below are of P16r and F4, on the RTL before
+  `985aa84`, and the top's whole sign-off must be run again on P18's
+  final layout.
+
 - Top setup at SS: -103.2 ps on P16r's final stage (TNS -11,711 ps), with
   442 endpoints in sign-off (S28). The register tree is about 850 to
   1,040 ps deep, so 5% derate costs about 85 ps on paths that part near
@@ -154,11 +180,12 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   answer registers (about 920 ps) into the tiles' answer inputs (tile clock
   pin about 600 ps, plus the tile's own latency), with seven or eight wire
   buffers across the spine. The ECO stage's setup repair leaves these. A
-  register for the tile answers in each spine slice is prepared on branch
-  `spine-answer-register` (commit `aa0228f`, not on main): hit latency 7
-  cycles (limit 8), workload 2.828, the test command passing; it changes
-  the tile's fetch loop too, so both levels need new layouts (the run
-  record of P17, section 7). Moving late launch registers to earlier
+  register for the tile answers in each spine slice was tried on a branch
+  that did not land (hit latency 7 cycles against the limit of 8, workload
+  2.828, the test command passing; the run record of P17, section 7). It
+  changes the tile's fetch loop too, so both levels would need new
+  layouts. The branch was lost with the machine and is not in the
+  repository. Moving late launch registers to earlier
   leaves in the fix stage (P17) lost setup on the route and is removed.
   On probe F4 sign-off (S29) reads -116.4 ps, worst on the fill response
   valid input into `fill_rsp_ready_reg` through a hold buffer, a path not
@@ -217,8 +244,17 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   On the tile netlist with survivor 24's test enable tied low, the scan
   shift simulation fails (251 bits wrong on chains 0 and 1); that
   demonstration was run outside the repository.
-- The bench takes about 190 s in sign-off (S28) against the 40 s aimed at;
-  the 65,535-element B row of the `random` run takes most of it.
+- The bench's runs take 255 s in all in sign-off (S31) against the 40 s
+  aimed at; the 65,535-element B row of the `random` run takes most of it,
+  and the core reset sweep of `reset_core` about 26 s.
+- The core reset sweep cuts REGION_SIZE accesses only, at one phase of
+  `pclk` against `clk`. While `rst_n` falls inside a read it accepts either
+  an error or the answer, since the ports do not show which reached the
+  APB side first.
+- The slice's constraint views (`spgemm_slice_func.sdc`, `_shift`) are
+  written by the final stage, which has not yet run on the committed flow;
+  the writer was tried on P18's pinned database only. The slice still has
+  no LEF or Liberty view of its own.
 - Round robin in a bank can keep one tile waiting while another repeats
   (protocol model finding); no bound is given.
 - The tile's scan insertion links its flops in name order until the
