@@ -128,6 +128,7 @@ S31   spgemm_slice  functions     --        --          --        --        --  
 P18   spgemm_slice  4 placement   -89.3     -374        --        --        --     21,155      top_p18
 P18   spgemm_slice  5 clock tree  -240.0    -46,593     -13.2     --        --     22,867      top_p18
 P18   spgemm_slice  6 grt before  -170.8    -15,995     -33.4     0         --     22,867      top_p18
+P18   spgemm_slice  6 grt after   -170.5    -25,235     +5.4      0         --     23,093      top_p18
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

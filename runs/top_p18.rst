@@ -138,10 +138,12 @@ buffers of the tree stage (95 and 131 ps, the second driving 8 loads at
 (-99.1 ps after repair). The worst hold endpoints are the fill unit's bus
 data registers (``u_cache.bus_data[32]_reg``, -18.8 ps at FF).
 
-When this record was written, the global route stage was in its hold repair
-(1,912 endpoints, after ``repair_design`` had added 432 buffers on 246
-nets), and no later stage had started. Its figures after repair are not
-known yet.
+The stage's repair (``repair_design`` added 432 buffers on 246 nets, then
+hold repair on 1,912 endpoints) took 57 minutes. After it the stage
+summary (``reports/6_grt_summary.rpt``) reads setup -170.5 ps at SS (TNS
+-25,235 ps), hold +14.9 ps (SS) and +5.4 ps (FF), 138,578 cells and
+23,093 um2 of cell area (P16 after repair: -99.1 ps). The repair did not
+reach the lane gates' paths: hold buffers of the tree stage stand on them.
 
 5. Not run
 ==========

@@ -43,6 +43,112 @@ proc cell_states {block} {
   return $states
 }
 
+# Hold slack through a pin at one corner, and the delay from in_pin to
+# out_pin on that path: {slack delay}, or {} when no hold path passes.
+proc trim_hold_path {in_pin out_pin corner} {
+  set ends [find_timing_paths -through $out_pin -path_delay min -corner $corner -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set in_time ""
+  set out_time ""
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {$pin eq $in_pin} {
+      set in_time [get_property $point arrival]
+    } elseif {$pin eq $out_pin} {
+      set out_time [get_property $point arrival]
+    }
+  }
+  if {$in_time eq "" || $out_time eq ""} {
+    return {}
+  }
+  return [list [get_property $end slack] [expr {$out_time - $in_time}]]
+}
+
+# The worst hold slack through out_pin over the corners, or "" if a corner
+# has no hold path through it.
+proc trim_hold_slack {in_pin out_pin corners} {
+  set worst ""
+  foreach corner $corners {
+    set path [trim_hold_path $in_pin $out_pin $corner]
+    if {$path eq ""} {
+      return ""
+    }
+    set slack [lindex $path 0]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Hold buffers (named hold*) whose output fails setup, worst setup first.
+# ladder lists the cells that may stand in such a buffer's place, shortest
+# delay first, ending with the hold cells. Each buffer takes the shortest
+# cell below its own that keeps its hold slack above keep_ps at every
+# corner, tried one step at a time.
+proc trim_hold_buffers {keep_ps corners ladder report_path} {
+  # The platform bars the hold cells until hold repair frees them.
+  set ladder_cells [get_lib_cells $ladder]
+  unset_dont_use $ladder_cells
+  set file [open $report_path w]
+  puts $file [format "%-14s %-20s %9s  %s" buffer cell setup_ps "hold_ps/delay_ps by corner ([join $corners {, }]), new cell"]
+  set candidates {}
+  foreach inst [get_cells -quiet -hierarchical hold*] {
+    if {[lsearch -exact $ladder [get_property $inst ref_name]] < 1} {
+      continue
+    }
+    set slack [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max]
+    if {$slack ne "" && $slack < 0} {
+      lappend candidates [list [get_full_name $inst] $slack]
+    }
+  }
+  set resized 0
+  foreach candidate [lsort -real -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    set inst [get_cells $name]
+    set in_pin [get_pins -of_objects $inst -filter "direction == input"]
+    set out_pin [get_pins -of_objects $inst -filter "direction == output"]
+    set setup [get_property $out_pin slack_max]
+    set cell [get_property $inst ref_name]
+    if {$setup eq "" || $setup >= 0} {
+      continue
+    }
+    set fields {}
+    foreach corner $corners {
+      set path [trim_hold_path $in_pin $out_pin $corner]
+      if {$path eq ""} {
+        lappend fields --
+      } else {
+        lappend fields [format "%.1f/%.1f" {*}$path]
+      }
+    }
+    set best $cell
+    for {set i [expr {[lsearch -exact $ladder $cell] - 1}]} {$i >= 0} {incr i -1} {
+      set try [lindex $ladder $i]
+      replace_cell $inst [lindex [get_lib_cells */$try] 0]
+      set hold [trim_hold_slack $in_pin $out_pin $corners]
+      if {$hold eq "" || $hold <= $keep_ps} {
+        replace_cell $inst [lindex [get_lib_cells */$best] 0]
+        break
+      }
+      set best $try
+    }
+    set action --
+    if {$best ne $cell} {
+      set action $best
+      incr resized
+    }
+    puts $file [format "%-14s %-20s %9.1f  %s %s" $name $cell $setup [join $fields " "] $action]
+  }
+  set_dont_use [get_lib_cells [lrange $ladder 1 end]]
+  puts $file "candidates [llength $candidates]  resized $resized"
+  close $file
+  return [list [llength $candidates] $resized]
+}
+
 if {$phase eq "spef"} {
   # --------------------------------------------------------------------------
   # Parasitics of the detailed route
@@ -232,6 +338,29 @@ if {$phase eq "repair"} {
   log_minutes $summary port_skew $start
   log_stage $summary port_skew
 
+
+  # --------------------------------------------------------------------------
+  # Hold buffers on failing setup paths
+  # --------------------------------------------------------------------------
+  # The tree and global route stages repair hold on their own estimates, and
+  # some of their delay cells end up on paths that fail setup with hold to
+  # spare. On P18's global route the worst setup path (-170.5 ps after
+  # repair, an output collector lane clock gate) ran through two HB4xp67
+  # (95 and 131 ps at SS), and 51 hold buffers had negative setup slack,
+  # 49 of them with over 30 ps of hold slack. Each such buffer takes the
+  # shortest cell of BUFx2 and the hold cells that keeps its hold slack
+  # 10 ps above the stage's hold margin at both corners, as the route after
+  # this stage lost up to 37 ps of hold on earlier runs. Tried on P18's
+  # global route with placement estimates: 15 of 22 buffers resized, TNS
+  # from -55,766 to -40,163 ps, that gate's path from -197.2 to -126.8 ps.
+  set start [clock seconds]
+  lassign [trim_hold_buffers [expr {$::env(ECO_HOLD_MARGIN_PS) + 10}] {slow fast} \
+    [concat BUFx2_ASAP7_75t_L $::env(HOLD_DELAY_CELLS)] $reports/6_3_eco_hold_trim.rpt] candidates resized
+  set line [format "%-18s hold buffers failing setup %d  resized %d" hold_trim $candidates $resized]
+  puts $line
+  puts $summary $line
+  log_minutes $summary hold_trim $start
+  log_stage $summary hold_trim
 
   # --------------------------------------------------------------------------
   # Setup
