@@ -145,7 +145,55 @@ summary (``reports/6_grt_summary.rpt``) reads setup -170.5 ps at SS (TNS
 23,093 um2 of cell area (P16 after repair: -99.1 ps). The repair did not
 reach the lane gates' paths: hold buffers of the tree stage stand on them.
 
-5. Not run
+5. Detailed route
+=================
+
+The detailed route (12 threads) took 107.3 minutes, of them 37 in the
+first iteration, and left no marker after eight iterations (51,316,
+8,273, 5,394, 182, 8, 4, 4 and 0) and no antenna violation (P16 on the
+earlier machine: 50.3 minutes, 50,594 markers after the first).
+
+6. ECO stage
+============
+
+The stage's extraction of the detailed route reads setup -197.8 ps at SS
+(TNS -43,451 ps) and hold -17.0 ps (SS) and -17.4 ps (FF) (P16: -170.7 ps,
+-23.3 and -18.7 ps). Its steps, from its summary
+(``runs/excerpts/p18_6_3_eco_summary.rpt``): ``repair_design`` added 310
+buffers on 216 nets; 7 of 13 drivers over a limit and 9 clock drivers were
+upsized; the port step moved 11 registers or gate delay buffers, after
+which hold read -38.2 ps (SS) and -58.0 ps (FF).
+
+The new hold buffer step (commit ``a3e6ba7``) found 59 hold buffers with
+negative setup slack and gave 31 of them a shorter cell: 20 became
+BUFx2, 11 a shorter hold cell; the other 28 had too little hold slack
+(its report, ``runs/excerpts/p18_6_3_eco_hold_trim.rpt``). The worst of
+them are the two on the lane gate path (``hold61590`` to BUFx2,
+``hold61610`` to HB1xp67) and the fill unit's (``hold66306`` to HB2xp67).
+The setup repair's first line after the step reads -155.1 ps (endpoint TNS
+-29,341 ps), against -197.8 ps (TNS -40,428 ps) before it. The summary
+line of the step itself reads -1,014.9 ps at SS and -658.5 ps at FF: it is
+taken before the resizer estimates the nets of the swapped cells again,
+which ``repair_timing`` does first. The step's own hold reading after each
+trial swap is taken the same way, so a swap may rest on a stale figure;
+hold repair runs after it on estimated nets. This was not traced further.
+
+Setup repair took the worst endpoint from -155.1 to -83.3 ps and TNS to
+-2,088 ps (1,851 cells resized, 1,618 of them Vt swaps; SLVT 6.8%). Hold
+repair inserted 61 buffers and brought hold to +24.4 ps (SS) and +15.0 ps
+(FF), with setup TNS -3,775 ps. The repair phase's figures against P16:
+
+==============================  ==============  ==============
+Figure                          P16             P18
+==============================  ==============  ==============
+Extracted, setup WNS (ps)       -170.7          -197.8
+Extracted, setup TNS (ps)       -31,313         -43,451
+After repair, setup WNS (ps)    -108.5          -83.3
+After repair, setup TNS (ps)    -5,310          -3,775
+After repair, hold SS / FF      +16.1 / +15.0   +24.4 / +15.0
+==============================  ==============  ==============
+
+7. Not run
 ==========
 
 The detailed route, the ECO stage, both passes of the fix stage, the final

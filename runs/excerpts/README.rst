@@ -37,7 +37,8 @@ whole sign-off runs S27 (tile) and S28 (top), each line cut to its first
 on P16r's routed database (``runs/top_p16r.rst``, section 6).
 ``f4_*`` and ``p17_*`` are the fix stage's reports and summaries of probe
 F4 and run P17, and ``s29_signoff.log`` the terminal lines of S29
-(``runs/top_p17.rst``). ``p18_*`` are the stage summaries of run P18,
+(``runs/top_p17.rst``). ``p18_*`` are the stage summaries and reports of run P18 (its hold
+buffer step's report among them, ``p18_6_3_eco_hold_trim.rpt``),
 ``s30_signoff.log`` the terminal lines of the tile's whole run S30 without
 its mutant survivor notes, and ``s31_signoff.log`` the terminal lines of
 the top's function groups (S31), all in ``runs/top_p18.rst``.
