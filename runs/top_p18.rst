@@ -191,7 +191,16 @@ Extracted, setup TNS (ps)       -31,313         -43,451
 After repair, setup WNS (ps)    -108.5          -83.3
 After repair, setup TNS (ps)    -5,310          -3,775
 After repair, hold SS / FF      +16.1 / +15.0   +24.4 / +15.0
+Global route, setup WNS (ps)    -154.9          -92.2
+Global route, setup TNS (ps)    -9,363          -8,911
+Global route, hold SS / FF      +7.7 / -6.8     +1.8 / -6.8
 ==============================  ==============  ==============
+
+Legalization moved the 2,323 new cells and 5,447 resized or rewired ones
+(1,367 Vt swaps among them). The stage's global route took 33.5 minutes
+and lost 8.9 ps of setup against the repair's estimate (P16: 46.4 ps);
+its overflow is not known, since the router writes its report only when
+overflow is left and none was written.
 
 7. Not run
 ==========
