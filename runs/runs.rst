@@ -129,6 +129,11 @@ P18   spgemm_slice  4 placement   -89.3     -374        --        --        --  
 P18   spgemm_slice  5 clock tree  -240.0    -46,593     -13.2     --        --     22,867      top_p18
 P18   spgemm_slice  6 grt before  -170.8    -15,995     -33.4     0         --     22,867      top_p18
 P18   spgemm_slice  6 grt after   -170.5    -25,235     +5.4      0         --     23,093      top_p18
+P18   spgemm_slice  6 detail rt   --        --          --        --        0      23,093      top_p18
+P18   spgemm_slice  ECO, repair   -83.3     -3,775      +15.0     --        --     23,371      top_p18
+P18   spgemm_slice  ECO, grt      -92.2     -8,911      -6.8      --        --     23,371      top_p18
+P18   spgemm_slice  ECO, route    -142.2    -10,230     -16.6     --        0      23,371      top_p18
+P18   spgemm_slice  fix, repair   -142.2    -9,128      +10.0     --        --     23,420      top_p18
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

@@ -202,11 +202,39 @@ and lost 8.9 ps of setup against the repair's estimate (P16: 46.4 ps);
 its overflow is not known, since the router writes its report only when
 overflow is left and none was written.
 
-7. Not run
+The stage's detailed route of every net (12 threads) took 106.6 minutes
+and left no marker after ten iterations (52,471, 9,302, 6,915, 249, 4,
+3 and 3, then 0 in the seventh stubborn-tiles pass).
+
+7. Fix stage, first pass
+========================
+
+The stage summary is ``runs/excerpts/p18_6_4_fix_summary.rpt``. Its
+extraction of the ECO stage's route reads setup -142.2 ps at SS (TNS
+-10,230 ps) and hold +21.2 ps (SS) and -16.6 ps (FF): the route lost
+50.0 ps of setup against the ECO stage's global route (-92.2 ps) and
+8.9 ps of hold at FF (P16: setup -99.4 ps and hold -14.6 ps on the same
+extraction, 55.5 ps better than its global route of -154.9 ps). So P18's
+ECO stage ends 42.8 ps worse than P16's, although its global route was
+62.7 ps better. The paths behind the loss were not traced.
+
+Its steps: 4 of 5 clock drivers upsized, 4 register clock pins moved,
+2 tile clock delay buffers, 8 port registers or gate delay buffers moved
+(19 port registers over +-35 ps of the mean clock latency of 866.2 ps, the
+two core reset synchronizers' first stages staying at +126 ps on the
+gate root's leaf), 3 port tap buffers. After these hold read -114.3 ps
+(SS) and -118.6 ps (FF). Design repair added 118 buffers, 11 of 28
+drivers were upsized, 25 nets were split (17 buffers), and hold repair
+brought hold to +21.6 ps (SS) and +10.0 ps (FF) with setup unchanged at
+-142.2 ps (TNS -9,128 ps). 605 nets changed; the full route (12 threads)
+destroyed 145,274 wires and routed 145,943 nets in 112.2 minutes with no
+marker after ten iterations.
+
+8. Not run
 ==========
 
-The detailed route, the ECO stage, both passes of the fix stage, the final
-stage with its constraint views, the project's flat timing and scan shift
-checks, and the top's whole sign-off have not been run on the current RTL.
-The next session starts from P18's last saved database if the build folder
-is still there, and from synthesis if not.
+The second pass of the fix stage, the final stage with its constraint
+views, the project's flat timing and scan shift checks, and the top's
+whole sign-off had not been run on P18 when this section was written.
+The second pass was stopped at the end of one session inside its route
+and was started again from its extraction in the next.

@@ -23,10 +23,15 @@ The slice is **not signed off**; the merge tile is.
 - **Top (`spgemm_slice`)**: the core registers changed in commit `985aa84`
   (a core reset now keeps the answer that the APB side is taking; the run
   record of P18, section 1). No layout of the current RTL has been signed
-  off or routed yet. Run P18, the committed flow from synthesis on it,
-  reached the global route in this session: no overflow, and setup
-  -170.8 ps and hold -33.4 ps at SS before the stage's repair, which was
-  still running when the session ended (the run record of P18, section 4).
+  off yet. Run P18, the committed flow from synthesis on it, has been
+  routed without a router marker through its ECO stage and the first pass
+  of its fix stage. The ECO stage, with a new step that gives hold
+  buffers on failing setup paths a shorter cell (commit `a3e6ba7`), took
+  setup at SS from -197.8 ps on the route's extraction to -92.2 ps on its
+  global route, but its detailed route reads -142.2 ps on extraction
+  (P16: -99.4 ps). The fix stage's first pass leaves setup there and
+  repairs hold to +21.6 ps (SS) and +10.0 ps (FF) before its route (the
+  run record of P18, sections 4 to 8).
   On the current RTL the top's function groups (S31: `lock`, `design`,
   `bench`, `mutants`, `coverage`) pass. The figures below are of layouts
   of the RTL before `985aa84`, which were lost with the build folder.
@@ -163,13 +168,18 @@ link to a cache folder.
 Each miss also stands in `signoff/pending` with its figure. Earlier forms
 of these items, run by run, are in `runs/history.rst` and the run records.
 
-- Top layout of the current RTL: none yet. Run P18 (the committed flow
-  from synthesis) reached the global route's repair (setup -170.8 ps
-  before repair, P16: -98.0 ps); its detailed route, ECO, fix and final
-  stages remain, and the final stage's constraint views with them. The
-  figures of the items below are of P16r and F4, on the RTL before
-  `985aa84`, and the top's whole sign-off must be run again on P18's
-  final layout.
+- Top layout of the current RTL: run P18 has been routed through the
+  first pass of the fix stage (setup -142.2 ps at SS on the ECO stage's
+  extracted route, 42.8 ps worse than P16's, although its global route
+  was 62.7 ps better; the loss on the route has not been traced). Its
+  second pass, its final stage with the constraint views and the top's
+  whole sign-off had not run when this was written. The figures of the
+  items below are of P16r and F4, on the RTL before `985aa84`.
+- The ECO stage's hold buffer step reads each trial swap's hold slack
+  before the resizer estimates the swapped cell's nets again, so a swap
+  may rest on a stale figure (its summary line on P18 reads -1,014.9 ps,
+  where setup repair's first line after it reads -155.1 ps). Hold repair
+  runs after it; the effect was not traced.
 
 - Top setup at SS: -103.2 ps on P16r's final stage (TNS -11,711 ps), with
   442 endpoints in sign-off (S28). The register tree is about 850 to
