@@ -216,7 +216,24 @@ extraction of the ECO stage's route reads setup -142.2 ps at SS (TNS
 8.9 ps of hold at FF (P16: setup -99.4 ps and hold -14.6 ps on the same
 extraction, 55.5 ps better than its global route of -154.9 ps). So P18's
 ECO stage ends 42.8 ps worse than P16's, although its global route was
-62.7 ps better. The paths behind the loss were not traced.
+62.7 ps better. A scratch session (``report_checks`` on the ECO stage's
+database, once with its extraction and once with the global route's
+estimate; not committed) reads the worst endpoint of the extraction at
+``u_tile_15/rsp_data[15]`` (-142.2 ps), then ``c_last[1]_reg`` (-110.4 ps),
+a collector clock gate's enable (-108.0 ps) and more answer inputs of
+tiles 15 and 1. On the estimate the worst endpoints are the partial
+buffer of group 3 (``read_tag[0]_reg``, -94.3 ps) and the same gate and
+collector registers; no tile answer input is among its 20 worst (-61.4 ps
+and better). The tile 15 path is the answer select across the spine
+(``u_cache.answer_data[239]_reg``, clocked at 931 ps, into the tile's
+clock pin at 563 ps), and its last wire buffer (``wire44486``, BUFx24 at
+x = 898 um in the spine) drives a 62.9 fF net about 200 um east and 35 um
+north to the tile's pin at x = 1,100.6 um: 381 ps of slew at the pin and
+126 ps of wire delay. The same holds for ``rsp_data[30]`` of tile 15 (its
+last buffer at x = 899 um) and ``rsp_data[11]`` of tile 1 (its last
+buffer at x = 267 um, its pin at x = 65.6 um). So the route of a few long
+last legs into the tiles' answer pins, which the estimate prices lower,
+makes most of the loss; which layers the router gave them was not read.
 
 Its steps: 4 of 5 clock drivers upsized, 4 register clock pins moved,
 2 tile clock delay buffers, 8 port registers or gate delay buffers moved
