@@ -247,11 +247,54 @@ brought hold to +21.6 ps (SS) and +10.0 ps (FF) with setup unchanged at
 destroyed 145,274 wires and routed 145,943 nets in 112.2 minutes with no
 marker after ten iterations.
 
-8. Not run
+8. Fix stage, second pass, and final stage
+==========================================
+
+The second pass (``6_5_fix2``, summary ``runs/excerpts/p18_6_5_fix2_summary.rpt``)
+was stopped inside its route when one session ended and was run again from
+its extraction in the next; its figures below are of that second start,
+which repeated the first start's summary lines up to the route. Its
+extraction of the first pass's route reads setup -144.3 ps at SS (TNS
+-8,513 ps) and hold +13.1 ps (SS) and -1.7 ps (FF): the full route lost
+11.9 ps of hold at FF against the repair's +10.0 ps and 2.1 ps of setup.
+Its steps found no clock driver or clock pin over the limit and no tile
+to balance; the port step moved 14 of 54 port registers over +-35 ps
+of the mean clock latency (867.1 ps), and 4 port tap buffers went in for
+the output collector's port 2 registers (about +39 ps). Design repair
+added 10 buffers, 3 of 5 drivers were upsized, 10 nets were split, and
+hold repair brought hold to +16.9 ps (SS) and +10.0 ps (FF). The
+incremental route of the 110 nets without a wire (111 changed) took
+51.3 minutes on 12 threads, with no marker after ten iterations (P16r's
+probe F3: 25.6 minutes).
+
+The final stage (``runs/excerpts/p18_6_final_summary.rpt``) reads setup
+-144.2 ps at SS (TNS -8,503 ps), hold +23.1 ps (SS) and +10.0 ps (FF),
+and setup +148.5 ps at FF. Its slew report (``p18_6_final_drv.rpt``)
+lists 9 pins over 320 ps at SS, 8 of them inputs of hold buffers (worst
+``hold62034/A``, 356.8 ps). Standard cells without fill and taps: 141,270,
+23,426 um2, SLVT 6.7% (``make top-check``: TOP FLOORPLAN PASS with 9
+chains, 16 tiles, 36 SRAMs, 600 ports and 26,294 scan flops; VT PASS).
+The constraint views ``spgemm_slice_func.sdc`` and ``spgemm_slice_shift.sdc``
+were written from this database (4.1 and 3.0 minutes).
+
+==============================  ==============  ==============
+Final stage                     P16r            P18
+==============================  ==============  ==============
+setup WNS, SS (ps)              -103.2          -144.2
+setup TNS, SS (ps)              -11,711         -8,503
+hold WNS, SS (ps)               -9.4            +23.1
+hold WNS, FF (ps)               -11.3           +10.0
+cells (no fill, no taps)        --              141,270
+==============================  ==============  ==============
+
+.. image:: pictures/spgemm_slice_p18_routed.png
+
+The picture shows P18's routed top, M6 and M7 (``flow/top/picture.py`` on
+``6_final.def``).
+
+9. Not run
 ==========
 
-The second pass of the fix stage, the final stage with its constraint
-views, the project's flat timing and scan shift checks, and the top's
-whole sign-off had not been run on P18 when this section was written.
-The second pass was stopped at the end of one session inside its route
-and was started again from its extraction in the next.
+When this section was written the top's whole sign-off (S32), the scan
+shift simulation and the project's flat timing were running on P18's
+final layout.
