@@ -22,16 +22,13 @@ The slice is **not signed off**; the merge tile is.
   S15 and S27 before it; the run record of the tile, section 7).
 - **Top (`spgemm_slice`)**: the core registers changed in commit `985aa84`
   (a core reset now keeps the answer that the APB side is taking; the run
-  record of P18, section 1). No layout of the current RTL has been signed
-  off yet. Run P18, the committed flow from synthesis on it, has been
-  routed without a router marker through its ECO stage and the first pass
-  of its fix stage. The ECO stage, with a new step that gives hold
-  buffers on failing setup paths a shorter cell (commit `a3e6ba7`), took
-  setup at SS from -197.8 ps on the route's extraction to -92.2 ps on its
-  global route, but its detailed route reads -142.2 ps on extraction
-  (P16: -99.4 ps). The fix stage's first pass leaves setup there and
-  repairs hold to +21.6 ps (SS) and +10.0 ps (FF) before its route (the
-  run record of P18, sections 4 to 8).
+  record of P18, section 1). Run P18, the committed flow from synthesis
+  on it, is routed without a router marker through every stage. Its final
+  stage reads setup -144.2 ps at SS (TNS -8,503 ps; P16r: -103.2 ps) and
+  hold +23.1 ps (SS) and +10.0 ps (FF); the ECO stage's route lost 50 ps
+  against its global route on a few long last legs into the tiles' answer
+  pins (the run record of P18, sections 4 to 8). The top's whole sign-off
+  on P18 (S32) was running when this was written.
   On the current RTL the top's function groups (S31: `lock`, `design`,
   `bench`, `mutants`, `coverage`) pass. The figures below are of layouts
   of the RTL before `985aa84`, which were lost with the build folder.
@@ -168,13 +165,15 @@ link to a cache folder.
 Each miss also stands in `signoff/pending` with its figure. Earlier forms
 of these items, run by run, are in `runs/history.rst` and the run records.
 
-- Top layout of the current RTL: run P18 has been routed through the
-  first pass of the fix stage (setup -142.2 ps at SS on the ECO stage's
-  extracted route, 42.8 ps worse than P16's, although its global route
-  was 62.7 ps better; the loss on the route has not been traced). Its
-  second pass, its final stage with the constraint views and the top's
-  whole sign-off had not run when this was written. The figures of the
-  items below are of P16r and F4, on the RTL before `985aa84`.
+- Top layout of the current RTL: run P18's final stage reads setup
+  -144.2 ps at SS, 41 ps worse than P16r on the RTL before `985aa84`.
+  Its ECO stage's global route read -92.2 ps, and its detailed route
+  -142.2 ps on extraction: the last wire buffers of the answer select
+  stop about 200 um short of some tiles' answer pins (tile 15's
+  `rsp_data[15]`: 381 ps of slew at the pin, 126 ps of wire delay), which
+  the global route's estimate prices lower. No stage after the route
+  moves those buffers. The items below give P16r's and F4's sign-off
+  figures until S32's are read.
 - The ECO stage's hold buffer step reads each trial swap's hold slack
   before the resizer estimates the swapped cell's nets again, so a swap
   may rest on a stale figure (its summary line on P18 reads -1,014.9 ps,
@@ -261,10 +260,9 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   `pclk` against `clk`. While `rst_n` falls inside a read it accepts either
   an error or the answer, since the ports do not show which reached the
   APB side first.
-- The slice's constraint views (`spgemm_slice_func.sdc`, `_shift`) are
-  written by the final stage, which has not yet run on the committed flow;
-  the writer was tried on P18's pinned database only. The slice still has
-  no LEF or Liberty view of its own.
+- The slice has no LEF or Liberty view of its own (the integration notes,
+  section 5). Its constraint views (`spgemm_slice_func.sdc`, `_shift`) are
+  written by the final stage (first on P18).
 - Round robin in a bank can keep one tile waiting while another repeats
   (protocol model finding); no bound is given.
 - The tile's scan insertion links its flops in name order until the
