@@ -292,9 +292,17 @@ cells (no fill, no taps)        --              141,270
 The picture shows P18's routed top, M6 and M7 (``flow/top/picture.py`` on
 ``6_final.def``).
 
-9. Not run
-==========
+9. Scan shift
+=============
 
-When this section was written the top's whole sign-off (S32), the scan
-shift simulation and the project's flat timing were running on P18's
-final layout.
+``bash tests/scan_top/run.sh build/spgemm_slice/6_final.v`` (P18's final
+netlist with T6r's tile netlist) shifted all nine chains with no mismatch:
+chains 0 to 3 through the tiles (36,112 to 36,128 flops each), chains 4 to
+7 in the top (6,544 or 6,545), chain 8 on ``pclk`` (115). SCAN PASS; the
+build took 844 s and 9.9 GB.
+
+10. Not run
+===========
+
+When this section was written the top's whole sign-off (S32) and the
+project's flat timing were not finished on P18's final layout.
