@@ -136,6 +136,7 @@ P18   spgemm_slice  ECO, route    -142.2    -10,230     -16.6     --        0   
 P18   spgemm_slice  fix, repair   -142.2    -9,128      +10.0     --        --     23,420      top_p18
 P18   spgemm_slice  fix, route    -144.3    -8,513      -1.7      --        0      23,420      top_p18
 P18   spgemm_slice  fix 2, final  -144.2    -8,503      +10.0     --        0      23,426      top_p18
+S32   spgemm_slice  sign-off      -144.2    --          +10.0     --        --     --          top_p18
 ====  ============  ============  ========  ==========  ========  ========  =====  ==========  ================
 
 The bench runs that decided the throughput work are listed in the following

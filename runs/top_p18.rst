@@ -301,8 +301,55 @@ chains 0 to 3 through the tiles (36,112 to 36,128 flops each), chains 4 to
 7 in the top (6,544 or 6,545), chain 8 on ``pclk`` (115). SCAN PASS; the
 build took 844 s and 9.9 GB.
 
-10. Not run
-===========
+10. Sign-off run S32
+====================
 
-When this section was written the top's whole sign-off (S32) and the
-project's flat timing were not finished on P18's final layout.
+``signoff run signoff/spgemm_slice.toml -j 10 --record`` on P18's final
+layout, started at the end of the final stage. For its first 35 minutes
+the project's floorplan check and the scan shift simulation ran beside it;
+the project's flat timing, started beside it later, was stopped at 15.6 GB
+when the machine's free memory fell to 5 GB, so that the sign-off run kept
+its memory. The tool's terminal lines are in
+``runs/excerpts/s32_signoff.log`` (each line cut to its first 400
+characters).
+
+Groups ended at the time of writing (elapsed seconds from the start):
+``lock``, ``design``, ``structure``, ``equiv``, ``bench`` (403),
+``coverage``, ``rtl``, ``gatesim``, ``grid``, ``crossings``,
+``placement``, ``mutants``, ``lvs`` (3,075), ``parasitics``, ``corners``,
+``drc`` (8,642; its deck on 888 of the die's 4,440 windows), ``power``,
+``macros`` and ``ir`` (12,335) passed. Three are open on their pending
+rows:
+
+* ``slack``: 35 of 36 items pass. Setup at SS in the functional mode
+  reads -144.2 ps, worst from ``u_cache.answer_data[239]_reg/QN`` to
+  ``u_tile_15/rsp_data[15]``, with 461 of 56,974 endpoints missing
+  (8,973 ps in all). Hold passes at every corner and mode: +23.5 ps (SS),
+  +18.8 ps (TT), +10.0 ps (FF) in both modes, read from the tool's
+  ``hold.rpt`` of each corner. This is the first top layout whose hold
+  sign-off passes.
+* ``electrical``: 1 of 13 items pass. Slew is over its limit on 9 pins
+  at SS, 4 at TT and 2 at FF in both modes, worst ``hold62034/A`` (the
+  first buffer of ``fill_rsp_data[125]``, 356.8 ps at SS against
+  320 ps); 1 pin is over its capacitance limit at every corner
+  (``_189617_/Y``, which drives ``u_tile_4/rsp_data[8]``, 46.7 fF
+  against 46.08 fF).
+* ``size``: 1.0489e+05 cells without buffers and ties against 57,000.
+
+``clocks``, ``routing``, ``goals`` and ``levels`` had not ended; the
+``routing`` group's rule check was on strip 17 of the routed database.
+
+11. Not run, and what comes next
+================================
+
+Not run on P18: the project's flat timing and skew across the hierarchy
+(stopped, see section 10). The verdict of S32 is recorded here only as
+far as its groups had ended.
+
+The largest setup loss is on the route of a few long last legs of the
+answer select into the tiles' answer pins (section 7). Every repair step
+of the flow buffers a wire only beyond 250 um, and these are about
+235 um. A shorter limit for the nets into the tiles' pins, or a split of
+nets whose extracted wire delay is large in the fix stage, would need a
+new run from the ECO stage at least; it would first be judged on the ECO
+stage's global route against the extraction of the same nets.

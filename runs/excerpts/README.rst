@@ -41,4 +41,6 @@ F4 and run P17, and ``s29_signoff.log`` the terminal lines of S29
 buffer step's report among them, ``p18_6_3_eco_hold_trim.rpt``),
 ``s30_signoff.log`` the terminal lines of the tile's whole run S30 without
 its mutant survivor notes, and ``s31_signoff.log`` the terminal lines of
-the top's function groups (S31), all in ``runs/top_p18.rst``.
+the top's function groups (S31), and ``s32_signoff.log`` the terminal
+lines of the top's whole run S32 on P18 as far as it had run when they
+were copied, all in ``runs/top_p18.rst``.
