@@ -213,7 +213,7 @@ The stage summary is ``runs/excerpts/p18_6_4_fix_summary.rpt``. Its
 extraction of the ECO stage's route reads setup -142.2 ps at SS (TNS
 -10,230 ps) and hold +21.2 ps (SS) and -16.6 ps (FF): the route lost
 50.0 ps of setup against the ECO stage's global route (-92.2 ps) and
-8.9 ps of hold at FF (P16: setup -99.4 ps and hold -14.6 ps on the same
+9.8 ps of hold at FF (P16: setup -99.4 ps and hold -14.6 ps on the same
 extraction, 55.5 ps better than its global route of -154.9 ps). So P18's
 ECO stage ends 42.8 ps worse than P16's, although its global route was
 62.7 ps better. A scratch session (``report_checks`` on the ECO stage's
@@ -256,7 +256,7 @@ its extraction in the next; its figures below are of that second start,
 which repeated the first start's summary lines up to the route. Its
 extraction of the first pass's route reads setup -144.3 ps at SS (TNS
 -8,513 ps) and hold +13.1 ps (SS) and -1.7 ps (FF): the full route lost
-11.9 ps of hold at FF against the repair's +10.0 ps and 2.1 ps of setup.
+11.7 ps of hold at FF against the repair's +10.0 ps and 2.1 ps of setup.
 Its steps found no clock driver or clock pin over the limit and no tile
 to balance; the port step moved 14 of 54 port registers over +-35 ps
 of the mean clock latency (867.1 ps), and 4 port tap buffers went in for

@@ -168,7 +168,7 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   machine.
 - Top hold: met at every corner in S32 on P18 (+10.0 ps at FF). The fix
   stage's second pass routes only its own 110 changed nets; its full
-  first pass lost 11.9 ps of hold at FF against its repair, which the
+  first pass lost 11.7 ps of hold at FF against its repair, which the
   second pass repaired again.
 - The ECO stage's hold buffer step reads each trial swap's hold slack
   before the resizer estimates the swapped cell's nets again, so a swap
