@@ -92,3 +92,22 @@ record: its ECO stage's route, extracted, reads setup -99.4 ps (TNS
 its fix stage's incremental detailed route did not converge (1,540
 markers, mostly shorts on M6 in the middle of the spine). Of sign-off's
 groups only the ``rtl`` check has read P16 (S26, passed).
+
+The fix stage then routed every signal net again (run P16r,
+``runs/top_p16r.rst``): no router marker, final setup -103.2 ps, and
+sign-off's whole run S28 ended with ``routing`` and ``drc`` passing every
+item for the first time and hold -2.9 ps at FF. The fix stage got late
+steps and a second pass that routes only its own changes; run P17, with a
+step that moved late launch registers as well, lost 58 ps of setup on the
+route and stopped at 2,313 markers in its second pass, so that step was
+removed, and probe F4 met port skew and clock slew in S29
+(``runs/top_p17.rst``). Commit ``985aa84`` changed the core registers so
+that a core reset keeps the answer that the APB side is taking. Run P18
+is the committed flow from synthesis on that RTL (``runs/top_p18.rst``),
+with an ECO step that gives hold buffers on failing setup paths a shorter
+cell. Every route of P18 ended without a marker. Its ECO stage's global
+route read -92.2 ps, its detailed route -142.2 ps on extraction, since a
+few long last legs of the answer select into the tiles' pins cost more on
+the route than the estimate gave; its final stage reads setup -144.2 ps
+and hold +23.1 ps (SS) and +10.0 ps (FF). Sign-off S32 on P18 reads hold
+met at every corner, the first top layout to do so, and setup -144.2 ps.
