@@ -318,8 +318,9 @@ Groups ended at the time of writing (elapsed seconds from the start):
 ``coverage``, ``rtl``, ``gatesim``, ``grid``, ``crossings``,
 ``placement``, ``mutants``, ``lvs`` (3,075), ``parasitics``, ``corners``,
 ``drc`` (8,642; its deck on 888 of the die's 4,440 windows), ``power``,
-``macros`` and ``ir`` (12,335) passed. Three are open on their pending
-rows:
+``macros``, ``ir`` (12,335), ``exceptions``, ``constrained``, ``clocks``
+(16 of 16 items: port skew and clock slew met) and ``sdc`` (13,438)
+passed. Three are open on their pending rows:
 
 * ``slack``: 35 of 36 items pass. Setup at SS in the functional mode
   reads -144.2 ps, worst from ``u_cache.answer_data[239]_reg/QN`` to
@@ -336,8 +337,8 @@ rows:
   against 46.08 fF).
 * ``size``: 1.0489e+05 cells without buffers and ties against 57,000.
 
-``clocks``, ``routing``, ``goals`` and ``levels`` had not ended; the
-``routing`` group's rule check was on strip 17 of the routed database.
+``routing``, ``goals`` and ``levels`` had not ended; the ``routing``
+group's rule check was on strip 17 of the routed database.
 
 11. Not run, and what comes next
 ================================

@@ -26,14 +26,15 @@ The slice is **not signed off**; the merge tile is.
   reset; the run record of P18, section 1). It is routed without a router
   marker through every stage, and its final stage writes the slice's
   constraint views. Its whole sign-off run S32 was still running when
-  this was written: 22 groups had ended, 19 of them passing and `size`,
-  `electrical` and `slack` open on their pending rows; `clocks`,
-  `routing`, `goals` and `levels` had not ended (the run record of P18,
-  section 10).
+  this was written: 26 groups had ended, 23 of them passing and `size`,
+  `electrical` and `slack` open on their pending rows; `routing`, `goals`
+  and `levels` had not ended (the run record of P18, section 10).
 - Passed in S32: `lock`, `design`, `structure`, `equiv`, `bench`,
   `coverage`, `rtl`, `gatesim`, `grid`, `crossings`, `placement`,
   `mutants`, `lvs`, `parasitics`, `corners`, `drc` (its deck on 888 of
-  the die's 4,440 windows, the tool's draw), `power`, `macros` and `ir`.
+  the die's 4,440 windows, the tool's draw), `power`, `macros`, `ir`,
+  `exceptions`, `constrained`, `clocks` (port skew and clock slew) and
+  `sdc`.
   Hold is met at every corner for the first time on a top layout
   (+23.5 ps at SS, +18.8 ps at TT, +10.0 ps at FF; P16r in S28: -2.9 ps
   at FF).
@@ -81,7 +82,7 @@ name another run; P16r and F4 are layouts of the RTL before commit
 | Core clock, tile, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | routed, sign-off extraction: setup +30.6 ps, both modes | T6r, S30 (T6 in S27; T5 in S7: +21.9 ps) |
 | Core clock, top | 1.0 GHz | routed without router markers, sign-off extraction: setup -144.2 ps at SS, 461 of 56,974 endpoints, the answer select across the spine into tile 15 (P16r in S28: -103.2 ps, 442; P13 in S12: -214.0 ps) | P18, S32 |
 | Hold, every corner | met | tile +10.8 ps (FF); top met at every corner: +23.5 ps (SS), +18.8 ps (TT), +10.0 ps (FF) (P16r in S28: -2.9 ps at FF) | S30; P18, S32 |
-| Port skew; clock slew | 50 ps; 60 ps | top: met on probe F4, port skew 35.3 ps at FF (the core reset synchronizer's first stage), clock slew 53.4 ps at TT (P16r in S28: 132.2 ps on 2 of 1,622 port registers, 74.9 ps on 3 pins); tile: met | F4, S29; S30 |
+| Port skew; clock slew | 50 ps; 60 ps | top: met, `clocks` passes 16 of 16 items (P16r in S28: port skew 132.2 ps on 2 of 1,622 port registers, clock slew 74.9 ps on 3 pins); tile: met | P18, S32; S30 |
 | Slew and capacitance | Liberty and SDC | top: 9 pins over the slew limit at SS, 4 at TT, 2 at FF (worst 356.8 ps against 320 ps, the first buffer of a fill data input), 1 over capacitance (46.7 fF against 46.08 fF); tile: met | P18, S32; S30 |
 | Sustained throughput, workload, warm cache | >= 8 B elements a cycle | 2.819 | S30 and S31 benches (2.912 before the column register, B6) |
 | Cache hit latency, every tile-bank pair | <= 8 cycles | 6 cycles, all 256 pairs | `make hit-latency` |
@@ -188,8 +189,7 @@ of these items, run by run, are in `runs/history.rst` and the run records.
   that the halfway point for a buffer lies over the tile; 1 pin over its
   capacitance limit (`_189617_/Y`, the answer select driving
   `u_tile_4/rsp_data[8]`, 46.7 fF against 46.08 fF). Port skew and clock
-  slew (`clocks`) had not been read when this was written; probe F4 met
-  them in S29.
+  slew are met (`clocks` passes).
 - Top size: 113,220 cells at synthesis and 1.0489e+05 without buffers
   and ties routed (S32 on P18), against the planned 38,000 and the limit
   of 57,000.
