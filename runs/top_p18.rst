@@ -337,15 +337,20 @@ passed. Three are open on their pending rows:
   against 46.08 fF).
 * ``size``: 1.0489e+05 cells without buffers and ties against 57,000.
 
-``routing``, ``goals`` and ``levels`` had not ended; the ``routing``
-group's rule check was on strip 17 of the routed database.
+The run was stopped by the end of the session after 4 hours 10 minutes
+(S28 on P16r took 3 hours 15 minutes), with no verdict line. ``routing``
+(its rule check on strip 21 of the routed database), ``goals`` and
+``levels`` have no result.
 
 11. Not run, and what comes next
 ================================
 
-Not run on P18: the project's flat timing and skew across the hierarchy
-(stopped, see section 10). The verdict of S32 is recorded here only as
-far as its groups had ended.
+Not run to the end on P18: the project's flat timing and skew across the
+hierarchy (stopped, see section 10), and sign-off's ``routing``, ``goals``
+and ``levels`` groups (S32 stopped). The next session reruns them on
+P18's final layout (``signoff run signoff/spgemm_slice.toml --only
+routing,goals,levels`` with its own ``--out``, then ``make
+top-flat-timing`` alone, since it needs more than 15 GB).
 
 The largest setup loss is on the route of a few long last legs of the
 answer select into the tiles' answer pins (section 7). Every repair step

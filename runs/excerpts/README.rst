@@ -42,5 +42,5 @@ buffer step's report among them, ``p18_6_3_eco_hold_trim.rpt``),
 ``s30_signoff.log`` the terminal lines of the tile's whole run S30 without
 its mutant survivor notes, and ``s31_signoff.log`` the terminal lines of
 the top's function groups (S31), and ``s32_signoff.log`` the terminal
-lines of the top's whole run S32 on P18 as far as it had run when they
-were copied, all in ``runs/top_p18.rst``.
+lines of the top's whole run S32 on P18 up to its stop at the end of
+a session, all in ``runs/top_p18.rst``.

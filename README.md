@@ -25,10 +25,12 @@ The slice is **not signed off**; the merge tile is.
   `985aa84` keep the answer that the APB side is taking through a core
   reset; the run record of P18, section 1). It is routed without a router
   marker through every stage, and its final stage writes the slice's
-  constraint views. Its whole sign-off run S32 was still running when
-  this was written: 26 groups had ended, 23 of them passing and `size`,
-  `electrical` and `slack` open on their pending rows; `routing`, `goals`
-  and `levels` had not ended (the run record of P18, section 10).
+  constraint views. Its whole sign-off run S32 was stopped by the end of
+  the session after 4 hours 10 minutes, without a verdict line: 26 groups
+  had ended, 23 of them passing and `size`, `electrical` and `slack` open
+  on their pending rows; `routing` (its rule check on strip 21 of the
+  routed database), `goals` and `levels` have no result (the run record
+  of P18, section 10).
 - Passed in S32: `lock`, `design`, `structure`, `equiv`, `bench`,
   `coverage`, `rtl`, `gatesim`, `grid`, `crossings`, `placement`,
   `mutants`, `lvs`, `parasitics`, `corners`, `drc` (its deck on 888 of
